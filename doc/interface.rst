@@ -1,0 +1,131 @@
+Limmat-CMB interface
+====================
+
+This is what an integrator and a testbench see of ``limmat_cmb``: its ports, its registers, and the outcome wherever two requests can meet on one register or resource. The function behind it is in the Limmat-CMB specification.
+
+Ports
+-----
+
+``CHANNELS`` is the number of channels (default 8, 4 to 9).
+
+=================  =====  ===============  ============  ===========================================================
+port               dir    width            clock         function
+=================  =====  ===============  ============  ===========================================================
+``core_clk``       in     1                                core clock, 106 MHz
+``core_rst_n``     in     1                asynchronous  core reset, active low
+``tag_clk``        in     1                                tagger clock, 100 MHz, forwarded with the events
+``tag_rst_n``      in     1                asynchronous  tagger reset, active low
+``tag_valid``      in     CHANNELS         ``tag_clk``   bit i: an event on channel i in this cycle
+``tag_data``       in     32 x CHANNELS    ``tag_clk``   bits 32i+25:32i time tag, 32i+31:32i+26 pixel flags
+``apb_pclk``       in     1                                APB clock, 40 MHz
+``apb_presetn``    in     1                asynchronous  APB reset, active low
+``apb_psel``       in     1                ``apb_pclk``  APB3
+``apb_penable``    in     1                ``apb_pclk``
+``apb_pwrite``     in     1                ``apb_pclk``
+``apb_paddr``      in     12               ``apb_pclk``  byte address; bits 1:0 are ignored
+``apb_pwdata``     in     32               ``apb_pclk``
+``apb_prdata``     out    32               ``apb_pclk``
+``apb_pready``     out    1                ``apb_pclk``
+``apb_pslverr``    out    1                ``apb_pclk``
+``dec_valid``      out    1                ``core_clk``  a beat is offered
+``dec_ready``      in     1                ``core_clk``  the decoder takes the beat
+``dec_data``       out    64               ``core_clk``  four beats a symbol
+``dec_last``       out    1                ``core_clk``  the fourth beat of a symbol
+``scan_en``        in     1                              1 in scan shift; 0 in functional mode
+``scan_in``        in     10               scan clocks   chain inputs
+``scan_out``       out    10               scan clocks   chain outputs
+=================  =====  ===============  ============  ===========================================================
+
+Tagger inputs
+~~~~~~~~~~~~~
+
+The tagger may present an event on every channel in every tagger cycle. There is no back-pressure: an event is either taken into the channel's flop FIFO or dropped. Events of one channel must come in time order, and no event may carry a tag earlier than ``LATENCY`` units before the tagger time when it reaches the pins. An event that breaks either rule is moved to the channel's last position by the deskew clamp.
+
+Decoder link
+~~~~~~~~~~~~
+
+A beat is transferred at a rising edge of ``core_clk`` with ``dec_valid`` and ``dec_ready`` both high. While ``dec_valid`` is high and ``dec_ready`` low, ``dec_data`` and ``dec_last`` hold. Symbols come in symbol order, four beats each, with metrics 4k to 4k+3 in beat k (metric 4k in bits 15:0) and ``dec_last`` on beat 3. Every symbol from the start of the accumulator is sent, with all-zero symbols in place of dropped ones (see the specification, Output buffer and decoder link). ``dec_valid`` is low during a core reset.
+
+APB
+~~~
+
+APB3 with wait states. An access completes when ``apb_pready`` is high in its access phase, with ``apb_prdata`` valid for a read. Every access takes several APB cycles, because it crosses into the core clock and back. An access ends with ``apb_pslverr`` high and no effect when the address is not mapped, when a written value is out of range (noted below), or while the core is in reset.
+
+Registers
+---------
+
+Global registers
+~~~~~~~~~~~~~~~~
+
+=======  ===================  ======  ============  ==============================================================
+address  name                 access  reset         fields
+=======  ===================  ======  ============  ==============================================================
+0x000    ``ID``               RO      0x4C43010N    [31:16] 0x4C43, [15:8] version 1, [3:0] CHANNELS (N)
+0x004    ``GRID_PHASE``       RW      0             [8:0] symbol boundary offset in units; a value above 319 is an error
+0x008    ``TAG_TIMING``       RW      0x00100320    [15:0] ``LATENCY`` in units, [23:16] ``QUIET`` in tagger cycles (0 turns markers off)
+0x00C    ``LOOP``             RW      0x00000024    [3:0] ``KP``, [6:4] ``KI``
+0x010    ``WINDOW``           RW      0x00000400    [15:0] estimator window in symbols; a value below 256 is an error
+0x014    ``SYMBOL``           RO      0             [21:0] the accumulator's current symbol, [31] started
+0x018    ``SYMBOLS_DROPPED``  RW1C    0             [15:0] symbols dropped at a full output buffer, saturating; a write clears
+0x01C    ``ITEMS_LATE``       RW1C    0             [15:0] late items dropped at the accumulator, saturating; a write clears
+0x020    ``LINK_STATUS``      RW1C    0             [0] ``POSITION_LOST``, sticky; a write clears
+=======  ===================  ======  ============  ==============================================================
+
+Channel registers
+~~~~~~~~~~~~~~~~~
+
+Channel *c* (0 to CHANNELS-1) has its block at 0x100 + 0x20 c. Addresses of channels that are not built are unmapped.
+
+=======  ===================  ======  ============  ==============================================================
+offset   name                 access  reset         fields
+=======  ===================  ======  ============  ==============================================================
+0x00     ``CONTROL``          RW      0             [0] ``ENABLE``, [1] ``TRACK``, [2] ``ADAPT``, [13:8] ``FLAG_MASK``
+0x04     ``COARSE_DELAY``     RW      0             [9:0] ``COARSE_SYMBOLS``, [24:16] ``COARSE_UNITS``; units above 319 are an error
+0x08     ``DELAY``            RO      0             [8:0] ``Du``, [26:16] ``Ds`` (signed)
+0x0C     ``WEIGHT``           RW      0x1000        [15:0] current weight, Q4.12
+0x10     ``PHASE``            RO      0             [23:0] loop filter phase, signed, 12 fraction bits
+0x14     ``INTEGRATOR``       RO      0             [19:0] loop filter integrator, signed
+0x18     ``DESKEW_DROPS``     RW1C    0             [15:0] events dropped at a full deskew FIFO, saturating; a write clears
+0x1C     ``STATUS``           RO      0             [0] flop FIFO overflow seen (sticky while enabled)
+=======  ===================  ======  ============  ==============================================================
+
+Reserved bits read as zero and ignore writes. A write to a read-only register has no effect and no error.
+
+Requests that meet
+------------------
+
+==================================================  ===================================================================================
+case                                                outcome
+==================================================  ===================================================================================
+APB write to ``WEIGHT`` in the cycle the estimator  the APB value is kept; the estimator's value is lost
+loads a new weight
+APB write to a counter in the cycle it increments   the counter is cleared; that increment is lost
+APB read of a register the core updates             the value of one core cycle, before or after the update; the order is free
+``COARSE_DELAY`` written while tracking             the read offset takes the new coarse value in the next cycle; the loop state is kept
+a flush (``ENABLE`` cleared) against an arriving    the event may be taken into the flop FIFO or not, but it never leaves the channel:
+event                                               the flush discards every item until the tagger side sees the enable low
+a delay update against a read in flight             items that leave the read side from the cycle after the load use the new delay; an
+                                                    item already moved keeps the old one; the clamp keeps the stream in order
+two events of one channel in one symbol             both are counted; their order within the symbol is free
+events of two channels at the same position         both are counted; the lower channel leaves its node first
+``FLAG_MASK``, ``GRID_PHASE``, ``TAG_TIMING``       quasi-static: write them while the channels concerned are disabled; written while
+written while enabled                               running, events in the next few tagger cycles see either the old or the new value
+``ENABLE`` set again while the flush is running     the channel restarts empty once the flush has ended; items of before the flush never
+                                                    reach the merge tree
+==================================================  ===================================================================================
+
+Resets seen at the ports
+------------------------
+
+=====================================  =======================================================================================
+reset alone                            seen at the ports
+=====================================  =======================================================================================
+``core_rst_n`` low                     ``dec_valid`` low; APB accesses end with ``apb_pslverr``; tagger events are ignored; after
+                                       the reset every register holds its reset value and every channel is disabled
+``tag_rst_n`` low                      tagger events are ignored; the link keeps sending what the output buffer holds; APB works;
+                                       after the reset the accumulator starts again from the first new bound, and
+                                       ``GRID_PHASE`` must be written again
+``apb_presetn`` low                    ``apb_pready`` low; the core goes on; an access in flight may or may not take effect
+=====================================  =======================================================================================
+
+Each reset must be held low for its minimum length: 200 ns for ``core_rst_n`` and ``apb_presetn``, 80 ns for ``tag_rst_n``. The first access after a reset ends may come in the first cycle after the reset is released: an APB access then waits until the core side is out of reset and is served normally, or ends with ``apb_pslverr`` while the core is still in reset.
