@@ -80,7 +80,7 @@ Channel *c* (0 to CHANNELS-1) has its block at 0x100 + 0x20 c. Addresses of chan
 offset   name                 access  reset         fields
 =======  ===================  ======  ============  ==============================================================
 0x00     ``CONTROL``          RW      0             [0] ``ENABLE``, [1] ``TRACK``, [2] ``ADAPT``, [13:8] ``FLAG_MASK``
-0x04     ``COARSE_DELAY``     RW      0             [9:0] ``COARSE_SYMBOLS``, [24:16] ``COARSE_UNITS``; units above 319 are an error
+0x04     ``COARSE_DELAY``     RW      0             [9:0] ``COARSE_SYMBOLS``, [24:16] ``COARSE_UNITS``; symbols above 1022 or units above 319 are an error
 0x08     ``DELAY``            RO      0             [8:0] ``Du``, [26:16] ``Ds`` (signed)
 0x0C     ``WEIGHT``           RW      0x1000        [15:0] current weight, Q4.12
 0x10     ``PHASE``            RO      0             [23:0] loop filter phase, signed, 12 fraction bits

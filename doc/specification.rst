@@ -119,20 +119,20 @@ The accumulator sums the current symbol ``cur``. It holds sixteen 16-bit saturat
 
 *Start.* The accumulator is idle after a reset. When it is idle, at least one channel is enabled and ``low`` is a position, ``cur`` is loaded with the symbol of ``low`` and the accumulator starts. While no channel is enabled it returns to idle, clears its metrics and counts, and pops and drops every item that reaches the root without counting it, so that no symbol is closed and the tree drains.
 
-*Pops.* When started, the root pops the head of input A if its symbol is at or before ``cur``, and independently the head of input B under the same rule, so it takes up to two items a cycle; the order of items within a symbol does not change the sums. A popped item is
+*Pops.* When started, the root pops the head of input A if its symbol is at or before ``cur``, or is ``cur + 1`` while ``cur`` is closed, and independently the head of input B under the same rule, so it takes up to two items a cycle; the order of items within a symbol does not change the sums. A popped item is
 
 * *late* if its symbol is before ``cur``, or it lies in a data slot of ``cur`` after ``cur`` has closed: it is dropped and ``ITEMS_LATE`` is incremented;
-* a *data* photon if it lies in data slot *s* of ``cur`` before the close: ``metric[s] += weight`` (saturating at 65535; two items in one slot add both), the channel's count and total for the slot go up by one, and its early/late sum goes down by one for a sixteenth 0 to 7 and up by one for 8 to 15;
-* a *guard* photon if it lies in a guard slot of ``cur``: the channel's guard count goes up by one, and no metric changes.
+* a *data* photon if it lies in data slot *s* of the open symbol (``cur`` before its close, ``cur + 1`` after it): ``metric[s] += weight`` (saturating at 65535; two items in one slot add both), the channel's count and total for the slot go up by one, and its early/late sum goes down by one for a sixteenth 0 to 7 and up by one for 8 to 15;
+* a *guard* photon if it lies in a guard slot of ``cur``, or of ``cur + 1`` after ``cur`` has closed: the channel's guard count goes up by one, and no metric changes.
 
-*Close.* When started, ``cur`` is not closed, ``low`` is at or after ``(cur, 256)`` (the start of slot 16) and the decision stage is free, the symbol closes: its sixteen metrics are final. This cycle is the symbol's *last metric update*. The metrics and the channel counts are copied to the decision stage, the live metrics, counts, totals and guard counts are cleared, and ``cur`` is marked closed.
+*Close.* The open symbol closes when all its data slots are passed: when ``cur`` is open and ``low`` is at or after ``(cur, 256)`` (the start of slot 16), or when ``cur`` is closed and ``low`` is at or after ``(cur + 1, 256)``, in which case ``cur`` advances and closes in the same cycle. A close also needs the previous close to lie at least four cycles back and the output queue to have room. The cycle of the close is the symbol's *last metric update*: its sixteen metrics are final. The metrics and the channel counts are copied to the decision stage, the live metrics, counts, totals and guard counts are cleared, and ``cur`` is marked closed. Data photons of the next symbol are summed from the next cycle on, so a symbol boundary costs the root no pop cycle.
 
-*Advance.* When ``cur`` is closed and ``low`` is at or after ``(cur + 1, 0)``, ``cur`` advances by one and is open again. Guard photons of the closed symbol are popped in between and counted toward the next close.
+*Advance.* When ``cur`` is closed and ``low`` is at or after ``(cur + 1, 0)``, ``cur`` advances by one and is open again; what the next symbol has summed so far stays in the metrics. Guard photons of the closed symbol are popped until then and counted toward the next close.
 
 Decision
 ~~~~~~~~
 
-The decision takes the largest of the sixteen metrics, the lowest slot on a tie; when all sixteen are zero the symbol is an erasure. It takes two cycles. A further cycle selects, for every channel, the counts of the decided slot and forms the channel's result:
+The decision takes the largest of the sixteen metrics, the lowest slot on a tie; when all sixteen are zero the symbol is an erasure. It takes two cycles and never waits for the output buffer, so the loop latency is fixed. A further cycle selects, for every channel, the counts of the decided slot and forms the channel's result:
 
 ===============  =====  ================================================================
 field            width  value
@@ -143,7 +143,7 @@ b_count          9      total minus s_count plus the guard count, saturating at 
 error            5      early/late sum of the decided slot (0 on an erasure)
 ===============  =====  ================================================================
 
-The results travel to the channels through two registers. The symbol's metrics go to the output buffer.
+The results travel to the channels through two registers. The symbol's metrics go through a two-entry output queue to the output buffer, which stores one symbol every four cycles. Closes are at least four cycles apart, against 4.24 cycles a symbol on average, so the queue only absorbs the jitter of the close times.
 
 Delay tracker
 ~~~~~~~~~~~~~
@@ -157,7 +157,7 @@ The tracker is a second-order loop on the early/late error. ``KP`` (0 to 15) and
                  -319*4096, 319*4096 + 4095)
    fine  = phase >>> 12                                  -319 to 319 units
 
-The channel's delay is ``COARSE_DELAY + fine``, normalized to ``(Ds, Du)`` with ``0 <= Du < 320``: with ``u = COARSE_UNITS + fine``, ``Du = u + 320`` and ``Ds = COARSE_SYMBOLS - 1`` when ``u < 0``, ``Du = u - 320`` and ``Ds = COARSE_SYMBOLS + 1`` when ``u >= 320``, else ``Du = u`` and ``Ds = COARSE_SYMBOLS``. ``Ds`` is a signed 11-bit number. The delay register that the read side uses (the read offset) is loaded from this in every cycle, so a write of ``COARSE_DELAY`` also takes effect at once.
+The channel's delay is ``COARSE_DELAY + fine``, normalized to ``(Ds, Du)`` with ``0 <= Du < 320``: with ``u = COARSE_UNITS + fine``, ``Du = u + 320`` and ``Ds = COARSE_SYMBOLS - 1`` when ``u < 0``, ``Du = u - 320`` and ``Ds = COARSE_SYMBOLS + 1`` when ``u >= 320``, else ``Du = u`` and ``Ds = COARSE_SYMBOLS``. ``Ds`` is a signed 11-bit number from -1 to 1023, which is why ``COARSE_SYMBOLS`` stops at 1022. The delay register that the read side uses (the read offset) is loaded from this in every cycle, so a write of ``COARSE_DELAY`` also takes effect at once.
 
 Loop latency
 ~~~~~~~~~~~~

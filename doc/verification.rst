@@ -1,0 +1,48 @@
+Limmat-CMB verification plan
+============================
+
+The design is checked against a reference model written from the Limmat-CMB specification. The model (``model/limmat_model.py``) takes each channel's events with the tagger cycle at which they reach the pins, follows the tagger side cycle by cycle, and gives the symbols on the link, the decisions, each channel's delay and weight after every result, and every drop counter. ``model/gen_cases.py`` writes each run's stimulus and expected results into ``tests/cases``.
+
+The self-checking testbench ``tb_limmat_cmb`` drives the three clocks at their periods (9.434, 10.0 and 25.0 ns, with unrelated phases), the three resets, the tagger inputs from the stimulus file and APB programming, and checks the link and the registers against the expected files. Every run has a watchdog and ends in ``BENCH PASS`` or ``BENCH FAIL``.
+
+Comparison rules
+----------------
+
+Some results depend on cycle timing that the specification leaves free, so the bench compares only what the specification fixes:
+
+* the link stream is aligned with the model's at the first symbol that is not all zero, because the number of leading empty symbols depends on when the first bound arrives;
+* with static delays and weights every later symbol is compared exactly, beat by beat, up to the last symbol the model fixes;
+* while the link is stalled, a symbol must equal the model's or be all zero, zeros standing only in the places of dropped symbols, and their count must equal ``SYMBOLS_DROPPED``;
+* with tracking or adaptation on, which items a delay or weight update reaches first depends on timing, so decisions are compared where the model marks them robust and the registers within a stated tolerance.
+
+Runs
+----
+
+=================  ===========================================================================
+run                purpose
+=================  ===========================================================================
+``workload``       sustained load above one event a core cycle over all channels for at least 20,000 cycles, bursts, a different delay per channel; prints ``FIGURE sustained_events_per_kcycle`` and gives the activity for power
+``sparse``         sparse photons, one channel quiet for long stretches, one dark from reset
+``burst``          every channel at one event a tagger cycle
+``reset_core``     core reset alone in mid-traffic at its minimum length, APB access in the first cycle after it
+``reset_tag``      tagger reset alone in mid-traffic, at several phases of a FIFO transfer
+``reset_apb``      APB reset alone, including in the middle of an access
+``reset_all``      all resets together at their minimum lengths
+``disable``        a channel disabled and enabled again in mid-traffic; every channel disabled
+``link``           random ``dec_ready``, then a decoder stall that drops symbols
+``wraps``          tags that wrap the 26-bit range in mid-stream
+``adapt``          delay tracking and weight adaptation, a shuttered window and recovery
+=================  ===========================================================================
+
+Assertions in the RTL
+---------------------
+
+=======================  ======================================================================
+assertion                rule
+=======================  ======================================================================
+loop latency             every tracking channel's read offset holds the updated delay within 12 core cycles of the decided symbol's last metric update
+gate idle                no valid item in a gated region while its registered gate enable is low
+edge overflow            no write into a full edge buffer
+=======================  ======================================================================
+
+Sign-off runs the same bench on the RTL, the synthesized netlist and the final netlist, and measures coverage and mutants. Checks of the project's own, for the targets that sign-off does not measure, are listed in the README.
