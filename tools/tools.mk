@@ -1,0 +1,28 @@
+# the four tools and their command lines; the rest of the project reaches them only through these variables
+
+SYNTH_TOOL := gatesyn
+PNR_TOOL := laypnr
+SIM_TOOL := poppy
+EQUIV_TOOL := eqcheck
+
+THREADS ?= 8
+
+# synthesis: the script reads its inputs from the SYNTH_* variables of the environment
+SYNTHESIZE = $(SYNTH_TOOL) --run-record $(1).json tools/synth.tcl > $(1) 2>&1
+
+# place and route: $(1) is the stage script, $(2) the log
+PNR_RUN = $(PNR_TOOL) -threads $(THREADS) -no_splash -no_init -exit $(1) > $(2) 2>&1
+
+# simulation of a file list with a testbench top
+SIMULATE = $(SIM_TOOL) sim --top $(2) -f $(1)
+
+# equivalence: $(1) is the job file
+EQUIVALENCE = $(EQUIV_TOOL) --config $(1)
+
+tool-versions:
+	@$(SYNTH_TOOL) --version
+	@$(PNR_TOOL) --version
+	@$(SIM_TOOL) --version
+	@$(EQUIV_TOOL) --version
+
+.PHONY: tool-versions
