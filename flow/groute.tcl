@@ -1,0 +1,46 @@
+source flow/common.tcl
+
+read_db $::env(FLOW_INPUT)
+read_timing_views
+read_mode $place(mode)
+set block [ord::get_db_block]
+
+set_routing_layers -signal $groute(signal_layers) -clock $groute(clock_layers)
+foreach {layer adjustment} $groute(adjustment) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# every connected SRAM pin needs an access point for the router
+pin_access
+set pins 0
+set blind {}
+foreach inst [sram_instances] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} continue
+    incr pins
+    if {![llength [$iterm getPrefAccessPoints]]} { lappend blind [$inst getName]/[[$iterm getMTerm] getName] }
+  }
+}
+foreach pin $blind { puts "pin access: $pin has no access point" }
+if {[llength $blind]} { error "[llength $blind] of $pins SRAM pins have no access point" }
+puts "pin access: all $pins connected pins of [llength [sram_instances]] SRAMs have access points"
+
+check_sram_supplies
+
+global_route -guide_file $::env(FLOW_GUIDE) -congestion_report_file $::env(FLOW_REPORTS)/groute_congestion.rpt -verbose
+
+# signals stay on met1 to met4
+set top [[[ord::get_db_tech] findLayer [lindex [split $groute(signal_layers) -] 1]] getRoutingLevel]
+set guides [open $::env(FLOW_GUIDE)]
+set high {}
+while {[gets $guides line] >= 0} {
+  if {![regexp {^-?\d+ -?\d+ -?\d+ -?\d+ (\S+)$} $line -> layer]} continue
+  if {[[[ord::get_db_tech] findLayer $layer] getRoutingLevel] > $top} { dict incr high $layer }
+}
+close $guides
+if {[dict size $high]} { error "route guides above $groute(signal_layers): $high" }
+
+estimate_parasitics -global_routing
+report_timing_summary $::env(FLOW_REPORTS)/groute_timing.txt
+
+write_db $::env(FLOW_OUTPUT)

@@ -1,0 +1,78 @@
+set platform $::env(FLOW_HOME)/platforms/sky130hd
+set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set sram_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
+
+# views
+set views(tech_lef) $platform/lef/sky130_fd_sc_hd.tlef
+set views(cell_lef) $platform/lef/sky130_fd_sc_hd_merged.lef
+set views(macro_lef) $sram_dir/lef/$sram_master.lef
+set views(tracks) $platform/make_tracks.tcl
+set views(wire_rc) $platform/setRC.tcl
+set views(sram_lib) $::env(FLOW_BUILD)/lib/${sram_master}_TT_1p8V_25C.lib
+set views(slow) [list $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib $views(sram_lib)]
+set views(fast) [list $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib $views(sram_lib)]
+set views(dont_use) {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
+
+# synthesis
+set synth(sdc) constraints/func.sdc
+set synth(dont_use) [concat $views(dont_use) {sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__*dlclkp*}]
+set synth(clock_gate) sky130_fd_sc_hd__sdlclkp_*
+set synth(effort) medium
+
+# floorplan
+set floorplan(utilization) 0.55
+set floorplan(aspect) 4.0
+set floorplan(core_margin) 10.0
+set floorplan(site) unithd
+set floorplan(south_band) 200.0
+set floorplan(west_band) 150.0
+set floorplan(merge_width) 1200.0
+set floorplan(sram_gap) 60.0
+set floorplan(output_gap) 60.0
+set floorplan(sram_halo) 8.0
+set floorplan(grid_step) 6.9
+set floorplan(grid_offset) 0.8
+set floorplan(fence_channel) 10.0
+set floorplan(trunk_above_sram) 100.0
+set floorplan(trunk_strip) 12.0
+set floorplan(tag_strip_height) 100.0
+set floorplan(tag_strip) 10.0
+set floorplan(pin_layer_horizontal) met3
+set floorplan(pin_layer_vertical) met2
+set floorplan(west_pin_pitch) 4.0
+set floorplan(column_pin_margin) 40.0
+set floorplan(mouth_blockages) 1
+set floorplan(mouth_depth) 60.0
+set floorplan(tap_master) sky130_fd_sc_hd__tapvpwrvgnd_1
+set floorplan(endcap_master) sky130_fd_sc_hd__decap_3
+set floorplan(tap_distance) 14.0
+
+# power grid
+set pdn(rail_width) 0.48
+set pdn(vertical_layer) met4
+set pdn(vertical_width) 1.6
+set pdn(vertical_pitch) 27.6
+set pdn(vertical_offset) 13.8
+set pdn(horizontal_layer) met5
+set pdn(horizontal_width) 1.6
+set pdn(horizontal_pitch) 27.2
+set pdn(sram_strap_width) 1.6
+
+# scan
+set scan(clocks) {core_clk tag_clk apb_pclk}
+set scan(enable) scan_en
+set scan(chains) 10
+set scan(chain_balance) 0.10
+set scan(strip_width) 40.0
+set scan(lockup) sky130_fd_sc_hd__dlxtn_1
+
+# placement
+set place(density) 0.55
+set place(mode) func
+set place(repair_timing) 1
+
+# global route
+set groute(signal_layers) met1-met4
+set groute(clock_layers) met3-met4
+set groute(adjustment) {met1 0.45 met2 0.2 met3 0.1 met4 0.05}
