@@ -3,6 +3,9 @@ SHELL := bash
 .DELETE_ON_ERROR:
 
 include tools/tools.mk
+include mk/checks.mk
+
+.DEFAULT_GOAL := flow
 
 DESIGN_JSON ?= design.json
 BUILD ?= build/flow

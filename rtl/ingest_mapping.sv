@@ -18,6 +18,12 @@ module ingest_mapping (
   logic [21:0] scaled_symbols;
   logic [26:0] scaled;
   logic [26:0] scaled_units;
+  logic        partial_valid;
+  logic        partial_marker;
+  logic [21:0] partial_symbols;
+  logic [8:0]  partial_units;
+  logic [43:0] partial_high;
+  logic [27:0] partial_low;
   logic        quotient_valid;
   logic        quotient_marker;
   logic [21:0] quotient_symbols;
@@ -53,18 +59,32 @@ module ingest_mapping (
     scaled_units <= shifted;
   end
 
-  assign product = {scaled, 17'd0} + {8'd0, scaled, 9'd0} + {16'd0, scaled, 1'b0} + {23'd0, scaled_units[26:6]};
+  // the four-term sum is split over two stages to keep each within the period
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      partial_valid <= 1'b0;
+    end else begin
+      partial_valid <= scaled_valid;
+    end
+    partial_marker <= scaled_marker;
+    partial_symbols <= scaled_symbols;
+    partial_units <= scaled_units[8:0];
+    partial_high <= {scaled, 17'd0} + {8'd0, scaled, 9'd0};
+    partial_low <= {scaled, 1'b0} + {7'd0, scaled_units[26:6]};
+  end
+
+  assign product = partial_high + {16'd0, partial_low};
 
   always_ff @(posedge clk) begin
     if (clear) begin
       quotient_valid <= 1'b0;
     end else begin
-      quotient_valid <= scaled_valid;
+      quotient_valid <= partial_valid;
     end
-    quotient_marker <= scaled_marker;
-    quotient_symbols <= scaled_symbols;
+    quotient_marker <= partial_marker;
+    quotient_symbols <= partial_symbols;
     quotient <= product[43:25];
-    quotient_units <= scaled_units[8:0];
+    quotient_units <= partial_units;
   end
 
   // off = x' - 320 q, taken modulo 512 because it lies in 0 to 319
@@ -74,6 +94,6 @@ module ingest_mapping (
   assign out_valid = quotient_valid;
   assign out_item = {quotient_marker, quotient_symbols + {3'd0, quotient}, remainder};
 
-  assign busy = shifted_valid || scaled_valid || quotient_valid;
+  assign busy = shifted_valid || scaled_valid || partial_valid || quotient_valid;
 
 endmodule

@@ -33,6 +33,7 @@ module tagger_time #(
   logic [25:0] marker_tag;
   logic        marker_previous;
   logic [30:0] marker_base;
+  logic [15:0] latency_held;
 
   // lowest enabled channel wins the load
   always_comb begin
@@ -74,8 +75,13 @@ module tagger_time #(
     end
   end
 
+  // LATENCY is quasi-static and comes from the core clock, so it is taken into a tagger flop
+  // first; the subtraction below would not fit the one-period bound of the crossing
+  always_ff @(posedge clk)
+    latency_held <= latency;
+
   // marker tag of the coming cycle, T - LATENCY, and whether it falls in the previous wrap
-  assign marker_difference = {1'b0, next_time} - {11'd0, latency};
+  assign marker_difference = {1'b0, next_time} - {11'd0, latency_held};
 
   always_ff @(posedge clk) begin
     marker_tag <= marker_difference[25:0];
