@@ -125,7 +125,7 @@ The accumulator sums the current symbol ``cur``. It holds sixteen 16-bit saturat
 * a *data* photon if it lies in data slot *s* of the open symbol (``cur`` before its close, ``cur + 1`` after it): ``metric[s] += weight`` (saturating at 65535; two items in one slot add both), the channel's count and total for the slot go up by one, and its early/late sum goes down by one for a sixteenth 0 to 7 and up by one for 8 to 15;
 * a *guard* photon if it lies in a guard slot of ``cur``, or of ``cur + 1`` after ``cur`` has closed: the channel's guard count goes up by one, and no metric changes.
 
-*Close.* The open symbol closes when all its data slots are passed: when ``cur`` is open and ``low`` is at or after ``(cur, 256)`` (the start of slot 16), or when ``cur`` is closed and ``low`` is at or after ``(cur + 1, 256)``, in which case ``cur`` advances and closes in the same cycle. A close also needs the previous close to lie at least four cycles back and the output queue to have room. The cycle of the close is the symbol's *last metric update*: its sixteen metrics are final. The metrics and the channel counts are copied to the decision stage, the live metrics, counts, totals and guard counts are cleared, and ``cur`` is marked closed. Data photons of the next symbol are summed from the next cycle on, so a symbol boundary costs the root no pop cycle.
+*Close.* The open symbol closes when all its data slots are passed: when ``cur`` is open and ``low`` is at or after ``(cur, 256)`` (the start of slot 16), or when ``cur`` is closed and ``low`` is at or after ``(cur + 1, 256)``, in which case ``cur`` advances and closes in the same cycle. A close also needs the previous close to lie at least three cycles back and the output queue to have room. The cycle of the close is the symbol's *last metric update*: its sixteen metrics are final. The metrics and the channel counts are copied to the decision stage, the live metrics, counts, totals and guard counts are cleared, and ``cur`` is marked closed. Data photons of the next symbol are summed from the next cycle on, so a symbol boundary costs the root no pop cycle.
 
 *Advance.* When ``cur`` is closed and ``low`` is at or after ``(cur + 1, 0)``, ``cur`` advances by one and is open again; what the next symbol has summed so far stays in the metrics. Guard photons of the closed symbol are popped until then and counted toward the next close.
 
@@ -143,7 +143,7 @@ b_count          9      total minus s_count plus the guard count, saturating at 
 error            5      early/late sum of the decided slot (0 on an erasure)
 ===============  =====  ================================================================
 
-The results travel to the channels through two registers. The symbol's metrics go through a two-entry output queue to the output buffer, which stores one symbol every four cycles. Closes are at least four cycles apart, against 4.24 cycles a symbol on average, so the queue only absorbs the jitter of the close times.
+The results travel to the channels through two registers. The symbol's metrics go through an eight-entry output queue to the output buffer, which stores one symbol every four cycles, against 4.24 cycles a symbol on average. A symbol takes as many root cycles as the busier root input has items in it, so under bursts closes come faster than four cycles apart for a while, down to three; the queue takes up that difference.
 
 Delay tracker
 ~~~~~~~~~~~~~

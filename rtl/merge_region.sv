@@ -66,9 +66,7 @@ module merge_region #(
   logic                   output_busy;
   logic                   region_busy;
 
-  logic                   decision_free;
-  logic                   counts_held;
-  logic                   counts_taken;
+  logic                   queue_room;
   logic [255:0]           metrics;
   logic [8*CHANNELS-1:0]  guard_counts;
   logic [64*CHANNELS-1:0] slot_counts;
@@ -188,9 +186,7 @@ module merge_region #(
       .hob_kind_b(hob_kind[3]),
       .hob_position_b(hob_position[3]),
       .pop_b(pop[3]),
-      .decision_free(decision_free),
-      .counts_held(counts_held),
-      .counts_taken(counts_taken),
+      .queue_room(queue_room),
       .close(close_pulse),
       .metrics(metrics),
       .guard_counts(guard_counts),
@@ -215,9 +211,7 @@ module merge_region #(
       .slot_counts(slot_counts),
       .slot_errors(slot_errors),
       .totals(totals),
-      .free(decision_free),
-      .counts_held(counts_held),
-      .counts_taken(counts_taken),
+      .queue_room(queue_room),
       .symbol_valid(symbol_valid),
       .symbol_metrics(symbol_metrics),
       .symbol_ready(symbol_ready),

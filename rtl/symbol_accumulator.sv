@@ -14,9 +14,7 @@ module symbol_accumulator #(
     input  logic [1:0]             hob_kind_b,
     input  logic [30:0]            hob_position_b,
     output logic                   pop_b,
-    input  logic                   decision_free,
-    input  logic                   counts_held,
-    input  logic                   counts_taken,
+    input  logic                   queue_room,
     output logic                   close,
     output logic [255:0]           metrics,
     output logic [8*CHANNELS-1:0]  guard_counts,
@@ -41,12 +39,12 @@ module symbol_accumulator #(
 
   logic        running;
   logic        closed;
-  logic        fresh;
-  logic [21:0] threshold_symbol;
-  logic [30:0] threshold;
-  logic        reached [2];
+  logic [21:0] open_symbol;
+  logic        past_start [2];
+  logic        past_data [2];
   logic        start;
   logic        advance;
+  logic [2:0]  since_close;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [30:0] order_difference;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -54,9 +52,9 @@ module symbol_accumulator #(
   logic [1:0]  low_kind;
   logic [21:0] low_symbol;
 
-  logic        earlier [2];
-  logic        same [2];
   logic        late [2];
+  logic        data [2];
+  logic        guard_photon [2];
 
   logic        item_data [2];
   logic        item_guard [2];
@@ -65,9 +63,22 @@ module symbol_accumulator #(
   logic [15:0] item_weight [2];
   logic [3:0]  item_channel [2];
 
-  logic        base_zero;
+  logic        delay_data [2];
+  logic        delay_guard [2];
+  logic [3:0]  delay_slot [2];
+  logic        delay_second_half [2];
+  logic [3:0]  delay_channel [2];
+
+  logic        count_data [2];
+  logic        count_guard [2];
+  logic [3:0]  count_slot [2];
+  logic        count_second_half [2];
+  logic [3:0]  count_channel [2];
+
+  logic        idle;
+  logic        clear_metrics;
   logic        clear_counts;
-  logic [15:0] metric [16];
+  logic [15:0] metric_next [16];
   logic        same_slot;
   logic [15:0] read_a;
   logic [15:0] read_b;
@@ -75,7 +86,6 @@ module symbol_accumulator #(
   logic [16:0] sum_b;
   logic [15:0] new_a;
   logic [15:0] new_b;
-  logic [7:0]  guard [CHANNELS];
 
   assign head_valid[0] = head_valid_a;
   assign head_item[0] = head_item_a;
@@ -90,22 +100,25 @@ module symbol_accumulator #(
 
   assign running = started && enabled;
 
-  // low against the threshold
-  // The threshold is (cur, 256) while open and (cur + 1, 0) once closed, so close and advance
-  // share one compare of each input's hob.
-  assign threshold = {threshold_symbol, !closed, 8'd0};
-
+  // low against the open symbol
+  // The open symbol is cur before its close and cur + 1 after it, so one subtraction per input
+  // gives both the advance threshold (open, 0) and the close threshold (open, 256).
   for (genvar x = 0; x < 2; x++) begin : g_reach
     /* verilator lint_off UNUSEDSIGNAL */
     logic [30:0] margin;
     /* verilator lint_on UNUSEDSIGNAL */
-    assign margin = hob_position[x] - threshold;
-    assign reached[x] = hob_kind[x] == BOUND_UNLIMITED ||
-                        (hob_kind[x] == BOUND_POSITION && !margin[30]);
+    logic        position;
+
+    assign margin = hob_position[x] - {open_symbol, 9'd0};
+    assign position = hob_kind[x] == BOUND_POSITION;
+    assign past_start[x] = hob_kind[x] == BOUND_UNLIMITED || (position && !margin[30]);
+    assign past_data[x] = hob_kind[x] == BOUND_UNLIMITED ||
+                          (position && !margin[30] && margin[29:8] != 22'd0);
   end
 
-  assign close = running && !closed && reached[0] && reached[1] && decision_free;
-  assign advance = running && closed && reached[0] && reached[1];
+  // close and advance
+  assign close = running && past_data[0] && past_data[1] && since_close[1:0] == 2'd0 && queue_room;
+  assign advance = running && closed && past_start[0] && past_start[1];
 
   // start from low
   assign order_difference = hob_position_b - hob_position_a;
@@ -139,43 +152,64 @@ module symbol_accumulator #(
   always_ff @(posedge clk) begin
     if (clear) begin
       current_symbol <= 22'd0;
-      threshold_symbol <= 22'd0;
+      open_symbol <= 22'd0;
     end else if (start) begin
       current_symbol <= low_symbol;
-      threshold_symbol <= low_symbol;
-    end else if (close) begin
-      threshold_symbol <= current_symbol + 22'd1;
-    end else if (advance) begin
-      current_symbol <= threshold_symbol;
+      open_symbol <= low_symbol;
+    end else begin
+      if (advance)
+        current_symbol <= open_symbol;
+      if (close)
+        open_symbol <= open_symbol + 22'd1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (clear)
-      fresh <= 1'b0;
+      since_close <= 3'd0;
     else
-      fresh <= close;
+      since_close <= {since_close[1:0], close};
   end
 
   // two-head pops and classification
+  // A close also lets the root pop heads of the symbol it opens, so the data of the next symbol
+  // follows the last data of the closing one without a gap. Those heads can't be data of the
+  // closing symbol, so the class of an item does not depend on the close.
   for (genvar x = 0; x < 2; x++) begin : g_pop
-    logic [21:0] difference;
+    logic [21:0] ahead;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [21:0] behind;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic        guard_slot;
+    logic        in_open;
+    logic        in_next;
 
-    assign difference = head_item[x][50:29] - current_symbol;
-    assign earlier[x] = difference[21];
-    assign same[x] = difference == 22'd0;
+    assign ahead = head_item[x][50:29] - open_symbol;
+    assign behind = head_item[x][50:29] - current_symbol;
+    assign in_open = ahead == 22'd0;
+    assign in_next = ahead == 22'd1;
     assign guard_slot = head_item[x][28];
-    assign pop[x] = running && head_valid[x] && (earlier[x] || same[x]);
-    assign late[x] = earlier[x] || (!guard_slot && closed);
+
+    assign pop[x] = running && head_valid[x] && (ahead[21] || in_open || (in_next && close));
+    assign late[x] = behind[21] || (!guard_slot && !in_open && !in_next);
+    assign data[x] = !guard_slot && (in_open || in_next);
+    assign guard_photon[x] = guard_slot && !behind[21];
 
     always_ff @(posedge clk) begin
       if (clear) begin
         item_data[x] <= 1'b0;
         item_guard[x] <= 1'b0;
+        delay_data[x] <= 1'b0;
+        delay_guard[x] <= 1'b0;
+        count_data[x] <= 1'b0;
+        count_guard[x] <= 1'b0;
       end else begin
-        item_data[x] <= pop[x] && !earlier[x] && !guard_slot && !closed;
-        item_guard[x] <= pop[x] && !earlier[x] && guard_slot;
+        item_data[x] <= pop[x] && data[x];
+        item_guard[x] <= pop[x] && guard_photon[x];
+        delay_data[x] <= item_data[x];
+        delay_guard[x] <= item_guard[x];
+        count_data[x] <= delay_data[x];
+        count_guard[x] <= delay_guard[x];
       end
     end
 
@@ -184,6 +218,12 @@ module symbol_accumulator #(
       item_second_half[x] <= head_item[x][23];
       item_weight[x] <= head_item[x][19:4];
       item_channel[x] <= head_item[x][3:0];
+      delay_slot[x] <= item_slot[x];
+      delay_second_half[x] <= item_second_half[x];
+      delay_channel[x] <= item_channel[x];
+      count_slot[x] <= delay_slot[x];
+      count_second_half[x] <= delay_second_half[x];
+      count_channel[x] <= delay_channel[x];
     end
   end
 
@@ -195,19 +235,20 @@ module symbol_accumulator #(
       item_late <= {1'b0, pop[0] && late[0]} + {1'b0, pop[1] && late[1]};
   end
 
-  // Metrics and guard counts restart in the cycle after a close, when no data photon can be in
-  // the add stage. Slot counts, errors and totals are cleared only once the decision has read
-  // them, three cycles after the close and before the first photon of the next symbol lands.
-  // A clear reaches all of them through started, a cycle later, which keeps it off the adders.
-  assign base_zero = fresh || !started;
-  assign clear_counts = counts_taken || (!started && !counts_held);
+  // restarts after a close at L
+  // The metrics are final in their registers at L + 1 and restart there. The channel counts run
+  // two stages behind the metrics, so they take the last photon of the symbol at L + 2 and the
+  // first of the next at L + 3, the cycle in which the decision reads them.
+  assign idle = !started && since_close == 3'd0;
+  assign clear_metrics = since_close[0] || !started;
+  assign clear_counts = since_close[2] || idle;
 
   // slot metrics
   // Two items touch at most two slots, so two shared adders serve all sixteen; the first also
   // takes the second item's weight when both land in one slot.
   assign same_slot = item_data[1] && item_slot[0] == item_slot[1];
-  assign read_a = base_zero ? 16'd0 : metric[item_slot[0]];
-  assign read_b = base_zero ? 16'd0 : metric[item_slot[1]];
+  assign read_a = clear_metrics ? 16'd0 : metrics[16*item_slot[0] +: 16];
+  assign read_b = clear_metrics ? 16'd0 : metrics[16*item_slot[1] +: 16];
   assign sum_a = {2'd0, read_a} + {2'd0, item_weight[0]} + (same_slot ? {2'd0, item_weight[1]} : 18'd0);
   assign sum_b = {1'b0, read_b} + {1'b0, item_weight[1]};
   assign new_a = sum_a[17:16] != 2'd0 ? 16'hFFFF : sum_a[15:0];
@@ -216,15 +257,15 @@ module symbol_accumulator #(
   for (genvar s = 0; s < 16; s++) begin : g_metric
     always_comb begin
       if (item_data[0] && item_slot[0] == 4'(s))
-        metrics[16*s +: 16] = new_a;
+        metric_next[s] = new_a;
       else if (item_data[1] && item_slot[1] == 4'(s))
-        metrics[16*s +: 16] = new_b;
+        metric_next[s] = new_b;
       else
-        metrics[16*s +: 16] = base_zero ? 16'd0 : metric[s];
+        metric_next[s] = clear_metrics ? 16'd0 : metrics[16*s +: 16];
     end
 
     always_ff @(posedge clk)
-      metric[s] <= metrics[16*s +: 16];
+      metrics[16*s +: 16] <= metric_next[s];
   end
 
   // per-channel counts
@@ -244,25 +285,24 @@ module symbol_accumulator #(
     logic [3:0]        count_next;
     logic signed [4:0] error_next;
 
-    assign data_hit = item_data[X] && item_channel[X] == 4'(c);
-    assign guard_hit = item_guard[X] && item_channel[X] == 4'(c);
+    assign data_hit = count_data[X] && count_channel[X] == 4'(c);
+    assign guard_hit = count_guard[X] && count_channel[X] == 4'(c);
 
     assign total_base = clear_counts ? 8'd0 : totals[8*c +: 8];
-    assign guard_base = base_zero ? 8'd0 : guard[c];
-    assign guard_counts[8*c +: 8] = (guard_hit && guard_base != 8'hFF) ? guard_base + 8'd1 : guard_base;
+    assign guard_base = clear_counts ? 8'd0 : guard_counts[8*c +: 8];
 
     always_ff @(posedge clk) begin
       totals[8*c +: 8] <= (data_hit && total_base != 8'hFF) ? total_base + 8'd1 : total_base;
-      guard[c] <= guard_counts[8*c +: 8];
+      guard_counts[8*c +: 8] <= (guard_hit && guard_base != 8'hFF) ? guard_base + 8'd1 : guard_base;
     end
 
     // photon count saturates at 15, the early/late sum at -16 and 15
-    assign count_base = clear_counts ? 4'd0 : count[item_slot[X]];
-    assign error_base = clear_counts ? 5'sd0 : error[item_slot[X]];
+    assign count_base = clear_counts ? 4'd0 : count[count_slot[X]];
+    assign error_base = clear_counts ? 5'sd0 : error[count_slot[X]];
     assign count_next = count_base == 4'd15 ? count_base : count_base + 4'd1;
 
     always_comb begin
-      if (item_second_half[X])
+      if (count_second_half[X])
         error_next = error_base == 5'sd15 ? error_base : error_base + 5'sd1;
       else
         error_next = error_base == -5'sd16 ? error_base : error_base - 5'sd1;
@@ -271,7 +311,7 @@ module symbol_accumulator #(
     for (genvar s = 0; s < 16; s++) begin : g_slot
       logic hit;
 
-      assign hit = data_hit && item_slot[X] == 4'(s);
+      assign hit = data_hit && count_slot[X] == 4'(s);
 
       always_ff @(posedge clk) begin
         if (hit) begin
@@ -288,7 +328,11 @@ module symbol_accumulator #(
     end
   end
 
-  assign busy = started || item_data[0] || item_data[1] || item_guard[0] || item_guard[1] ||
-                item_late != 2'd0;
+  always_comb begin
+    busy = started || since_close != 3'd0 || item_late != 2'd0;
+    for (int x = 0; x < 2; x++)
+      busy = busy || item_data[x] || item_guard[x] || delay_data[x] || delay_guard[x] ||
+             count_data[x] || count_guard[x];
+  end
 
 endmodule

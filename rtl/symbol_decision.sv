@@ -9,9 +9,7 @@ module symbol_decision #(
     input  logic [64*CHANNELS-1:0] slot_counts,
     input  logic [80*CHANNELS-1:0] slot_errors,
     input  logic [8*CHANNELS-1:0]  totals,
-    output logic                   free,
-    output logic                   counts_held,
-    output logic                   counts_taken,
+    output logic                   queue_room,
     output logic                   symbol_valid,
     output logic [255:0]           symbol_metrics,
     input  logic                   symbol_ready,
@@ -23,8 +21,7 @@ module symbol_decision #(
     output logic                   busy
 );
 
-  logic                  snapshot_valid;
-  logic [7:0]            guard_snapshot [CHANNELS];
+  logic                  final_valid;
 
   logic [15:0]           group_metric [4];
   logic [1:0]            group_slot [4];
@@ -43,31 +40,46 @@ module symbol_decision #(
   logic [8:0]            select_background [CHANNELS];
   logic [4:0]            select_error [CHANNELS];
 
-  // snapshot
-  // While free, the snapshot follows the accumulator's updated values, so the close only marks it.
-  assign free = !snapshot_valid && !group_valid && !symbol_valid;
-  assign counts_held = snapshot_valid || group_valid;
-  assign counts_taken = decided_valid;
+  logic [255:0]          queue_entry [8];
+  logic [2:0]            queue_write;
+  logic [2:0]            queue_read;
+  logic [3:0]            queue_count;
+  logic                  queue_push;
+  logic                  queue_pop;
+
+  // The metrics are final in the accumulator's registers in the cycle after the close, and stay
+  // there for that cycle only, so the argmax and the output queue both take them then.
+  always_ff @(posedge clk) begin
+    if (clear)
+      final_valid <= 1'b0;
+    else
+      final_valid <= close;
+  end
+
+  // output queue
+  // A close needs a free entry, which leaves room for its push in the next cycle because closes
+  // are at least four cycles apart.
+  assign queue_push = final_valid;
+  assign queue_pop = symbol_valid && symbol_ready;
+  assign queue_room = queue_count + 4'(final_valid) < 4'd8;
+  assign symbol_valid = queue_count != 0;
+  assign symbol_metrics = queue_entry[queue_read];
 
   always_ff @(posedge clk) begin
-    if (free) begin
-      symbol_metrics <= metrics;
-      for (int c = 0; c < CHANNELS; c++)
-        guard_snapshot[c] <= guard_counts[8*c +: 8];
+    if (clear) begin
+      queue_write <= '0;
+      queue_read <= '0;
+      queue_count <= '0;
+    end else begin
+      queue_write <= queue_write + 3'(queue_push);
+      queue_read <= queue_read + 3'(queue_pop);
+      queue_count <= queue_count + 4'(queue_push) - 4'(queue_pop);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (clear) begin
-      snapshot_valid <= 1'b0;
-      symbol_valid <= 1'b0;
-    end else begin
-      snapshot_valid <= close;
-      if (close)
-        symbol_valid <= 1'b1;
-      else if (symbol_ready)
-        symbol_valid <= 1'b0;
-    end
+    if (queue_push)
+      queue_entry[queue_write] <= metrics;
   end
 
   // argmax within groups of four
@@ -80,7 +92,7 @@ module symbol_decision #(
     logic        high_pair;
 
     for (genvar k = 0; k < 4; k++) begin : g_slot
-      assign metric[k] = symbol_metrics[16*(4*g+k) +: 16];
+      assign metric[k] = metrics[16*(4*g+k) +: 16];
     end
 
     assign high_low = metric[1] > metric[0];
@@ -116,7 +128,7 @@ module symbol_decision #(
       select_valid <= 1'b0;
       result_valid <= 1'b0;
     end else begin
-      group_valid <= snapshot_valid;
+      group_valid <= final_valid;
       decided_valid <= group_valid;
       select_valid <= decided_valid;
       result_valid <= select_valid;
@@ -124,7 +136,8 @@ module symbol_decision #(
   end
 
   // per-channel select
-  // The counts are read from the accumulator, which holds them until this cycle.
+  // The accumulator holds the counts of the closed symbol until the decided slot is known and
+  // restarts them in the same cycle.
   for (genvar c = 0; c < CHANNELS; c++) begin : g_select
     logic [3:0] count [16];
     logic [4:0] error [16];
@@ -137,7 +150,7 @@ module symbol_decision #(
     always_ff @(posedge clk) begin
       select_s_count[c] <= erasure ? 4'd0 : count[decided_slot];
       select_error[c] <= erasure ? 5'd0 : error[decided_slot];
-      select_background[c] <= {1'b0, totals[8*c +: 8]} + {1'b0, guard_snapshot[c]};
+      select_background[c] <= {1'b0, totals[8*c +: 8]} + {1'b0, guard_counts[8*c +: 8]};
     end
 
     // result registers toward the channels
@@ -154,7 +167,7 @@ module symbol_decision #(
     result_decided <= select_decided;
   end
 
-  assign busy = snapshot_valid || group_valid || decided_valid || select_valid || result_valid ||
+  assign busy = final_valid || group_valid || decided_valid || select_valid || result_valid ||
                 symbol_valid;
 
 endmodule
