@@ -13,7 +13,7 @@ Some results depend on cycle timing that the specification leaves free, so the b
 * the link stream is aligned with the model's at the first symbol that is not all zero, because the number of leading empty symbols depends on when the first bound arrives;
 * with static delays and weights every later symbol is compared exactly, beat by beat, up to the last symbol the model fixes;
 * while the link is stalled, a symbol must equal the model's or be all zero, zeros standing only in the places of dropped symbols, and their count must equal ``SYMBOLS_DROPPED``;
-* with tracking or adaptation on, which items a delay or weight update reaches first depends on timing, so decisions are compared where the model marks them robust and the registers within a stated tolerance.
+* with tracking or adaptation on, which items a delay or weight update reaches first depends on timing. The ``adapt`` stimulus therefore places every photon where its slot and its half of the slot hold for any delay of the last 40 symbols, so the decisions, the early/late errors and the loop state follow exactly. ``PHASE``, ``INTEGRATOR`` and ``DELAY`` are read exactly while no symbol is decided, and otherwise within the values they take between the last symbol surely closed and the last one that can have closed. ``WEIGHT`` is read within the values that the window alignment and the load time allow.
 
 Runs
 ----
@@ -22,16 +22,16 @@ Runs
 run                purpose
 =================  ===========================================================================
 ``workload``       sustained load above one event a core cycle over all channels for at least 20,000 cycles, bursts, a different delay per channel; prints ``FIGURE sustained_events_per_kcycle`` and gives the activity for power
-``sparse``         sparse photons, one channel quiet for long stretches, one dark from reset
-``burst``          every channel at one event a tagger cycle
+``sparse``         sparse photons, one channel quiet for long stretches, one dark from reset, ``FLAG_MASK`` on every channel against events carrying each flag bit, reset values and read-back of every channel's registers
+``burst``          every channel at one event a tagger cycle, with the complementary ``FLAG_MASK`` values
 ``reset_core``     core reset alone in mid-traffic at its minimum length, APB access in the first cycle after it
 ``reset_tag``      tagger reset alone in mid-traffic, at several phases of a FIFO transfer
 ``reset_apb``      APB reset alone, including in the middle of an access
 ``reset_all``      all resets together at their minimum lengths
-``disable``        a channel disabled and enabled again in mid-traffic; every channel disabled
+``disable``        a channel disabled and enabled again in mid-traffic; every channel disabled, then a restart without markers in which channel 7 comes back last with the largest delay and must hold the merge back
 ``link``           random ``dec_ready``, then a decoder stall that drops symbols
-``wraps``          tags that wrap the 26-bit range in mid-stream
-``adapt``          delay tracking and weight adaptation, a shuttered window and recovery
+``wraps``          tags that wrap the 26-bit range in mid-stream; after each tagger reset one channel (3, 5, 1) starts well behind the others and must hold the merge back
+``adapt``          delay tracking and weight adaptation on every channel, with each channel's delay normalized from both ends of the symbol, errors of both signs in every slot, a shuttered window, coarse delays written while tracking, and recovery
 =================  ===========================================================================
 
 Assertions in the RTL

@@ -436,6 +436,14 @@ def first_event(case, clock, ch=0):
     return {ch: clock.first_tag}
 
 
+# pixel flags: every bit alone, none, or all
+ALTERNATE_MASKS = (0x2A, 0x15)
+
+
+def single_flags(ch, rng):
+    return rng.choice((0, 0, 0x01, 0x02, 0x04, 0x08, 0x10, 0x20, 0x3F))
+
+
 # runs
 
 
@@ -505,7 +513,7 @@ def case_sparse():
     for addr, value in ((ID, ID_VALUE), (GRID_PHASE, 0), (TAG_TIMING, 0x00100320), (LOOP, 0x24), (WINDOW, 0x400),
                         (SYMBOL, 0), (SYMBOLS_DROPPED, 0), (ITEMS_LATE, 0), (LINK_STATUS, 0)):
         case.read(addr, value)
-    for ch in (0, 7):
+    for ch in range(CHANNELS):
         for offset, value in ((CONTROL, 0), (COARSE_DELAY, 0), (DELAY, 0), (WEIGHT, 0x1000), (PHASE, 0),
                               (INTEGRATOR, 0), (DESKEW_DROPS, 0), (STATUS, 0)):
             case.read(channel_reg(ch, offset), value)
@@ -552,8 +560,12 @@ def case_sparse():
     setup.coarse = [(2, 0), (0, 100), (1, 0), (4, 10), (0, 319), (3, 3), (0, 0), (6, 200)]
     setup.weights = [5000, 7000, 11, 30000, 4096, 65535, 1234, 999]
     setup.enable[6] = False
-    setup.mask = [0x20, 0x01, 0, 0, 0, 0, 0, 0]
+    setup.mask = [ALTERNATE_MASKS[ch % 2] for ch in range(CHANNELS)]
     configure(case, setup)
+    for ch in range(CHANNELS):
+        case.read(channel_reg(ch, CONTROL), setup.control(ch) if setup.enable[ch] else 0)
+        case.read(channel_reg(ch, COARSE_DELAY), coarse_value(*setup.coarse[ch]))
+        case.read(channel_reg(ch, WEIGHT), setup.weights[ch])
 
     # tagger time set close to the wrap; a masked event and a disabled channel's event come first and must not set it
     start = tag_cycle_at(case.t + 1000.0)
@@ -572,14 +584,7 @@ def case_sparse():
             return True
         return cycle <= start + 1
 
-    def flag_choice(ch, r):
-        if ch == 1:
-            return r.choice((0, 0x01, 0x02, 0x3E))
-        if ch == 0:
-            return r.choice((0, 0x1F, 0x20))
-        return r.choice((0, 0, 0x3F))
-
-    traffic(case, clock, setup, start, end, [0.012] * CHANNELS, state, skip, flag_choice)
+    traffic(case, clock, setup, start, end, [0.012] * CHANNELS, state, skip, single_flags)
 
     # the clamp: an event out of order and one older than the latency bound, both right after another event
     n = start + 3000
@@ -621,6 +626,7 @@ def case_burst():
     setup.grid_phase = 64
     setup.coarse = [(0, 0), (2, 100), (1, 300), (4, 0), (0, 160), (3, 33), (5, 5), (1, 1)]
     setup.weights = [4096, 8191, 2048, 1, 65535, 600, 12000, 3333]
+    setup.mask = [ALTERNATE_MASKS[1 - ch % 2] for ch in range(CHANNELS)]
     configure(case, setup)
     start = tag_cycle_at(case.t + 1000.0)
     clock = TaggerClock(start, 20_000_000)
@@ -637,7 +643,9 @@ def case_burst():
     for ch in range(CHANNELS):
         cycles = [c for c in range(start + 1, end)
                   if any(a <= c < b for a, b in spans[ch]) or case.rng.random() < 0.03]
-        random_tags(case, clock, ch, cycles, setup.latency, state)
+        for event in random_tags(case, clock, ch, cycles, setup.latency, state):
+            if not any(a <= event.cycle < b for a, b in spans[ch]):
+                event.data |= single_flags(ch, case.rng) << 26
     words = case.run_tagger(end + 3000)
     photons = static_photons(case, words, setup, (0, end + 3000))
     add_segment(case, photons, leading_from=first_bound(words, setup, (0, end + 3000)), tail=8)
@@ -655,6 +663,10 @@ def case_wraps():
     setup.coarse = [(1, 0), (0, 64), (2, 256), (0, 319), (3, 1), (1, 63), (0, 0), (2, 128)]
     setup.weights = [4096, 5000, 6000, 7000, 8000, 9000, 10000, 11000]
     phases = [(0, lm.WRAP - 20000), (64, lm.WRAP - 23571), (319, lm.WRAP - 17777), (191, lm.WRAP - 19999)]
+    # after each tagger reset one channel, given the largest delay, sends its first event well after the
+    # others; the long quiet time keeps markers away until then, so it must hold the merge back
+    late_channels = [None, 3, 5, 1]
+    late_coarse = (40, 0)
     segments = []
     for index, (grid_phase, first_tag) in enumerate(phases):
         case.next_segment()
@@ -663,11 +675,21 @@ def case_wraps():
             configure(case, setup)
         else:
             case.write(GRID_PHASE, grid_phase)
-        start = tag_cycle_at(case.t + 1000.0)
+        start = tag_cycle_at(case.t + (1000.0 if index == 0 else 100.0))
         clock = TaggerClock(start, first_tag)
         state = first_event(case, clock, index)
         end = start + 900
-        traffic(case, clock, setup, start + 1, end, [0.05] * CHANNELS, state)
+        late = late_channels[index]
+        first_late = start + 100
+
+        def skip(ch, cycle):
+            return ch == late and cycle < first_late
+
+        traffic(case, clock, setup, start + 1, end, [0.05] * CHANNELS, state, skip)
+        if late is not None:
+            case.event(first_late, late, clock.time(first_late) - 200)
+            for ev in [e for e in case.events if e.channel == late and first_late < e.cycle <= first_late + 8]:
+                case.events.remove(ev)
 
         # tags a little ahead of the tagger time across the wrap, which belong to the next wrap
         wrap_cycle = start + 1 + (lm.WRAP - first_tag) // lm.TAGGER_UNITS
@@ -684,26 +706,46 @@ def case_wraps():
         case.events.sort(key=lambda e: (e.cycle, e.channel))
         seg_cycles = (start - 5, end + 400)
         case.notes.append(f"wrap at cycle {wrap_cycle}")
-        case.wait(tag_edge(wrap_cycle) + 3000.0)
+        drain = 3000.0 + setup.quiet * 10.0 + max(setup.delay(ch) for ch in range(CHANNELS)) / 8.0
+        case.wait(tag_edge(wrap_cycle) + drain)
         t = case.t
         case.check_range(SYMBOL, lm.symbol_field(low_floor(clock, setup, t) - 2 * lm.UNITS),
                          lm.symbol_field(low_ceiling(clock, setup, t + APB_BUDGET)), 0, 22, modular=True)
-        case.wait(tag_edge(end) + 3000.0)
-        case.complete(3000.0)
-        segments.append((seg_cycles, grid_phase))
+        case.wait(tag_edge(end) + drain)
+        case.complete(drain)
+        segments.append((seg_cycles, setup.grid_phase, list(setup.coarse), late, first_late))
         if index + 1 < len(phases):
             t_assert = case.t
             case.reset(TAG, 0)
-            case.wait(t_assert + 100.0)
+            case.conditions.time_reset.append((tag_cycle_at(t_assert), True))
+            if index == 0:
+                setup.quiet = 255
+                case.write(TAG_TIMING, setup.latency | (setup.quiet << 16))
+                case.timing_seen(case.t, setup.latency, setup.quiet)
+            if late is not None:
+                setup.coarse[late] = segments[0][2][late]
+                case.write(channel_reg(late, COARSE_DELAY), coarse_value(*setup.coarse[late]))
+            late = late_channels[index + 1]
+            setup.coarse[late] = late_coarse
+            case.write(channel_reg(late, COARSE_DELAY), coarse_value(*setup.coarse[late]))
+            case.wait(max(case.t, t_assert + 100.0))
             case.reset(TAG, 1)
-            case.conditions.time_reset += [(tag_cycle_at(t_assert), True), (tag_cycle_at(case.t + 40.0), False)]
-            case.wait(case.t + 500.0)
+            case.conditions.time_reset.append((tag_cycle_at(case.t + 40.0), False))
 
     words = case.run_tagger(tag_cycle_at(case.t) + 10)
-    for seg_cycles, grid_phase in segments:
+    for seg_cycles, grid_phase, coarse, late, first_late in segments:
         setup.grid_phase = grid_phase
+        setup.coarse = coarse
         photons = static_photons(case, words, setup, seg_cycles)
         add_segment(case, photons, leading_from=first_bound(words, setup, seg_cycles), tail=4)
+        if late is None:
+            continue
+        late_position = min(w.position(grid_phase) for w in words[late] if seg_cycles[0] <= w.cycle) - setup.delay(late)
+        ahead = min(max(w.position(grid_phase) - setup.delay(ch) for w in words[ch]
+                        if seg_cycles[0] <= w.cycle < first_late - 20) for ch in range(CHANNELS) if ch != late)
+        if ahead - late_position < 4 * lm.UNITS:
+            raise ValueError(f"wraps: ch{late}'s first event is not behind the others: {ahead} {late_position}")
+        case.notes.append(f"ch{late} starts {(ahead - late_position) // lm.UNITS} symbols behind")
     check_counters(case)
     case.end()
     return case
@@ -1006,16 +1048,37 @@ def case_disable():
     case.idle(False)
     case.next_segment()
     segment0_cycles = (0, tag_cycle_at(t_off))
+
+    # the restart runs without markers, so that ch7, back with the largest delay and its first event
+    # well after the others, must hold the merge back until that event
+    restart_setup = Setup()
+    restart_setup.__dict__.update({key: list(v) if isinstance(v, list) else v for key, v in late_setup.__dict__.items()})
+    restart_setup.quiet = 0
+    restart_setup.coarse[7] = (160, 0)
+    case.write(TAG_TIMING, restart_setup.latency)
+    case.timing_seen(case.t, restart_setup.latency, 0)
+    case.write(channel_reg(7, COARSE_DELAY), coarse_value(*restart_setup.coarse[7]))
     order = [5] + [ch for ch in range(CHANNELS) if ch not in (2, 5)] + [2]
     for ch in order:
         case.wait(case.t)
         case.enable_seen(ch, case.t - 60.0, True)
-        case.write(channel_reg(ch, CONTROL), late_setup.control(ch))
+        case.write(channel_reg(ch, CONTROL), restart_setup.control(ch))
     restart = tag_cycle_at(case.t + 1000.0)
     end = restart + 1200
-    traffic(case, clock, late_setup, restart, end, [0.04] * CHANNELS, state)
-    case.wait(tag_edge(end) + drain)
-    case.complete(drain)
+    first_late = restart + 150
+    traffic(case, clock, restart_setup, restart, end, [0.04] * CHANNELS, state,
+            skip=lambda ch, cycle: ch == 7 and cycle < first_late)
+    case.event(first_late, 7, clock.time(first_late) - 200)
+    for ev in [e for e in case.events if e.channel == 7 and first_late < e.cycle <= first_late + 8]:
+        case.events.remove(ev)
+
+    # markers again once the last event is in, so that the last symbols close
+    case.wait(tag_edge(end) + 200.0)
+    case.write(TAG_TIMING, setup.latency | (setup.quiet << 16))
+    case.timing_seen(case.t, setup.latency, setup.quiet)
+    restart_drain = 4000.0 + restart_setup.delay(7) / 8.0
+    case.wait(tag_edge(end) + restart_drain)
+    case.complete(restart_drain)
 
     # classify ch2's events around each flush
     case.events.sort(key=lambda e: (e.cycle, e.channel))
@@ -1043,8 +1106,15 @@ def case_disable():
                               first_setup_status, flushes={ch: [tag_cycle_at(t_d5)] for ch in range(CHANNELS)})
     add_segment(case, photons, leading_from=first_bound(words, setup, segment0_cycles), tail=4)
     cycles = (segment0_cycles[1] + 1, end + 600)
-    add_segment(case, static_photons(case, words, late_setup, cycles),
-                leading_from=first_bound(words, late_setup, cycles), tail=4)
+    add_segment(case, static_photons(case, words, restart_setup, cycles),
+                leading_from=first_bound(words, restart_setup, cycles), tail=4)
+    late_position = min(w.position(setup.grid_phase) for w in words[7] if w.cycle > segment0_cycles[1])
+    late_position -= restart_setup.delay(7)
+    ahead = min(max(w.position(setup.grid_phase) - restart_setup.delay(ch) for w in words[ch]
+                    if segment0_cycles[1] < w.cycle < first_late - 20) for ch in range(CHANNELS) if ch != 7)
+    if ahead - late_position < 4 * lm.UNITS:
+        raise ValueError("disable: ch7's first event after the restart is not behind the others")
+    case.notes.append(f"ch7 starts {(ahead - late_position) // lm.UNITS} symbols behind the others")
     case.notes.append(f"{len(late_events)} late events")
     check_counters(case, late=len(late_events))
     # a write clears only its own counter
@@ -1119,74 +1189,129 @@ def case_adapt():
     setup.kp, setup.ki = 6, 1
     setup.window = 256
     setup.latency = 1200
-    setup.coarse = [(1, 40), (2, 319), (0, 200), (1, 160), (2, 80), (1, 100), (1, 0), (0, 300)]
     setup.track = [True] * CHANNELS
     setup.adapt = [True] * CHANNELS
-    offsets = [0, 2, 0, 0, 0, 3, -4, 0]
+    # coarse units near 319 on the rising channels and near 0 on the others, swapped for the last phase,
+    # so that every channel's delay is normalized from u >= 320 and from u < 0
+    rising = (0, 2, 5, 7)
+    setup.coarse = [(1, 318), (2, 1), (0, 319), (0, 2), (3, 0), (1, 317), (1, 1), (0, 318)]
+    swapped = [(2, 2), (1, 318), (1, 1), (0, 317), (2, 319), (2, 3), (0, 318), (1, 0)]
     configure(case, setup)
 
-    # photon plan over 32 symbols: signal photons in the symbol's data slot at sixteenths 6 and 9
-    # (balanced, so a centred channel's error is zero), background in guard slots, where it is
-    # never decided; ch2's background lies in data slots of symbols with a stronger signal
-    def plan(ch, k):
-        pair = {0: 0, 5: 0, 1: 1, 3: 2, 6: 2}
-        signal = 2 if pair.get(ch) == k % 8 else 0
-        if ch == 4 and k % 8 == 3:
-            signal = 1
-        if ch == 7 and k % 32 == 3:
-            signal = 1
-        guard = {0: (5,), 3: (6, 14), 4: (7, 15), 5: (9,), 6: (11,)}.get(ch, ())
-        background = sum(1 for g in guard if k % 16 == g)
-        if ch == 7:
-            background = 1 if k % 32 != 3 and k % 32 < 20 else 0
-        data_background = 1 if ch == 2 and k % 8 == 0 else 0
-        return signal, background, data_background
-
-    assert sum(plan(7, k)[1] for k in range(32)) == 19 * sum(plan(7, k)[0] for k in range(32))
-    phase_a, phase_b, phase_c = 1000, 700, 600
+    phase_a, phase_b, phase_c = 1000, 1000, 1000
     total = phase_a + phase_b + phase_c
-    read_a, read_b, read_c = 900, phase_a + 690, phase_a + phase_b + 500
-
-    start = tag_cycle_at(case.t + 1000.0)
+    resume = phase_a + phase_b
     base_symbol = 40_000
-    physical = [lm.delay_units(*setup.coarse[ch]) + offsets[ch] for ch in range(CHANNELS)]
-    moved = {6: (2, 0)}                           # a coarse delay written in the shutter, with the path moved alike
-    true_positions = [[] for _ in range(CHANNELS)]
-    signal_slots = []
-    for k in range(total):
-        shutter = phase_a <= k < phase_a + phase_b
-        data = rng.randrange(16)
-        if shutter:
-            signal_slots.append(None)
-            continue
-        number = base_symbol + k
-        guards = [16, 17, 18, 19]
-        rng.shuffle(guards)
-        any_signal = False
-        for ch in range(CHANNELS):
-            signal, background, data_background = plan(ch, k)
-            any_signal |= signal > 0
-            for sixteenth in {2: (6, 9), 1: (8,), 0: ()}[signal]:
-                true_positions[ch].append(number * lm.UNITS + data * 16 + sixteenth)
-            for _ in range(background):
-                true_positions[ch].append(number * lm.UNITS + guards[rng.randrange(4)] * 16 + rng.randint(6, 9))
-            if data_background:
-                other = rng.choice([slot for slot in range(16) if slot != data])
-                true_positions[ch].append(number * lm.UNITS + other * 16 + rng.randint(6, 9))
-        signal_slots.append(data if any_signal else None)
-    for ch in range(CHANNELS):
-        true_positions[ch].sort()
 
-    # the events: tag = true position + the path's delay + the grid phase
-    first_linear = min(true_positions[ch][0] + physical[ch] + setup.grid_phase for ch in range(CHANNELS))
+    def target(ch, k):
+        sign = 1 if ch in rising else -1
+        if k < phase_a:
+            return sign * (4 if k < phase_a // 2 else 2)
+        return -sign * 4
+
+    # the read side may move an item with the delay of any update of the last 40 symbols, so every
+    # photon is placed where its slot and its half of the slot hold for each of those fines
+    lookback = 40
+    guard_every = [16, 8, 32, 4, 12, 20, 6, 10]
+    trackers = [lm.Tracker() for _ in range(CHANNELS)]
+    fines = [[0] for _ in range(CHANNELS)]
+    raw = [[] for _ in range(CHANNELS)]
+    placed = [[] for _ in range(CHANNELS)]
+    results = []
+    signal_slots = []
+    errors_seen = {}
+
+    def place(ch, k, low, high, delay):
+        recent = fines[ch][-lookback:]
+        first, last = low + max(recent), high + min(recent)
+        if first > last:
+            raise ValueError(f"adapt: channel {ch} fine moves too fast at symbol {k}")
+        r = rng.randint(first, last)
+        number = base_symbol + k
+        raw[ch].append(number * lm.UNITS + r + delay)
+        placed[ch].append((number * lm.UNITS + r - fines[ch][-1], k))
+
+    for k in range(total):
+        if phase_a <= k < resume:
+            signal_slots.append(None)
+            results.append([(0, 0, 0, 0)] * CHANNELS)
+            for ch in range(CHANNELS):
+                fines[ch].append(fines[ch][-1])
+            continue
+        data = rng.randrange(16)
+        signal_slots.append(data)
+        row = []
+        for ch in range(CHANNELS):
+            delay = lm.delay_units(*(setup.coarse[ch] if k < resume else swapped[ch]))
+            s_count = b_count = error = 0
+            if ch % 4 == k % 4:
+                # fewer photons in the last phase move 19 S down an octave against B
+                count = rng.choice((1, 2, 2, 3) if k < phase_a else (1, 1, 2))
+                gap = target(ch, k) - fines[ch][-1]
+                if gap >= 2:
+                    late = count
+                elif gap <= -2:
+                    late = 0
+                else:
+                    late = count // 2 + (rng.randrange(2) if count % 2 else 0)
+                for n in range(count):
+                    if n < late:
+                        place(ch, k, data * 16 + 9, data * 16 + 14, delay)
+                    else:
+                        place(ch, k, data * 16 + 1, data * 16 + 6, delay)
+                s_count, error = count, 2 * late - count
+                errors_seen.setdefault((ch, data, error < 0), 0)
+                errors_seen[(ch, data, error < 0)] += 1
+                # data background only far from the shutter, where no weight can outweigh the signal
+                settled = 2 * setup.window + 200
+                quiet_weights = settled <= k < phase_a - 100 or k >= resume + settled
+                if ch in (2, 5) and count >= 2 and k % 12 == ch % 4 and quiet_weights:
+                    other = rng.choice([slot for slot in range(16) if slot != data])
+                    place(ch, k, other * 16 + 1, other * 16 + 14, delay)
+                    b_count += 1
+            if k % guard_every[ch] == (3 * ch) % guard_every[ch]:
+                place(ch, k, lm.DATA_UNITS + 2, lm.UNITS - 3, delay)
+                b_count += 1
+            row.append((1, s_count, b_count, error))
+            trackers[ch].update(error, setup.kp, setup.ki)
+            fines[ch].append(trackers[ch].fine)
+        results.append(row)
+    for ch in range(CHANNELS):
+        missing = [(slot, negative) for slot in range(16) for negative in (False, True)
+                   if (ch, slot, negative) not in errors_seen]
+        if missing:
+            raise ValueError(f"adapt: channel {ch} has no error of each sign in each slot: {missing}")
+        sums = {(setup.coarse[ch] if k < resume else swapped[ch])[1] + fines[ch][k] for k in range(total)
+                if signal_slots[k] is not None}
+        if min(sums) >= 0 or max(sums) < lm.UNITS:
+            raise ValueError(f"adapt: channel {ch} does not take its delay across both ends of the symbol")
+        raw[ch].sort()
+
+    # the loop model gives the same results for every lag up to the lookback
+    for lag in (1, 2, 5, 12, 25, lookback):
+        model = lm.LoopModel(CHANNELS, {"window": setup.window, "weights": list(setup.weights),
+                                        "coarse": list(setup.coarse), "track": setup.track,
+                                        "adapt": setup.adapt, "kp": setup.kp, "ki": setup.ki}, lag=lag)
+        model.run(raw, base_symbol, base_symbol + total - 1,
+                  coarse_changes={base_symbol + resume: dict(enumerate(swapped))})
+        for k, step in enumerate(model.trace):
+            want = lm.ERASURE if signal_slots[k] is None else signal_slots[k]
+            if step["decision"] != want:
+                raise ValueError(f"adapt: with lag {lag} symbol {k} decides {step['decision']}, not {want}")
+            got = [r if r[0] else (0, 0, 0, 0) for r in step["results"]]
+            if got != results[k] or [p >> 12 for p in step["phases"]] != [f[k + 1] for f in fines]:
+                raise ValueError(f"adapt: with lag {lag} symbol {k} gives other results")
+    phases = [[0] + [step["phases"][ch] for step in model.trace] for ch in range(CHANNELS)]
+    integrators = [[0] + [step["integrators"][ch] for step in model.trace] for ch in range(CHANNELS)]
+
+    # the events: tag = raw position + the grid phase
+    start = tag_cycle_at(case.t + 1000.0)
+    first_linear = min(raw[ch][0] for ch in range(CHANNELS)) + setup.grid_phase
     clock = TaggerClock(start, first_linear)
-    shift_c = lm.delay_units(*moved[6]) - lm.delay_units(*setup.coarse[6])
     for ch in range(CHANNELS):
         floor = start
-        for position in true_positions[ch]:
-            linear = position + physical[ch] + setup.grid_phase
-            if ch == 6 and position >= (base_symbol + phase_a + phase_b) * lm.UNITS:
-                linear += shift_c
+        for position in raw[ch]:
+            linear = position + setup.grid_phase
             if linear == first_linear and floor == start:
                 cycle = start
             else:
@@ -1197,113 +1322,150 @@ def case_adapt():
             case.event(cycle, ch, linear)
             floor = cycle + 1
 
-    # symbol by symbol: decisions, results and the trackers
-    model = lm.LoopModel(CHANNELS, {"window": setup.window, "weights": list(setup.weights), "coarse": list(setup.coarse),
-                                    "track": setup.track, "adapt": setup.adapt, "kp": setup.kp, "ki": setup.ki})
-    resume = base_symbol + phase_a + phase_b
-    raw = [[p + physical[ch] + (shift_c if ch == 6 and p >= resume * lm.UNITS else 0) for p in true_positions[ch]]
-           for ch in range(CHANNELS)]
-    records = model.run(raw, base_symbol, base_symbol + total - 1, coarse_changes={resume: {6: moved[6]}})
-    trace = model.trace
-    fines = [[step["phases"][ch] >> 12 for step in trace] for ch in range(CHANNELS)]
-    counts = [[(r[1], r[2]) for r in step["results"]] for step in trace]
-    for k, (_, _, decision, _) in enumerate(records):
-        want = lm.ERASURE if signal_slots[k] is None else signal_slots[k]
-        if decision != want:
-            raise ValueError(f"adapt: the model decides {decision} in symbol {k}, not {want}")
-    for ch in range(CHANNELS):
-        for position in true_positions[ch]:
-            k = position // lm.UNITS - base_symbol
-            for fine in range(min(fines[ch][max(0, k - 4):k + 1]) - 2, max(fines[ch][max(0, k - 4):k + 1]) + 3):
-                moved_position = position + offsets[ch] - fine
-                if moved_position // 16 != position // 16:
-                    raise ValueError(f"adapt: photon of channel {ch} in symbol {k} is too close to a slot edge")
+    # the accumulator goes on closing empty symbols, whose results the estimators count
+    horizon = total + 400
+    results += [[(0, 0, 0, 0)] * CHANNELS] * (horizon - total)
+    for trace in fines + phases + integrators:
+        trace += [trace[-1]] * (horizon - total)
 
     words = case.run_tagger(start + total * 4 + 2000)
     max_leading = max(0, base_symbol - (first_bound(words, setup, (0, start + total * 4 + 2000)) - 160) // lm.UNITS) + 2
 
     # weights: the design loads each new weight within 600 core cycles, about 142 symbols
-    lag = 145
-    possible = [[set() for _ in range(total)] for _ in range(CHANNELS)]
-    steady = {}
+    weight_lag = 145
+    possible = [[set() for _ in range(horizon)] for _ in range(CHANNELS)]
+    alignments = []
     for leading in range(0, max_leading + 1):
+        changes = []
         for ch in range(CHANNELS):
             estimator = lm.Estimator(setup.window)
-            weight = setup.weights[ch]
-            changes = [(0, weight)]
+            steps = [(0, setup.weights[ch])]
             for _ in range(leading):
                 estimator.add(0, 0)
-            for k in range(total):
-                new = estimator.add(*counts[k][ch])
+            for k in range(horizon):
+                new = estimator.add(*results[k][ch][1:3])
                 if new is not None:
-                    changes.append((k + 1, new))
-            for k in range(total):
-                current = [w for at, w in changes if at <= k]
+                    steps.append((k + 1, new))
+            for k in range(horizon):
+                current = [w for at, w in steps if at <= k]
                 possible[ch][k].add(current[-1])
-                recent = [w for at, w in changes if k - lag <= at <= k]
+                recent = [w for at, w in steps if k - weight_lag <= at <= k]
                 if recent:
-                    older = [w for at, w in changes if at < k - lag]
+                    older = [w for at, w in steps if at < k - weight_lag]
                     possible[ch][k].update(recent)
                     possible[ch][k].add((older or [setup.weights[ch]])[-1])
-            for read in (read_a, read_b, read_c):
-                steady.setdefault((ch, read), set()).add([w for at, w in changes if at <= read - lag][-1])
+            changes.append(steps)
+        alignments.append(changes)
 
     photons = []
     for ch in range(CHANNELS):
-        for position in true_positions[ch]:
-            k = position // lm.UNITS - base_symbol
-            low, high = min(possible[ch][k]), max(possible[ch][k])
-            photons.append(lm.Photon(position, ch, low, high))
+        for position, k in placed[ch]:
+            photons.append(lm.Photon(position, ch, min(possible[ch][k]), max(possible[ch][k])))
     symbols = lm.accumulate(photons)
     run = lm.symbol_run(symbols)
-    # a decision is checked where it holds for every weight in the boxes
     for sym in run:
         k = sym.number - base_symbol
         want = signal_slots[k] if k < total else None
-        if want is not None and sym.decision is not None and sym.decision != want:
-            raise ValueError(f"adapt: symbol {k} decides {sym.decision}, not its signal slot {want}")
+        if want is not None and sym.decision != want:
+            raise ValueError(f"adapt: symbol {k} decides {sym.decision}, not its signal slot {want}: {sym.low} {sym.high}")
     ranged = [sym for sym in run if sym.low != sym.high]
-    recovered = [sym for sym in run if phase_a + phase_b <= sym.number - base_symbol < phase_a + phase_b + 20
-                 and signal_slots[sym.number - base_symbol] is not None]
-    assert all(sym.decision is not None for sym in recovered)
-    case.notes.append(f"{len(ranged)} symbols within weight bounds, {sum(s.decision is not None for s in ranged)} "
-                      "of them with a decision")
+    case.notes.append(f"{len(ranged)} symbols within weight bounds")
     case.segments.append({"records": run + [lm.Symbol(run[-1].number + 1 + j) for j in range(4)],
                           "max_leading": max_leading, "min_count": len(run) + 4, "flags": 0})
 
+    # symbols surely processed by a time, and symbols that may be processed by then
+    largest = max(lm.delay_units(*c) for c in setup.coarse + swapped)
+    smallest = max(min(lm.delay_units(*a), lm.delay_units(*b)) for a, b in zip(setup.coarse, swapped)) - 10
+    margin = (largest + 10 + setup.latency + setup.quiet * 80) / 8.0 + 1500.0
+
+    def done_by(t):
+        return min(horizon - 2, math.floor((t - tag_edge(start) - margin) / 40.0) - 1)
+
+    def possibly_by(t):
+        now = clock.time(tag_cycle_at(t) + 1)
+        return min(horizon - 2, (now - setup.grid_phase - smallest - lm.DATA_UNITS) // lm.UNITS - base_symbol)
+
     def symbol_time(k):
-        # the bench reads after the symbol has closed; the position reaches low a latency and the delays later
-        return tag_edge(start) + (k + 1) * 40.0 + (max(physical) + setup.latency + setup.quiet * 80) / 8.0 + 1500.0
+        return tag_edge(start) + (k + 2) * 40.0 + margin
 
-    def read_weights(k):
-        case.wait(symbol_time(k))
-        for ch in range(CHANNELS):
-            values = steady[(ch, k)]
-            if len(values) != 1:
-                raise ValueError(f"adapt: weight of channel {ch} at {k} depends on the window alignment")
-            case.read(channel_reg(ch, WEIGHT), values.pop())
+    coarse = list(setup.coarse)
+    waited = [case.t]
 
-    def read_loop(k, ch, coarse):
-        window = range(k - 150, k)
-        low, high = min(fines[ch][i] for i in window) - 2, max(fines[ch][i] for i in window) + 2
-        case.check_range(channel_reg(ch, PHASE), low * 4096, high * 4096 + 4095, 0, 24, is_signed=True)
-        delays = [lm.normalize_delay(*coarse, f) for f in range(low, high + 1)]
+    def settle(t):
+        case.wait(t)
+        waited[0] = case.t
+
+    def bounds():
+        return max(-1, done_by(waited[0])), possibly_by(case.t + APB_BUDGET)
+
+    def check(addr, values, width, is_signed=False):
+        mask = (1 << width) - 1
+        if len(values) == 1:
+            case.read(addr, min(values) & mask, mask)
+        else:
+            case.check_range(addr, min(values), max(values), 0, width, is_signed=is_signed)
+
+    def read_loop(ch):
+        first, last = bounds()
+        window = range(first + 1, last + 2)
+        check(channel_reg(ch, PHASE), {phases[ch][j] for j in window}, 24, True)
+        first, last = bounds()
+        window = range(first + 1, last + 2)
+        check(channel_reg(ch, INTEGRATOR), {integrators[ch][j] for j in window}, 20, True)
+        first, last = bounds()
+        delays = {lm.normalize_delay(*coarse[ch], fines[ch][j]) for j in range(first + 1, last + 2)}
         if len({ds for ds, _ in delays}) == 1:
-            case.check_range(channel_reg(ch, DELAY), min(du for _, du in delays), max(du for _, du in delays), 0, 9)
-            case.read(channel_reg(ch, DELAY), (delays[0][0] & 0x7FF) << 16, 0x7FF << 16)
-        case.notes.append(f"channel {ch} fine {low + 2}..{high - 2} before {k}")
+            check(channel_reg(ch, DELAY), {lm.delay_register(ds, du) for ds, du in delays}, 27)
+        else:
+            case.check_range(channel_reg(ch, DELAY), min(ds for ds, _ in delays), max(ds for ds, _ in delays),
+                             16, 11, is_signed=True)
 
-    read_weights(read_a)
-    case.wait(symbol_time(phase_a + 200))
-    for ch in (1, 5, 6):
-        read_loop(phase_a, ch, setup.coarse[ch])
-    case.write(channel_reg(6, COARSE_DELAY), coarse_value(*moved[6]))
-    read_loop(phase_a, 6, moved[6])
-    setup.coarse[6] = moved[6]
-    read_weights(read_b)
-    read_weights(read_c)
-    case.wait(symbol_time(total + 20))
+    def read_weight(ch):
+        first, last = bounds()
+        values = set()
+        for changes in alignments:
+            steps = changes[ch]
+            values.add([w for at, w in steps if at <= first - weight_lag][-1] if first >= weight_lag else setup.weights[ch])
+            values.update(w for at, w in steps if first - weight_lag < at <= last + 1 and at > 0)
+        check(channel_reg(ch, WEIGHT), values, 16)
+        return values
+
+    # in the first phase, while the loops move
+    settle(symbol_time(200))
+    for ch in range(CHANNELS):
+        read_loop(ch)
+    settle(symbol_time(600))
+    for ch in range(CHANNELS):
+        read_loop(ch)
+        read_weight(ch)
+
+    # in the shutter the loops hold still; each channel's coarse delay is then swapped, with its path alike
+    settle(symbol_time(phase_a + 100))
+    for ch in range(CHANNELS):
+        read_loop(ch)
+        case.write(channel_reg(ch, COARSE_DELAY), coarse_value(*swapped[ch]))
+        coarse[ch] = swapped[ch]
+        case.read(channel_reg(ch, DELAY), lm.delay_register(*lm.normalize_delay(*swapped[ch], fines[ch][phase_a])))
+    settle(max(case.t, symbol_time(phase_a + setup.window + weight_lag + 50)))
+    for ch in range(CHANNELS):
+        read_weight(ch)
+    first_back = min(e.cycle for e in case.events if e.word is not None and e.word.time - setup.grid_phase
+                     >= (base_symbol + resume) * lm.UNITS)
+    if case.t + 1000.0 > tag_edge(first_back):
+        raise ValueError("adapt: the coarse delays are written too late for the last phase")
+
+    # the last phase and its end
+    settle(symbol_time(resume + 400))
+    for ch in range(CHANNELS):
+        read_loop(ch)
+    settle(symbol_time(total + 20))
     case.complete(0)
+    settle(symbol_time(total + 110))
+    for ch in range(CHANNELS):
+        read_weight(ch)
+    for ch in range(CHANNELS):
+        read_loop(ch)
+    case.notes.append("final fines " + " ".join(str(f[-1]) for f in fines))
     check_counters(case)
     case.end()
     return case
