@@ -11,9 +11,10 @@ set sources {}
 foreach dir $::env(SYNTH_INCLUDES) { lappend sources -include $dir }
 read_rtl -top $::env(SYNTH_TOP) {*}$sources $::env(SYNTH_FILES)
 
-# logic is optimised across module borders, then grouped back into its modules, so that every cell name
-# begins with its instance path and the floorplan can find a unit's cells by name
-set_keep_hierarchy -all -across
+# every module keeps its borders, so that every cell name begins with its instance path and the floorplan finds
+# a unit's cells by name; optimising across the borders (-across) shared logic between channels and left it at
+# the top, where it fed the whole south band from one place
+set_keep_hierarchy -all
 
 # registers stay as the RTL names them, for the equivalence and rtl checks
 set_register_policy keep

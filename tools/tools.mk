@@ -10,8 +10,9 @@ THREADS ?= 8
 # synthesis: the script reads its inputs from the SYNTH_* variables of the environment
 SYNTHESIZE = $(SYNTH_TOOL) --run-record $(1).json tools/synth.tcl > $(1) 2>&1
 
-# place and route: $(1) is the stage script, $(2) the log
-PNR_RUN = $(PNR_TOOL) -threads $(THREADS) -no_splash -no_init -exit $(1) > $(2) 2>&1
+# place and route: $(1) is the stage script, $(2) the log; the hooks are read ahead of the stage
+PNR_RUN = FLOW_SCRIPT=$(1) $(PNR_TOOL) -threads $(THREADS) -no_splash -no_init -exit tools/pnr_stage.tcl > $(2) 2>&1
+PNR_INPUTS := tools/tools.mk tools/pnr_stage.tcl tools/pnr_hooks.tcl
 
 # simulation of a file list with a testbench top
 SIMULATE = $(SIM_TOOL) sim --top $(2) -f $(1)

@@ -1,0 +1,17 @@
+# steps that use options of the layout tool's own, called by name from the stage scripts
+
+# slew, load and fanout, with the nets of ports under case analysis (scan_en) buffered too
+proc repair_slew_and_load {} {
+  repair_design -case_ports
+}
+
+# area is cheap here (55% at the floorplan), so repair may spend more of it on the period
+proc favour_timing_over_area {} {
+  set_opt_config -area_per_period 10
+}
+
+# global route on the tracks of the technology alone; the router otherwise packs upper layers closer than their
+# tracks on a full die, which hides overflow that detailed routing must then meet
+proc route_globally_on_tracks {args} {
+  global_route -keep_to_tracks {*}$args
+}
