@@ -22,7 +22,7 @@ TOP = $(call design,top)
 RTL_FILES = $(call design,files)
 RTL_INCLUDES = $(call design,inc)
 
-FLOW_SETUP := flow/settings.tcl flow/common.tcl
+FLOW_SETUP := flow/settings.tcl flow/common.tcl $(PNR_INPUTS)
 CONSTRAINTS := constraints/common.tcl constraints/func.sdc constraints/shift.sdc
 
 export FLOW_BUILD := $(BUILD)
@@ -44,7 +44,7 @@ endef
 
 .PHONY: flow synth floorplan pdn scan place groute place-check stitch stitch-check clean FORCE
 
-flow: synth floorplan pdn scan place place-check groute
+flow: synth floorplan pdn scan place place-check stitch stitch-check groute
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -98,7 +98,7 @@ $(BUILD)/5_place.odb: $(STAMPS)/place
 place-check: $(BUILD)/5_place.odb
 	python3 scripts/check_floorplan.py --settings flow/settings.tcl --before-place $(BUILD)/4_scan.def $(BUILD)/5_place.def
 
-# the chains are stitched by location once placed; not yet part of the flow
+# the chains are stitched by location once placed
 $(STAMPS)/stitch: $(BUILD)/5_place.odb $(SRAM_LIB) FORCE
 	$(call stamp,$(filter-out FORCE,$^) $(FLOW_SETUP) $(CONSTRAINTS) flow/stitch.tcl)
 
@@ -108,11 +108,11 @@ $(BUILD)/5_stitch.odb: $(STAMPS)/stitch
 stitch-check: $(BUILD)/5_stitch.odb
 	python3 scripts/check_floorplan.py --settings flow/settings.tcl --before-place $(BUILD)/4_scan.def $(BUILD)/5_stitch.def
 
-$(STAMPS)/groute: $(BUILD)/5_place.odb $(SRAM_LIB) FORCE
+$(STAMPS)/groute: $(BUILD)/5_stitch.odb $(SRAM_LIB) FORCE
 	$(call stamp,$(filter-out FORCE,$^) $(FLOW_SETUP) $(CONSTRAINTS) flow/groute.tcl)
 
 $(BUILD)/6_groute.odb: $(STAMPS)/groute
-	$(call pnr_stage,groute,flow/groute.tcl,FLOW_INPUT=$(BUILD)/5_place.odb FLOW_OUTPUT=$@ FLOW_GUIDE=$(BUILD)/6_groute.guide FLOW_REPORTS=$(REPORTS))
+	$(call pnr_stage,groute,flow/groute.tcl,FLOW_INPUT=$(BUILD)/5_stitch.odb FLOW_OUTPUT=$@ FLOW_GUIDE=$(BUILD)/6_groute.guide FLOW_REPORTS=$(REPORTS))
 
 clean:
 	rm -rf $(BUILD)

@@ -82,54 +82,163 @@ proc check_sram_supplies {} {
   puts "sram supply: all $rails met4 rails of [llength [sram_instances]] SRAMs reach the grid"
 }
 
-# repair adds buffers in any group or none, wherever it sees fit, and the legalizer drags a cell into its group's
-# fence however far away that is, or out of every fence into the narrow strips between them, which soon fill; so
-# before each legalization every movable cell joins the fence of the column it stands in, strips and SRAM
-# included (the port fence beside the SRAM, the band fence above and below), and only those in the west band and
-# the merge region stay free
-proc fit_groups_to_places {} {
+# fence of a cell by its instance path, or "" for cells that follow their connections; register bus stop p
+# serves channel p west of the merge region's stop and channel p - 1 east of it
+proc band_of {name} {
+  global floorplan
+  set path [string map {\\ {}} $name]
+  if {[regexp {^g_stage\[(\d+)\]\.u_stage\.} $path -> stop]} {
+    if {$stop == $floorplan(merge_stop)} { return merge }
+    return channel_[expr {$stop < $floorplan(merge_stop) ? $stop : $stop - 1}]_north
+  }
+  if {[regexp {^g_channel\[(\d+)\]\.u_channel\.(.*)$} $path -> i inner]} {
+    foreach pattern $floorplan(channel_south) {
+      if {[string match $pattern $inner]} { return channel_${i}_south }
+    }
+    foreach pattern $floorplan(channel_free) {
+      if {[string match $pattern $inner]} { return "" }
+    }
+    return channel_${i}_north
+  }
+  foreach band {merge_tree merge tagger west} {
+    foreach pattern $floorplan(${band}_cells) {
+      if {[string match $pattern $path]} { return $band }
+    }
+  }
+  return ""
+}
+
+# every movable cell joins a fence: by its instance path, else by the deskew SRAM port it serves, else by
+# connection. Synthesis moves logic across module borders, and repair adds buffers and rebuilt logic in
+# whatever fence or none and moves and rewires cells, so a cell without a path of its own keeps its fence only
+# while it stands in it. Any other such cell takes the band where most of its neighbours are, spreading out from
+# the cells fenced so far; once placed, it takes the fence of that band nearest to where it stands, because the
+# buffers of a long wire must stay along it. Nets above the vote fanout (clocks, resets, enables,
+# configuration) cast no vote, a tie goes to the side that drives the cell, and a cell with no voting neighbour
+# stays free.
+proc band_sides {group} {
+  if {$group eq "west"} { return {north south} }
+  if {[string match *_south $group] || [string match tagger* $group]} { return south }
+  return north
+}
+
+proc stands_in {inst group} {
+  lassign [$inst getLocation] x y
+  foreach box [[$group getRegion] getBoundaries] {
+    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} { return 1 }
+  }
+  return 0
+}
+
+proc assign_fences {} {
   global floorplan
   set block [ord::get_db_block]
-  set half_channel [dbu [expr {$floorplan(fence_channel) / 2}]]
-  set columns {}
-  foreach region [$block getRegions] {
-    if {[string match *_ports [$region getName]]} continue
-    set boxes [$region getBoundaries]
-    set left [tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]]
-    set right [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]]
-    set band [lindex [$region getGroups] 0]
-    set ports [$block findRegion [$region getName]_ports]
-    if {$ports eq "NULL"} {
-      lappend columns [list [expr {$left - $half_channel}] [expr {$right + $half_channel}] 0 0 $band $band]
+
+  set movable {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ni {NONE UNPLACED SUGGESTED PLACED}} continue
+    if {[[$inst getMaster] getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} continue
+    set group [$inst getGroup]
+    set band [band_of [$inst getName]]
+    foreach pattern $floorplan(followers) {
+      if {[string match $pattern [[$inst getMaster] getName]]} { set band "" }
+    }
+    if {$band ne ""} {
+      if {$group ne "NULL" && [$group getName] eq $band} continue
+      if {$group ne "NULL"} { $group removeInst $inst }
+      [$block findGroup $band] addInst $inst
       continue
     }
-    set boxes [$ports getBoundaries]
-    set bottom [tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]]
-    set top [tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]]
-    lappend columns [list [expr {$left - $half_channel}] [expr {$right + $half_channel}] $bottom $top \
-      $band [lindex [$ports getGroups] 0]]
+    if {$group ne "NULL" && [$inst getPlacementStatus] eq "PLACED" && [stands_in $inst $group]} continue
+    if {$group ne "NULL"} { $group removeInst $inst }
+    lappend movable $inst
   }
-  set moved 0
-  foreach inst [$block getInsts] {
-    if {[$inst isFixed] || ![$inst isPlaced]} continue
-    set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set home NULL
-    foreach column $columns {
-      lassign $column left right bottom top band port
-      if {$x >= $left && $x < $right} {
-        set home [expr {$y >= $bottom && $y < $top ? $port : $band}]
-        break
+
+  set named 0
+  foreach sram [sram_instances] {
+    if {![regexp {^g_channel\\?\[(\d+)\\?\]\.} [$sram getName] -> i]} continue
+    foreach iterm [$sram getITerms] {
+      if {[$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} continue
+      if {![regexp {^([a-z]+)([01])} [[$iterm getMTerm] getName] -> pin port] || $pin eq "clk"} continue
+      set group [$block findGroup channel_${i}_[expr {$port ? "north" : "south"}]]
+      foreach other [[$iterm getNet] getITerms] {
+        set inst [$other getInst]
+        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
+        $group addInst $inst
+        incr named
       }
     }
-    set current [$inst getGroup]
-    if {$current eq $home} continue
-    if {$current ne "NULL"} { $current removeInst $inst }
-    if {$home ne "NULL"} { $home addInst $inst }
-    incr moved
   }
-  puts "fences: $moved cells changed group to the fence of the place they stand in"
+
+  set fences {south {} north {}}
+  foreach group [$block getGroups] {
+    set boxes [lmap box [[$group getRegion] getBoundaries] { list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]
+    foreach side [band_sides [$group getName]] { dict lappend fences $side $group $boxes }
+  }
+
+  set links {}
+  foreach inst $movable {
+    if {[$inst getGroup] ne "NULL"} continue
+    set neighbours {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set pins [$net getITermCount]
+      if {$pins < 2 || $pins > $floorplan(vote_fanout)} continue
+      set weight [expr {1.0 / ($pins - 1)}]
+      set driven [$iterm isInputSignal]
+      foreach other [$net getITerms] {
+        if {[$other getInst] eq $inst} continue
+        lappend neighbours [$other getInst] [expr {$driven && [$other isOutputSignal] ? $weight * 1.001 : $weight}]
+      }
+    }
+    dict set links $inst $neighbours
+  }
+  set joined 0
+  set frontier [dict keys $links]
+  while {[llength $frontier]} {
+    set choices {}
+    foreach inst $frontier {
+      if {[$inst getGroup] ne "NULL"} continue
+      set votes {}
+      foreach {neighbour weight} [dict get $links $inst] {
+        set group [$neighbour getGroup]
+        if {$group eq "NULL"} continue
+        set name [$group getName]
+        if {![dict exists $votes $name]} { dict set votes $name 0.0 }
+        dict set votes $name [expr {[dict get $votes $name] + $weight}]
+      }
+      if {![dict size $votes]} continue
+      set ranked [lsort -real -decreasing -stride 2 -index 1 [lsort -stride 2 -index 0 $votes]]
+      set group [$block findGroup [lindex $ranked 0]]
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        set side [lindex [band_sides [$group getName]] 0]
+        lassign [$inst getLocation] x y
+        set best ""
+        foreach {fence boxes} [dict get $fences $side] {
+          foreach box $boxes {
+            lassign $box x0 y0 x1 y1
+            set distance [expr {max($x0 - $x, $x - $x1, 0) + max($y0 - $y, $y - $y1, 0)}]
+            if {$best eq "" || $distance < $best} {
+              set group $fence
+              set best $distance
+            }
+          }
+        }
+      }
+      lappend choices $inst $group
+    }
+    set frontier {}
+    foreach {inst group} $choices {
+      $group addInst $inst
+      incr joined
+      foreach {neighbour weight} [dict get $links $inst] {
+        if {[dict exists $links $neighbour] && [$neighbour getGroup] eq "NULL"} { lappend frontier $neighbour }
+      }
+    }
+    set frontier [lsort -unique $frontier]
+  }
+  puts "fences: [llength $movable] cells without a path of their own, $named joined by SRAM port, $joined by connection, [expr {[dict size $links] - $joined}] left free"
 }
 
 proc master_area {master} {

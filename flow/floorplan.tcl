@@ -66,8 +66,8 @@ set pitch [expr {$sram_width + $gap}]
 set merge_x0 [expr {$core_x0 + $floorplan(west_band) + 4 * $pitch}]
 set merge_x1 [expr {$core_x1 - 4 * $pitch}]
 set merge_middle [expr {($merge_x0 + $merge_x1) / 2}]
-if {$floorplan(merge_width) < 2 * ($sram_width + $gap) + $floorplan(output_gap)} {
-  error "a merge region of $floorplan(merge_width) um cannot hold both output SRAMs"
+if {$floorplan(merge_width) - 2 * $sram_width - $gap < $floorplan(merge_block)} {
+  error "a merge region of $floorplan(merge_width) um leaves less than $floorplan(merge_block) um between the output SRAMs"
 }
 for {set i 0} {$i < 8} {incr i} {
   if {$i < 4} {
@@ -106,47 +106,67 @@ proc port_height {inst port} {
   expr {$sum / $count}
 }
 
-# turn each SRAM a quarter so that port 0 (write) faces the south band and port 1 (read) the north band
-proc place_sram {inst x y} {
+proc read_side {inst} {
+  set sum 0.0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if {![string match dout1\\\[* [[$iterm getMTerm] getName]]} continue
+    set box [$iterm getBBox]
+    set sum [expr {$sum + ([$box xMin] + [$box xMax]) / 2.0}]
+    incr count
+  }
+  set box [$inst getBBox]
+  expr {$sum / $count < ([$box xMin] + [$box xMax]) / 2.0 ? "west" : "east"}
+}
+
+# turn each SRAM a quarter so that port 0 (write) faces the south band and port 1 (read) the north band, with
+# the read data on the given side where one is asked for
+proc place_sram {inst x y {side any}} {
   foreach orient {R90 MXR90 R270 MYR90} {
     $inst setOrient $orient
     $inst setLocation [dbu $x] [dbu $y]
-    if {[port_height $inst 0] < [port_height $inst 1]} {
+    if {[port_height $inst 0] < [port_height $inst 1] && ($side eq "any" || [read_side $inst] eq $side)} {
       $inst setPlacementStatus FIRM
       return $orient
     }
   }
-  error "no orientation of [$inst getName] puts port 0 below port 1"
+  error "no orientation of [$inst getName] puts port 0 below port 1 and its read data $side"
 }
 
+# the output SRAMs stand at the ends of the merge region, a channel gap from their neighbours, with their read
+# data toward the middle, where the merge logic of the SRAM row stands in one block under the north band
 set srams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $sram_master} continue
   set name [$inst getName]
+  set side any
   if {[regexp {^g_channel\\?\[(\d+)\\?\]\.u_channel\.u_deskew\.} $name -> i]} {
     set x [snap_x [expr {[lindex $column($i) 0] + $gap / 2}]]
     set sram_x($i) $x
   } elseif {[string match *u_sram_low* $name]} {
-    set x [snap_x [expr {$merge_middle - $floorplan(output_gap) / 2 - $sram_width}]]
+    set x [snap_x [expr {$merge_x0 + $gap / 2}]]
+    set side east
   } elseif {[string match *u_sram_high* $name]} {
-    set x [snap_x [expr {$merge_middle + $floorplan(output_gap) / 2}]]
+    set x [snap_x [expr {$merge_x1 - $gap / 2 - $sram_width}]]
+    set side west
   } else {
     error "SRAM $name has no place in the plan"
   }
-  set orient [place_sram $inst $x $sram_y]
+  lappend orients [place_sram $inst $x $sram_y $side]
   lappend srams $name $x
 }
+set orient [lsort -unique $orients]
 if {[llength $srams] != 20} { error "expected ten SRAMs, found [expr {[llength $srams] / 2}]" }
 
 # the placer fills the gaps between SRAMs up to their ends, where the routes leaving a gap then overflow;
 # soft blockages over both ends of each gap keep the global placer out
 if {$floorplan(mouth_blockages)} {
   set edges [lsort -real -index 0 [lmap {name x} $srams { list $x [expr {$x + $sram_width}] }]]
+  set depth $floorplan(mouth_depth)
   foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
     set x0 [lindex $left 1]
     set x1 [lindex $right 0]
     if {$x1 - $x0 > 2 * $gap} continue
-    set depth $floorplan(mouth_depth)
     foreach {y0 y1} [list [expr {$sram_y - $depth}] [expr {$sram_y + $depth}] [expr {$sram_top - $depth}] [expr {$sram_top + $depth}]] {
       create_blockage -region [list $x0 $y0 $x1 $y1] -soft
     }
@@ -201,73 +221,6 @@ for {set b 0} {$b < 32} {incr b} {
 }
 foreach name {dec_valid dec_ready dec_last} offset {-15 0 15} {
   place_port $name $floorplan(pin_layer_vertical) [expr {$merge_middle + $offset}] $die_y1
-}
-
-# fences: each channel keeps to its column, its port cells to the gaps beside its SRAM and the rest to the
-# bands above and below, with free strips for the clock trunk, the tagger tree and repair
-set trunk_y0 [expr {$trunk_y - $floorplan(trunk_strip) / 2}]
-set trunk_y1 [expr {$trunk_y + $floorplan(trunk_strip) / 2}]
-set tag_y [expr {$core_y0 + $floorplan(tag_strip_height)}]
-set tag_y0 [expr {$tag_y - $floorplan(tag_strip) / 2}]
-set tag_y1 [expr {$tag_y + $floorplan(tag_strip) / 2}]
-set half_channel [expr {$floorplan(fence_channel) / 2}]
-set halo $floorplan(sram_halo)
-set sram_y0 [expr {$sram_y - $halo}]
-set sram_y1 [expr {$sram_top + $halo}]
-
-proc fence {name boxes} {
-  set region [odb::dbRegion_create [ord::get_db_block] $name]
-  $region setRegionType EXCLUSIVE
-  foreach box $boxes {
-    lassign $box x0 y0 x1 y1
-    odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
-  }
-  return [odb::dbGroup_create $region $name]
-}
-
-for {set i 0} {$i < 8} {incr i} {
-  lassign $column($i) left right
-  set left [expr {$left + $half_channel}]
-  set right [expr {$right - $half_channel}]
-  set west [expr {$sram_x($i) - $halo}]
-  set east [expr {$sram_x($i) + $sram_width + $halo}]
-  set bands($i) [fence channel_$i [list \
-    [list $left $core_y0 $right $tag_y0] [list $left $tag_y1 $right $sram_y0] \
-    [list $left $sram_y1 $right $trunk_y0] [list $left $trunk_y1 $right $core_y1]]]
-  set gaps($i) [fence channel_${i}_ports [list [list $left $sram_y0 $west $sram_y1] [list $east $sram_y0 $right $sram_y1]]]
-  set members($i) 0
-  set ports($i) 0
-}
-
-# port cells drive or read an SRAM pin directly; the SRAM clock nets reach far beyond and are left out
-set port_cells {}
-foreach sram [sram_instances] {
-  foreach iterm [$sram getITerms] {
-    if {[$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} continue
-    if {[string match clk* [[$iterm getMTerm] getName]]} continue
-    foreach other [[$iterm getNet] getITerms] {
-      dict set port_cells [[$other getInst] getName] 1
-    }
-  }
-}
-# register bus stops: stop p serves channel p west of the merge region's stop and channel p - 1 east of it
-proc home_of {name} {
-  if {[regexp {^g_channel\\?\[(\d+)\\?\]\.u_channel\.} $name -> i]} { return $i }
-  if {[regexp {^g_stage\\?\[(\d+)\\?\]\.u_stage\.} $name -> p] && $p != 4} { return [expr {$p < 4 ? $p : $p - 1}] }
-  return ""
-}
-
-foreach inst [$block getInsts] {
-  set home [home_of [$inst getName]]
-  if {$home eq ""} continue
-  if {[[$inst getMaster] isBlock] || [string match $synth(clock_gate) [[$inst getMaster] getName]]} continue
-  if {[dict exists $port_cells [$inst getName]]} {
-    $gaps($home) addInst $inst
-    incr ports($home)
-  } else {
-    $bands($home) addInst $inst
-    incr members($home)
-  }
 }
 
 # regional gates on the trunk line, each beside its own column
@@ -325,6 +278,107 @@ foreach inst [$block getInsts] {
 }
 if {$gates != 9} { error "expected nine regional gates, found $gates" }
 
+# fences: a channel keeps to its column, its write side to the south band and the gap at the write port, the
+# rest to the north band and the gap at the read port. The merge tree's edge sinks keep to the ends of the middle
+# column's north band, where the channels' edges arrive, so that the edges do not dip into the SRAM row, and the
+# rest of the merge region to the middle of that band and the block between the output SRAMs below it. The
+# tagger time keeps to the middle of the band below, the APB bridge to the west band. Free strips stay for the
+# clock trunk, the tagger tree and buffers. The south band beside the tagger time takes no unit, only the
+# buffers of the buses between the channels and the tagger time.
+set trunk_y0 [expr {$trunk_y - $floorplan(trunk_strip) / 2}]
+set trunk_y1 [expr {$trunk_y + $floorplan(trunk_strip) / 2}]
+set tag_y [expr {$core_y0 + $floorplan(tag_strip_height)}]
+set tag_y0 [expr {$tag_y - $floorplan(tag_strip) / 2}]
+set tag_y1 [expr {$tag_y + $floorplan(tag_strip) / 2}]
+set half_channel [expr {$floorplan(fence_channel) / 2}]
+set halo $floorplan(sram_halo)
+set sram_y0 [expr {$sram_y - $halo}]
+set sram_y1 [expr {$sram_top + $halo}]
+set port_strip [expr {$gap / 2 - $half_channel - $halo}]
+
+proc fence {name boxes} {
+  set region [odb::dbRegion_create [ord::get_db_block] $name]
+  $region setRegionType EXCLUSIVE
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+  }
+  return [odb::dbGroup_create $region $name]
+}
+
+proc south_band {left right} {
+  global core_y0 tag_y0 tag_y1 sram_y0
+  list [list $left $core_y0 $right $tag_y0] [list $left $tag_y1 $right $sram_y0]
+}
+
+proc north_band {left right} {
+  global sram_y1 trunk_y0 trunk_y1 core_y1
+  list [list $left $sram_y1 $right $trunk_y0] [list $left $trunk_y1 $right $core_y1]
+}
+
+# the strip along the side of an SRAM that holds a port's data pins (writes on port 0, reads on port 1), from the end of the port's own band to a
+# little past the last data pin; the rest of the gap stays free, because logic of a band that climbs the gap
+# toward the other band strings its wires along the SRAM
+proc port_strip {inst port} {
+  global floorplan halo port_strip sram_y0 sram_y1
+  set xs {}
+  set ys {}
+  foreach iterm [$inst getITerms] {
+    if {![string match [dict get {0 din0 1 dout1} $port]\\\[* [[$iterm getMTerm] getName]]} continue
+    set box [$iterm getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    lappend ys [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set box [$inst getBBox]
+  if {$port == 0} {
+    set y0 $sram_y0
+    set y1 [expr {[tcl::mathfunc::max {*}$ys] + $floorplan(port_reach)}]
+  } else {
+    set y0 [expr {[tcl::mathfunc::min {*}$ys] - $floorplan(port_reach)}]
+    set y1 $sram_y1
+  }
+  if {[tcl::mathfunc::max {*}$xs] < ([$box xMin] + [$box xMax]) / 2.0} {
+    set x1 [expr {[microns [$box xMin]] - $halo}]
+    return [list [expr {$x1 - $port_strip}] $y0 $x1 $y1]
+  }
+  set x0 [expr {[microns [$box xMax]] + $halo}]
+  list $x0 $y0 [expr {$x0 + $port_strip}] $y1
+}
+
+set deskew_sram {}
+foreach inst [sram_instances] {
+  if {[regexp {^g_channel\\?\[(\d+)\\?\]\.} [$inst getName] -> i]} { dict set deskew_sram $i $inst }
+}
+for {set i 0} {$i < 8} {incr i} {
+  lassign $column($i) left right
+  set left [expr {$left + $half_channel}]
+  set right [expr {$right - $half_channel}]
+  set sram [dict get $deskew_sram $i]
+  set groups(south_$i) [fence channel_${i}_south [linsert [south_band $left $right] end [port_strip $sram 0]]]
+  set groups(north_$i) [fence channel_${i}_north [linsert [north_band $left $right] end [port_strip $sram 1]]]
+}
+set left [expr {$merge_x0 + $half_channel}]
+set right [expr {$merge_x1 - $half_channel}]
+set tree_x0 [expr {$left + $floorplan(merge_tree_width)}]
+set tree_x1 [expr {$right - $floorplan(merge_tree_width)}]
+set groups(merge_tree) [fence merge_tree [concat [north_band $left $tree_x0] [north_band $tree_x1 $right]]]
+set merge_boxes [north_band [expr {$tree_x0 + $half_channel}] [expr {$tree_x1 - $half_channel}]]
+set low [[$block findInst u_merge.u_output.u_sram_low.u_macro] getBBox]
+set high [[$block findInst u_merge.u_output.u_sram_high.u_macro] getBBox]
+lappend merge_boxes [list [expr {[microns [$low xMax]] + $halo}] $sram_y0 [expr {[microns [$high xMin]] - $halo}] $sram_y1]
+
+
+set groups(merge) [fence merge $merge_boxes]
+set tagger_x0 [expr {$merge_middle - $floorplan(tagger_width) / 2}]
+set tagger_x1 [expr {$merge_middle + $floorplan(tagger_width) / 2}]
+set groups(tagger) [fence tagger [south_band $tagger_x0 $tagger_x1]]
+set groups(tagger_bus_west) [fence tagger_bus_west [south_band $left [expr {$tagger_x0 - $half_channel}]]]
+set groups(tagger_bus_east) [fence tagger_bus_east [south_band [expr {$tagger_x1 + $half_channel}] $right]]
+set right [expr {[lindex $column(0) 0] - $half_channel}]
+set groups(west) [fence west [list [list $core_x0 $core_y0 $right $trunk_y0] [list $core_x0 $trunk_y1 $right $core_y1]]]
+
+assign_fences
+
 write_db $::env(FLOW_OUTPUT)
 
 set figures [dict create \
@@ -341,9 +395,8 @@ set figures [dict create \
   sram_y_um [format %.3f $sram_y] sram_top_um [format %.3f $sram_top] sram_orientation $orient \
   sram_gap_um [format %.3f $gap] merge_x0_um [format %.3f $merge_x0] merge_x1_um [format %.3f $merge_x1] \
   trunk_y_um [format %.3f $trunk_y] tag_strip_y_um [format %.3f $tag_y]]
-for {set i 0} {$i < 8} {incr i} {
-  dict set figures channel_${i}_cells $members($i)
-  dict set figures channel_${i}_port_cells $ports($i)
+foreach name [lsort [array names groups]] {
+  dict set figures ${name}_cells [llength [$groups($name) getInsts]]
 }
 write_figures $::env(FLOW_FIGURES) $figures
 puts "floorplan: [format %.1f $core_width] x [format %.1f $core_height] um core, utilization [dict get $figures utilization]"

@@ -27,7 +27,7 @@ puts "pin access: all $pins connected pins of [llength [sram_instances]] SRAMs h
 
 check_sram_supplies
 
-global_route -guide_file $::env(FLOW_GUIDE) -congestion_report_file $::env(FLOW_REPORTS)/groute_congestion.rpt -verbose
+route_globally_on_tracks -guide_file $::env(FLOW_GUIDE) -congestion_report_file $::env(FLOW_REPORTS)/groute_congestion.rpt -verbose
 
 # signals stay on met1 to met4
 set top [[[ord::get_db_tech] findLayer [lindex [split $groute(signal_layers) -] 1]] getRoutingLevel]

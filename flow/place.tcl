@@ -9,18 +9,29 @@ set_routing_layers -signal $groute(signal_layers) -clock $groute(clock_layers)
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 buffer_ports -inputs -outputs
+assign_fences
 
-global_placement -timing_driven -routability_driven -density $place(density)
+# buffers that the placer adds for timing would join no fence, so it leaves the netlist alone
+global_placement -timing_driven -routability_driven -density $place(density) -keep_resize_below_overflow 0 \
+  -routability_target_rc_metric $place(routing_target) -pad_right $place(padding)
 
 # the case analysis on scan_en would leave its net unbuffered
 estimate_parasitics -placement
-repair_design -case_ports
+repair_slew_and_load
+assign_fences
 if {$place(repair_timing)} {
   repair_timing -setup
+  assign_fences
 }
-
-fit_groups_to_places
 detailed_placement
+
+# legalization moves the buffers of wires that crossed a band, so timing is repaired once more
+if {$place(repair_timing)} {
+  estimate_parasitics -placement
+  repair_timing -setup
+  assign_fences
+  detailed_placement
+}
 improve_placement
 check_placement
 

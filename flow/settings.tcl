@@ -25,12 +25,15 @@ set floorplan(utilization) 0.55
 set floorplan(aspect) 4.0
 set floorplan(core_margin) 10.0
 set floorplan(site) unithd
-set floorplan(south_band) 200.0
-set floorplan(west_band) 150.0
-set floorplan(merge_width) 1200.0
+set floorplan(south_band) 280.0
+set floorplan(west_band) 50.0
+set floorplan(merge_width) 1460.0
+set floorplan(merge_block) 400.0
+set floorplan(tagger_width) 400.0
+set floorplan(merge_tree_width) 420.0
 set floorplan(sram_gap) 60.0
-set floorplan(output_gap) 60.0
 set floorplan(sram_halo) 8.0
+set floorplan(port_reach) 40.0
 set floorplan(grid_step) 6.9
 set floorplan(grid_offset) 0.8
 set floorplan(fence_channel) 10.0
@@ -48,6 +51,19 @@ set floorplan(tap_master) sky130_fd_sc_hd__tapvpwrvgnd_1
 set floorplan(endcap_master) sky130_fd_sc_hd__decap_3
 set floorplan(tap_distance) 14.0
 
+# bands: paths below a channel that belong to its south fence, paths that follow their connections, and units
+# of the top; the rest of a channel goes to its north fence. Buffers and inverters follow their connections
+# whatever their names, because repair moves them along the wires it buffers
+set floorplan(channel_south) {u_capture.* u_fifo.* u_mapping.* u_enable_sync.* u_deskew.write_pointer*}
+set floorplan(channel_free) {_*_ u_deskew._*_ u_deskew.u_sram.*}
+set floorplan(merge_tree_cells) {u_merge.g_input* u_merge.g_level\[1\].*}
+set floorplan(merge_cells) {u_merge.* u_reset.u_core_sync.* u_reset.u_tag_in_core.* u_reset.u_apb_in_core.*}
+set floorplan(tagger_cells) {u_tagger_time.* u_reset.u_tag_sync.* u_reset.u_core_in_tag.*}
+set floorplan(west_cells) {u_apb_bridge.* u_reset.u_apb_sync.* u_reset.u_core_in_apb.*}
+set floorplan(followers) {*__buf_* *__inv_* *__clkbuf_* *__clkinv_* *__bufinv_* *__bufbuf_*}
+set floorplan(merge_stop) 4
+set floorplan(vote_fanout) 50
+
 # power grid
 set pdn(rail_width) 0.48
 set pdn(vertical_layer) met4
@@ -64,11 +80,14 @@ set scan(clocks) {core_clk tag_clk apb_pclk}
 set scan(enable) scan_en
 set scan(chains) 10
 set scan(chain_balance) 0.10
-set scan(strip_width) 40.0
+set scan(strip_width) 10.0
 set scan(lockup) sky130_fd_sc_hd__dlxtn_1
+set scan(first_stages) {*.stage1*}
 
 # placement
 set place(density) 0.55
+set place(routing_target) 0.85
+set place(padding) 1
 set place(mode) func
 set place(repair_timing) 1
 

@@ -5,25 +5,41 @@ read_timing_views
 read_mode $place(mode)
 set block [ord::get_db_block]
 
-# scan flops by clock, each along a serpentine through columns of the die, west to east for the first clock
-# and back for the next, so that a chain runs through neighbours and two clocks meet at one end of the die
-set strip [dbu $scan(strip_width)]
-set order {}
+# scan flops by clock tree and band
 set domain {}
-set west_to_east 1
+set bands {}
 foreach clock $scan(clocks) {
-  set flops {}
   foreach cell [all_registers -clock $clock -cells -edge_triggered] {
     set inst [sta::sta_to_db_inst $cell]
-    if {[[$inst getMaster] findMTerm SCE] eq "NULL"} continue
-    lassign [$inst getLocation] x y
-    set column [expr {$x / $strip}]
-    if {!$west_to_east} { set column [expr {-$column}] }
-    lappend flops [list $column [expr {$column % 2 ? -$y : $y}] $inst]
+    if {[[$inst getMaster] findMTerm SCE] eq "NULL" || [dict exists $domain [$inst getName]]} continue
     dict set domain [$inst getName] $clock
+    set group [$inst getGroup]
+    set side [expr {$group eq "NULL" ? "north" : [lindex [band_sides [$group getName]] 0]}]
+    dict lappend bands "$clock $side" $inst
   }
-  foreach flop [lsort -integer -index 0 [lsort -integer -index 1 $flops]] { lappend order [lindex $flop 2] }
-  set west_to_east [expr {!$west_to_east}]
+}
+
+# each tree's north band, then its south band, each along a serpentine through strips of the die that starts
+# at the end nearer to where the last one stopped; a chain so crosses the SRAM row rarely, and the trees meet
+# at few places
+set strip [dbu $scan(strip_width)]
+set order {}
+set last_x 0
+foreach clock $scan(clocks) {
+  foreach side {north south} {
+    if {![dict exists $bands "$clock $side"]} continue
+    set flops [dict get $bands "$clock $side"]
+    set xs [lmap inst $flops { lindex [$inst getLocation] 0 }]
+    set eastward [expr {abs($last_x - [tcl::mathfunc::min {*}$xs]) <= abs($last_x - [tcl::mathfunc::max {*}$xs])}]
+    set keyed {}
+    foreach inst $flops {
+      lassign [$inst getLocation] x y
+      set column [expr {$eastward ? $x / $strip : -($x / $strip)}]
+      lappend keyed [list $column [expr {$column % 2 ? -$y : $y}] $inst]
+    }
+    foreach flop [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lappend order [lindex $flop 2] }
+    set last_x [lindex [[lindex $order end] getLocation] 0]
+  }
 }
 
 # ten chains of equal length, cut from the serpentine in order
@@ -35,13 +51,12 @@ for {set k 0} {$k < $scan(chains)} {incr k} {
 
 proc net_of {inst pin} { [$inst findITerm $pin] getNet }
 
-# a chain must not end on the first stage of a synchroniser, whose data comes from another clock
-proc synchroniser_stage {inst} {
-  global domain
-  set driver [[net_of $inst D] getFirstOutput]
-  if {$driver eq "NULL"} { return 0 }
-  set source [[$driver getInst] getName]
-  expr {[dict exists $domain $source] && [dict get $domain $source] ne [dict get $domain [$inst getName]]}
+proc first_stage {inst} {
+  global scan
+  foreach pattern $scan(first_stages) {
+    if {[string match $pattern [string map {\\ {}} [$inst getName]]]} { return 1 }
+  }
+  return 0
 }
 
 # the scan output port is tied low in the RTL: follow it back through its port buffer to the tie
@@ -61,12 +76,18 @@ proc scan_output_load {port} {
 set lockups 0
 set lengths {}
 set table [open $::env(FLOW_REPORTS)/scan_chains.tsv w]
-puts $table "chain\tflops\tscan_in clock\tscan_out clock"
+puts $table "chain\tflops\tscan_in tree\tscan_out tree\tlockup latches"
 for {set k 0} {$k < $scan(chains)} {incr k} {
   set chain [lindex $chains $k]
-  if {[synchroniser_stage [lindex $chain end]]} {
-    set chain [linsert [lrange $chain 0 end-2] end [lindex $chain end] [lindex $chain end-1]]
+
+  # a chain must not end on the first stage of a synchronizer, so the last flop of the chain that is none moves
+  # to the end
+  if {[first_stage [lindex $chain end]]} {
+    for {set at [expr {[llength $chain] - 2}]} {$at >= 0 && [first_stage [lindex $chain $at]]} {incr at -1} {}
+    if {$at < 0} { error "chain $k holds only first stages of synchronizers" }
+    set chain [concat [lreplace $chain $at $at] [list [lindex $chain $at]]]
   }
+
   set port [$block findBTerm scan_in\[$k\]]
   set previous [$port getNet]
   if {$previous eq "NULL"} {
@@ -74,21 +95,22 @@ for {set k 0} {$k < $scan(chains)} {incr k} {
     $port connect $previous
   }
   set previous_clock ""
+  set latches 0
   foreach inst $chain {
     set clock [dict get $domain [$inst getName]]
     set scd [$inst findITerm SCD]
     $scd disconnect
 
-    # a lockup latch, open while the launching clock is low, where two clocks meet within a chain
+    # a lockup latch, open while the launching clock is low, where the chain passes to another tree
     if {$previous_clock ne "" && $clock ne $previous_clock} {
-      set latch [odb::dbInst_create $block [[ord::get_db] findMaster $scan(lockup)] scan_lockup_$k]
+      set latch [odb::dbInst_create $block [[ord::get_db] findMaster $scan(lockup)] scan_lockup_${k}_$latches]
       [$latch findITerm D] connect $previous
       [$latch findITerm GATE_N] connect [net_of $launcher CLK]
-      set previous [odb::dbNet_create $block scan_lockup_${k}_q]
+      set previous [odb::dbNet_create $block scan_lockup_${k}_${latches}_q]
       [$latch findITerm Q] connect $previous
       $latch setLocation {*}[$inst getLocation]
       $latch setPlacementStatus PLACED
-      incr lockups
+      incr latches
     }
     $scd connect $previous
     set previous [net_of $inst Q]
@@ -99,7 +121,8 @@ for {set k 0} {$k < $scan(chains)} {incr k} {
   $load disconnect
   $load connect $previous
   lappend lengths [llength $chain]
-  puts $table "$k\t[llength $chain]\t[dict get $domain [[lindex $chain 0] getName]]\t$clock"
+  incr lockups $latches
+  puts $table "$k\t[llength $chain]\t[dict get $domain [[lindex $chain 0] getName]]\t$clock\t$latches"
 }
 close $table
 
@@ -115,9 +138,17 @@ foreach inst [$block getInsts] {
 
 global_connect
 estimate_parasitics -placement
-repair_design -case_ports
-fit_groups_to_places
+repair_slew_and_load
+assign_fences
 detailed_placement
+
+# each Q now also drives the next flop's scan input, which slows some late paths; sizing alone mends that, and
+# new cells would have to be legalized again
+if {$place(repair_timing)} {
+  estimate_parasitics -placement
+  repair_timing -setup -skip_buffering -skip_pin_swap -skip_gate_cloning
+  detailed_placement
+}
 check_placement
 puts "scan: [llength $chains] chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops, $lockups lockup latches"
 

@@ -178,8 +178,10 @@ def main():
                  f"{min(gaps):.2f} to {max(gaps):.2f} um between channel SRAMs, at least {least} and equal within one {step} um grid step")
     off_grid = [n for n in srams if abs((outline[n][0] + offset) % step) > 0.01 and abs((outline[n][0] + offset) % step - step) > 0.01]
     check.report(not off_grid, "SRAM left edges", f"{offset} um before a line of the {step} um routing grid, {len(off_grid)} elsewhere")
-    found, planned = outline[high[0]][0] - outline[low[0]][2], float(floorplan["output_gap"])
-    check.report(abs(found - planned) <= step, "output SRAM gap", f"{found:.2f} um, planned {planned}")
+    beside = [outline[low[0]][0] - outline[order[3]][2], outline[order[6]][0] - outline[high[0]][2]]
+    block = outline[high[0]][0] - outline[low[0]][2]
+    check.report(min(beside) >= least and max(beside) - gap <= step + GAP_TOLERANCE, "output SRAM gaps",
+                 f"{beside[0]:.2f} and {beside[1]:.2f} um to the channel SRAMs, {block:.2f} um between the output SRAMs")
     bottom = min(bottoms)
     south_band = bottom - cy0
     check.report(abs(south_band - float(floorplan["south_band"])) < step, "south band", f"{south_band:.2f} um")
