@@ -42,17 +42,20 @@ define pnr_stage
   echo "$(1): done in $${SECONDS} s"
 endef
 
-.PHONY: flow synth floorplan pdn scan place groute place-check stitch stitch-check clean FORCE
+.PHONY: flow synth floorplan pdn scan place groute place-check stitch stitch-check cts route final clean FORCE
 
-flow: synth floorplan pdn scan place place-check stitch stitch-check groute
+flow: synth floorplan pdn scan place place-check stitch stitch-check cts groute route final
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/3_pdn.odb
 scan: $(BUILD)/4_scan.odb
 place: $(BUILD)/5_place.odb
-groute: $(BUILD)/6_groute.odb
 stitch: $(BUILD)/5_stitch.odb
+cts: $(BUILD)/6_cts.odb
+groute: $(BUILD)/7_groute.odb
+route: $(BUILD)/8_route.odb
+final: $(BUILD)/final.odb
 
 # run-time copy of the SRAM view without the 0.04 ns pin limit that stops repair
 $(STAMPS)/sram_lib: FORCE
@@ -103,16 +106,39 @@ $(STAMPS)/stitch: $(BUILD)/5_place.odb $(SRAM_LIB) FORCE
 	$(call stamp,$(filter-out FORCE,$^) $(FLOW_SETUP) $(CONSTRAINTS) flow/stitch.tcl)
 
 $(BUILD)/5_stitch.odb: $(STAMPS)/stitch
-	$(call pnr_stage,stitch,flow/stitch.tcl,FLOW_INPUT=$(BUILD)/5_place.odb FLOW_OUTPUT=$@ FLOW_DEF=$(BUILD)/5_stitch.def FLOW_REPORTS=$(REPORTS))
+	$(call pnr_stage,stitch,flow/stitch.tcl,FLOW_INPUT=$(BUILD)/5_place.odb FLOW_OUTPUT=$@ FLOW_DEF=$(BUILD)/5_stitch.def FLOW_NETLIST=$(BUILD)/5_stitch.v FLOW_REPORTS=$(REPORTS))
 
 stitch-check: $(BUILD)/5_stitch.odb
 	python3 scripts/check_floorplan.py --settings flow/settings.tcl --before-place $(BUILD)/4_scan.def $(BUILD)/5_stitch.def
 
-$(STAMPS)/groute: $(BUILD)/5_stitch.odb $(SRAM_LIB) FORCE
+$(STAMPS)/cts: $(BUILD)/5_stitch.odb $(SRAM_LIB) FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(FLOW_SETUP) $(CONSTRAINTS) flow/cts.tcl)
+
+$(BUILD)/6_cts.odb: $(STAMPS)/cts
+	$(call pnr_stage,cts,flow/cts.tcl,FLOW_INPUT=$(BUILD)/5_stitch.odb FLOW_OUTPUT=$@ FLOW_DEF=$(BUILD)/6_cts.def FLOW_REPORTS=$(REPORTS))
+
+$(STAMPS)/groute: $(BUILD)/6_cts.odb $(SRAM_LIB) FORCE
 	$(call stamp,$(filter-out FORCE,$^) $(FLOW_SETUP) $(CONSTRAINTS) flow/groute.tcl)
 
-$(BUILD)/6_groute.odb: $(STAMPS)/groute
-	$(call pnr_stage,groute,flow/groute.tcl,FLOW_INPUT=$(BUILD)/5_stitch.odb FLOW_OUTPUT=$@ FLOW_GUIDE=$(BUILD)/6_groute.guide FLOW_REPORTS=$(REPORTS))
+$(BUILD)/7_groute.odb: $(STAMPS)/groute
+	$(call pnr_stage,groute,flow/groute.tcl,FLOW_INPUT=$(BUILD)/6_cts.odb FLOW_OUTPUT=$@ FLOW_GUIDE=$(BUILD)/7_groute.guide FLOW_REPORTS=$(REPORTS))
+
+$(STAMPS)/route: $(BUILD)/7_groute.odb $(SRAM_LIB) FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(BUILD)/7_groute.guide $(FLOW_SETUP) $(CONSTRAINTS) flow/route.tcl)
+
+$(BUILD)/8_route.odb: $(STAMPS)/route
+	$(call pnr_stage,route,flow/route.tcl,FLOW_INPUT=$(BUILD)/7_groute.odb FLOW_GUIDE=$(BUILD)/7_groute.guide FLOW_OUTPUT=$@ FLOW_REPORTS=$(REPORTS))
+
+$(STAMPS)/final: $(BUILD)/8_route.odb $(SRAM_LIB) FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(FLOW_SETUP) $(CONSTRAINTS) flow/final.tcl)
+
+$(BUILD)/final.odb: $(STAMPS)/final
+	$(call pnr_stage,final,flow/final.tcl,FLOW_INPUT=$(BUILD)/8_route.odb FLOW_OUTPUT=$@ FLOW_DEF=$(BUILD)/final.def FLOW_NETLIST=$(BUILD)/final.v FLOW_SPEF=$(BUILD)/final.spef FLOW_REPORTS=$(REPORTS))
 
 clean:
 	rm -rf $(BUILD)
+
+# checks of the project's own, read last because they use the names above
+include tools/sim.mk
+include tools/equiv.mk
+include mk/clock.mk

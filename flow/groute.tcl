@@ -2,6 +2,7 @@ source flow/common.tcl
 
 read_db $::env(FLOW_INPUT)
 read_timing_views
+set ::clock_tree_built 1
 read_mode $place(mode)
 set block [ord::get_db_block]
 
@@ -27,7 +28,21 @@ puts "pin access: all $pins connected pins of [llength [sram_instances]] SRAMs h
 
 check_sram_supplies
 
-route_globally_on_tracks -guide_file $::env(FLOW_GUIDE) -congestion_report_file $::env(FLOW_REPORTS)/groute_congestion.rpt -verbose
+route_globally_on_tracks -congestion_report_file $::env(FLOW_REPORTS)/groute_congestion.rpt -verbose
+
+# timing on the global routes, then the routes again for the cells that repair moved or added
+estimate_parasitics -global_routing
+report_timing_summary $::env(FLOW_REPORTS)/groute_first_timing.txt
+repair_timing -setup
+repair_timing -hold -hold_margin $cts(hold_margin)
+detailed_placement
+check_placement
+route_globally_on_tracks -congestion_report_file $::env(FLOW_REPORTS)/groute_congestion.rpt -verbose
+
+# antennas: the SRAM pins carry no gate area in their LEF, so margin is kept on every net
+repair_antennas $groute(diode) -ratio_margin $groute(antenna_margin)
+check_placement
+write_guides $::env(FLOW_GUIDE)
 
 # signals stay on met1 to met4
 set top [[[ord::get_db_tech] findLayer [lindex [split $groute(signal_layers) -] 1]] getRoutingLevel]

@@ -91,7 +91,29 @@ set place(padding) 1
 set place(mode) func
 set place(repair_timing) 1
 
+# clock tree: the core clock's feed and trunk are built by script, the tree builder makes only the leaf trees
+set cts(step) 1200.0
+set cts(buffer) sky130_fd_sc_hd__clkinv_16
+set cts(tap_buffer) sky130_fd_sc_hd__clkbuf_4
+set cts(tap_offset) 14.0
+set cts(port_reach) 4.0
+set cts(ndr_layers) met3:met4
+set cts(leaf_buffers) {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set cts(max_skew) 0.3
+set cts(cluster_size) 40
+set cts(hold_margin) 0.05
+set cts(balance_passes) 6
+set cts(balance_tolerance) 0.08
+set cts(delay_cells) {sky130_fd_sc_hd__clkdlybuf4s50_1 0.78 sky130_fd_sc_hd__clkdlybuf4s25_1 0.45 sky130_fd_sc_hd__clkdlybuf4s18_1 0.33 sky130_fd_sc_hd__clkbuf_2 0.16}
+
 # global route
 set groute(signal_layers) met1-met4
 set groute(clock_layers) met3-met4
 set groute(adjustment) {met1 0.45 met2 0.2 met3 0.1 met4 0.05}
+set groute(diode) sky130_fd_sc_hd__diode_2
+set groute(antenna_margin) 30
+
+# detailed route and finish
+set route(end_iteration) 64
+set final(fillers) {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+set final(extraction_rules) $platform/rcx_patterns.rules

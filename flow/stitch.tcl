@@ -157,3 +157,4 @@ report_timing_summary $::env(FLOW_REPORTS)/stitch_timing.txt
 
 write_db $::env(FLOW_OUTPUT)
 write_def $::env(FLOW_DEF)
+write_verilog $::env(FLOW_NETLIST)
