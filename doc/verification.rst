@@ -30,9 +30,25 @@ run                purpose
 ``reset_all``      all resets together at their minimum lengths
 ``disable``        a channel disabled and enabled again in mid-traffic; every channel disabled, then a restart without markers in which channel 7 comes back last with the largest delay and must hold the merge back
 ``link``           random ``dec_ready``, then a decoder stall that drops symbols
-``wraps``          tags that wrap the 26-bit range in mid-stream; after each tagger reset one channel (3, 5, 1) starts well behind the others and must hold the merge back
+``wraps``          tags that wrap the 26-bit range in mid-stream; after each tagger reset one channel (3, 5, 1) starts well behind the others and must hold the merge back.
+                   The last tagger time then runs on for 8.4 ms to its second wrap, which every channel crosses with traffic.
+                   Meanwhile channel 5 alone fills one estimator window with ``B`` above 2^17 (7,200 signal symbols and 27,600 erasures of four guard photons), and its ``WEIGHT`` is read exactly
 ``adapt``          delay tracking and weight adaptation on every channel, with each channel's delay normalized from both ends of the symbol, errors of both signs in every slot, a shuttered window, coarse delays written while tracking, and recovery
 =================  ===========================================================================
+
+Mutants the runs do not catch
+-----------------------------
+
+Two mutants of the sign-off draw survive all runs. One needs more tagger time than the runs can afford, and the other cannot change an output.
+
+==========================================  ==========================================================================
+mutant                                      reason
+==========================================  ==========================================================================
+saturation value of ``B`` in the estimator  ``B`` saturates only after 2^20 - 511 photons of one channel in one window. At one event a tagger cycle that is 10.5 ms of full-rate input, and a window of at most 65,535 results holds that many only if the channel's tags also run up to 2^25 units ahead of and behind the tagger time, with markers off.
+``filter_done`` of the tracker stuck at 0   it feeds ``offset_update``, which only the loop latency assertion reads, and the tracker's share of the channel's busy signal. That share holds the gate open for two cycles after an update, while the request history already holds it open and no gated flop changes. During a flush the enable echo takes longer than those two cycles, so the end of the flush does not move either. No port changes. In RTL simulation the loop latency assertion fails.
+==========================================  ==========================================================================
+
+The mutant that inverts the ``SQUARE`` match for the estimator's ``held[19:17]`` is caught by the channel 5 window in ``wraps`` from the all-ones start that the mutant runs use. From a start of zeros it shows only if a flush or reset stops a computation on one of the three cycles where the step count is 15 and the fraction's top bit is set, and a window with ``B`` of at least 2^17 follows.
 
 Assertions in the RTL
 ---------------------

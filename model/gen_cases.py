@@ -662,6 +662,9 @@ def case_wraps():
     setup = Setup()
     setup.coarse = [(1, 0), (0, 64), (2, 256), (0, 319), (3, 1), (1, 63), (0, 0), (2, 128)]
     setup.weights = [4096, 5000, 6000, 7000, 8000, 9000, 10000, 11000]
+    # no window may close before the ch5 window below, so that its computation is the first since power-on;
+    # the estimator's step count and fraction have no reset, and only the first computation starts from them
+    setup.window = 65535
     phases = [(0, lm.WRAP - 20000), (64, lm.WRAP - 23571), (319, lm.WRAP - 17777), (191, lm.WRAP - 19999)]
     # after each tagger reset one channel, given the largest delay, sends its first event well after the
     # others; the long quiet time keeps markers away until then, so it must hold the merge back
@@ -732,6 +735,10 @@ def case_wraps():
             case.reset(TAG, 1)
             case.conditions.time_reset.append((tag_cycle_at(case.t + 40.0), False))
 
+    # the last segment's tagger time runs on, without a tagger reset, to a second wrap
+    estimate = background_window(case, clock, setup)
+    second = second_wrap(case, clock, setup, segments[0][2])
+
     words = case.run_tagger(tag_cycle_at(case.t) + 10)
     for seg_cycles, grid_phase, coarse, late, first_late in segments:
         setup.grid_phase = grid_phase
@@ -746,9 +753,104 @@ def case_wraps():
         if ahead - late_position < 4 * lm.UNITS:
             raise ValueError(f"wraps: ch{late}'s first event is not behind the others: {ahead} {late_position}")
         case.notes.append(f"ch{late} starts {(ahead - late_position) // lm.UNITS} symbols behind")
+    # these segments start from markers, and a marker may come up to one APB write (12.5 symbols)
+    # before the model's enable
+    for seg_cycles, coarse in (estimate, second):
+        setup.coarse = coarse
+        photons = static_photons(case, words, setup, seg_cycles)
+        add_segment(case, photons, leading_from=first_bound(words, setup, seg_cycles) - 16 * lm.UNITS, tail=4)
     check_counters(case)
     case.end()
     return case
+
+
+def all_channels_off(case):
+    for ch in range(CHANNELS):
+        case.write(channel_reg(ch, CONTROL), 0)
+        case.enable_seen(ch, case.t, False)
+
+
+def background_window(case, clock, setup):
+    """Channel 5 alone, with ADAPT, over one window whose background count B passes 2^17."""
+    ch = 5
+    all_channels_off(case)
+    case.wait(case.t + 2000.0)
+    case.next_segment()
+    # erasures of four guard photons each give b_count 4 and no metric, so B grows as fast as the
+    # tagger allows; the signal symbols come first and keep 19 S just above B
+    signal_symbols, guard_symbols = 7200, 27600
+    window = signal_symbols + guard_symbols + 400
+    case.write(WINDOW, window)
+    start_write = case.t
+    case.write(channel_reg(ch, CONTROL), 0x5)  # ENABLE and ADAPT
+    case.enable_seen(ch, start_write, True)
+    delay = setup.delay(ch)
+    first = (clock.time(case.seen_from(case.t) + 40) - setup.grid_phase - delay) // lm.UNITS + 1
+    offsets = [[3 * lm.SLOT_UNITS + 2, 260, 280, 300]] * signal_symbols + [[260, 275, 290, 305]] * guard_symbols
+    floor = case.seen_from(case.t) + 2
+    last_cycle = None
+    s = b = 0
+    for k, symbol_offsets in enumerate(offsets):
+        for off in symbol_offsets:
+            linear = (first + k) * lm.UNITS + off + delay + setup.grid_phase
+            cycle = max(floor, clock.first_cycle + 1 + math.ceil((linear + 80 - clock.first_tag) / lm.TAGGER_UNITS))
+            if clock.time(cycle) - linear > setup.latency - 240:
+                raise ValueError(f"wraps: ch{ch} falls behind at symbol {first + k}")
+            case.event(cycle, ch, linear)
+            floor = cycle + 1
+            last_cycle = cycle
+        s += 1 if symbol_offsets[0] < lm.DATA_UNITS else 0
+        b += 3 if symbol_offsets[0] < lm.DATA_UNITS else 4
+    weight = lm.estimator_weight(s, b)
+    case.notes.append(f"ch{ch} window S {s} B {b} weight {weight}")
+
+    # the window closes within its 400 spare empty symbols, and the computation takes under 600 cycles
+    t_closed = tag_edge(last_cycle) + (400 + 120) * lm.UNITS / lm.TAGGER_UNITS * TAG_PERIOD + 600 * CORE_PERIOD
+    case.wait(t_closed)
+    case.read(channel_reg(ch, WEIGHT), weight, 0xFFFF)
+    case.complete(case.t - tag_edge(last_cycle))
+    case.write(channel_reg(ch, CONTROL), 0)
+    case.enable_seen(ch, case.t, False)
+    case.write(channel_reg(ch, WEIGHT), setup.weights[ch])
+    case.write(WINDOW, setup.window)
+    return (tag_cycle_at(start_write), last_cycle + 400), list(setup.coarse)
+
+
+def second_wrap(case, clock, setup, coarse):
+    """Traffic on every channel across the second wrap of one tagger time, where the base of the wrap
+    after next, formed at the first wrap, comes into use."""
+    for ch in range(CHANNELS):
+        if setup.coarse[ch] != coarse[ch]:
+            setup.coarse[ch] = coarse[ch]
+            case.write(channel_reg(ch, COARSE_DELAY), coarse_value(*coarse[ch]))
+    wrap_cycle = clock.first_cycle + 1 + (2 * lm.WRAP - clock.first_tag) // lm.TAGGER_UNITS
+    start = wrap_cycle - 400
+    case.wait(tag_edge(start) - 8 * APB_BUDGET - 2000.0)
+    case.next_segment()
+    first_write = case.t
+    for ch in range(CHANNELS):
+        case.write(channel_reg(ch, CONTROL), setup.control(ch))
+        case.enable_seen(ch, case.t, True)
+    if case.seen_from(case.t) >= start:
+        raise ValueError("wraps: the channels are enabled too late for the second wrap")
+    end = start + 900
+    state = {}
+    traffic(case, clock, setup, start + 1, end, [0.05] * CHANNELS, state)
+    for k, ch in enumerate((2, 4, 7)):
+        cycle = wrap_cycle - 3 + 2 * k
+        for ev in [e for e in case.events if e.channel == ch and cycle - 12 <= e.cycle <= cycle + 12]:
+            case.events.remove(ev)
+        ahead = clock.time(cycle) + 150 + 7 * k
+        case.event(cycle, ch, ahead)
+        for ev in [e for e in case.events if e.channel == ch and e.cycle > cycle + 12]:
+            if clock.time(ev.cycle) - 80 < ahead:
+                case.events.remove(ev)
+    case.events.sort(key=lambda e: (e.cycle, e.channel))
+    case.notes.append(f"second wrap at cycle {wrap_cycle}")
+    drain = 3000.0 + setup.quiet * 10.0 + max(setup.delay(ch) for ch in range(CHANNELS)) / 8.0
+    case.wait(tag_edge(end) + drain)
+    case.complete(drain)
+    return (tag_cycle_at(first_write), end + 400), list(setup.coarse)
 
 
 def every_symbol(case, clock, setup, ch, first, last, state, slots=range(lm.DATA_SLOTS)):

@@ -8,7 +8,7 @@ module tb_limmat_cmb;
   localparam real CORE_PHASE = 0.3;
   localparam real TAG_PHASE = 1.1;
   localparam real APB_PHASE = 2.9;
-  localparam int EVENT_MAX = 32768;
+  localparam int EVENT_MAX = 262144;
   localparam int SCRIPT_MAX = 4096;
   localparam int EXPECT_MAX = 16384;
   localparam int REPORT_MAX = 20;
