@@ -1,8 +1,9 @@
 # steps that use options of the layout tool's own, called by name from the stage scripts
 
-# slew, load and fanout, with the nets of ports under case analysis (scan_en) buffered too
-proc repair_slew_and_load {} {
-  repair_design -case_ports
+# slew, load and fanout, with the nets of ports under case analysis buffered too, and margins kept for the
+# wires and diodes that routing adds
+proc repair_slew_and_load {{slew_margin 0} {cap_margin 0}} {
+  repair_design -case_ports -slew_margin $slew_margin -cap_margin $cap_margin
 }
 
 # area is cheap here (55% at the floorplan), so repair may spend more of it on the period
