@@ -44,7 +44,7 @@ endef
 
 .PHONY: flow synth floorplan pdn scan place groute place-check stitch stitch-check cts route final clean FORCE
 
-flow: synth floorplan pdn scan place place-check stitch stitch-check cts groute route final
+flow: synth floorplan pdn scan place place-check stitch stitch-check cts groute route final gds
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -142,3 +142,4 @@ clean:
 include tools/sim.mk
 include tools/equiv.mk
 include mk/clock.mk
+include mk/views.mk

@@ -269,17 +269,19 @@ Signals use met1 to met4 and the power grid met4 (vertical) and met5 (horizontal
 Core clock
 ~~~~~~~~~~
 
-The core clock enters at the west end at the height of the north band, runs as a buffered feed to the middle of the block, and splits there into a balanced one-dimensional trunk whose leaves are the nine regional gates. Each gate sits on the trunk at its region, beside an ungated tap whose leaf tree is balanced to the gated leaves. The tree builder makes only the leaf trees below the gates and taps. Feed and trunk run about 5.0 mm from the pin to the farthest gate on met3 and met4 at double width and spacing.
+The core clock enters at the west end at the height of the north band, runs as a repeated feed to the middle of the block, and splits there into a balanced one-dimensional trunk. Each half of the trunk runs to the middle of its four channel gates and then to the middle of each pair, whose repeater drives both gates of the pair. Feed and trunk are built of sky130_fd_sc_hd__clkinv_16 in pairs, so that every gate sees the clock in phase, at most 1,200 um apart, and route on met3 and met4 at double width and spacing. The merge and output region's gate, whose leaf tree is the deepest, takes the clock at the root in the middle. Each gate sits on the trunk at its region, beside an ungated tap (a sky130_fd_sc_hd__clkbuf_4) that drives the region's ungated registers. The tree builder makes only the leaf trees below the gates and taps. It balances each leaf tree alone, so delay cells at the roots of the earlier trees then bring every tree's mean arrival to that of the latest.
 
-==================================  ============  ==========================================
-part of the insertion delay (ss)    budget        basis
-==================================  ============  ==========================================
-port and root buffer                0.3 ns
-feed and trunk, 5.0 mm              1.9 ns        0.38 ns/mm of buffered wire
-regional gate                       0.3 ns
-leaf tree                           0.9 ns
-total                               3.4 ns        limit 4.0 ns; skew limit 0.6 ns
-==================================  ============  ==========================================
+==================================  ============  ==============================================
+part of the insertion delay (ss)    budget        as built (placement estimate, first trees)
+==================================  ============  ==============================================
+port and root buffer                0.3 ns        0.3 ns at the port, 0.47 ns at the root
+feed and trunk, 5.0 mm              1.9 ns        2.4 to 2.6 ns (0.38 ns/mm between repeaters)
+regional gate                       0.3 ns        0.35 to 0.4 ns
+leaf tree                           0.9 ns        1.4 to 1.7 ns (channels), 1.9 to 2.1 ns (merge)
+total                               3.4 ns        5.1 to 5.4 ns against the limit of 4.0 ns
+==================================  ============  ==============================================
+
+The leaf trees take the largest share of the overrun, because a channel's gated registers lie in both bands, up to 900 um from its gate, and the merge region holds 8,847 registers. The insertion limit is therefore not met by this clock structure; the skew limit of 0.6 ns is met.
 
 A gate's enable launches from its flop at full insertion delay, while the gate sees the clock about 1.3 ns earlier. With the flop beside the gate and one gate of logic before it, about 6 ns of slack remain in either mode.
 

@@ -9,8 +9,12 @@ proc read_timing_views {} {
 }
 
 proc read_mode {mode} {
-  global views
+  global views scan
   read_sdc constraints/$mode.sdc
+
+  # the flow leaves the scan enable free, so that the nets behind it are buffered and the shift paths get hold
+  # repair; sign-off holds it in each mode by case analysis
+  unset_case_analysis [get_ports $scan(enable)]
   source $views(wire_rc)
   set_dont_use $views(dont_use)
 }

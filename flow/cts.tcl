@@ -32,9 +32,10 @@ set source_net [$clock_port getNet]
 # trunk cells and nets; every cell stands on the trunk line and is legalized with the rest
 set trunk_cells {}
 set trunk_nets {}
+# a net never takes a cell's name, since netlist readers refuse a wire and a cell of one name
 proc trunk_net {name} {
   global block trunk_nets
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_out]
   $net setSigType CLOCK
   lappend trunk_nets $net
   return $net
@@ -117,21 +118,15 @@ proc trunk_split {name input x0 leaves} {
 set lengths [trunk_split clock_trunk_west $root_net $middle $west]
 trunk_split clock_trunk_east $root_net $middle $east
 
-# the merge region's branch has as many repeaters as a channel's path, on runs of the same lengths back and
-# forth beside the middle, so that its gate sees the clock with the channels' delay
-set net $root_net
-set x $middle
-set run 0
-foreach length $lengths {
-  set count [expr {max(1, int(ceil($length / $cts(step))))}]
-  for {set k 1} {$k <= $count} {incr k} {
-    set x [expr {$x == $middle ? $middle + $length / $count : $middle}]
-    set next [trunk_net clock_trunk_merge_[incr run]]
-    trunk_cell clock_trunk_merge_$run $cts(buffer) $x $net $next
-    set net $next
-  }
+# the merge region's tree is the largest and deepest, so its gate takes the clock from the root itself, through
+# one more inverter where the root is out of phase, and the channels' leaf trees are evened out to it afterwards
+if {[string match *inv* $cts(buffer)] && $feed_count % 2 == 0} {
+  set merge_net [trunk_net clock_trunk_merge_1]
+  trunk_cell clock_trunk_merge_1 $cts(buffer) [expr {$middle + $cts(tap_offset)}] $root_net $merge_net
+  dict set leaf_nets merge $merge_net
+} else {
+  dict set leaf_nets merge $root_net
 }
-dict set leaf_nets merge $net
 
 # inverters stand in pairs, so every gate sees the clock in phase
 proc stages_to {net} {
@@ -194,7 +189,13 @@ foreach net [concat [list $source_net] $trunk_nets] {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 set_dont_touch [lmap inst $trunk_cells { $inst getName }]
-set_dont_touch [lmap net [concat [list $source_net] $trunk_nets] { $net getName }]
+# the tap nets are roots of leaf trees, which the tree builder leaves alone under dont_touch
+set tap_nets [lmap tap [dict values $taps] { lindex $tap 1 }]
+set kept {}
+foreach net [concat [list $source_net] $trunk_nets] {
+  if {$net ni $tap_nets} { lappend kept [$net getName] }
+}
+set_dont_touch $kept
 
 # leaf trees below the gates and taps, and the tagger and APB trees from their pins
 set leaves {}
@@ -202,7 +203,8 @@ dict for {region gate} $gates {
   lappend leaves [[[$gate findITerm GCLK] getNet] getName] [[lindex [dict get $taps $region] 1] getName]
 }
 lappend leaves [[[$block findBTerm tag_clk] getNet] getName] [[[$block findBTerm apb_pclk] getNet] getName]
-clock_tree_synthesis -clk_nets $leaves -buf_list $cts(leaf_buffers) -max_skew $cts(max_skew) -sink_clustering_size $cts(cluster_size)
+clock_tree_synthesis -clk_nets $leaves -buf_list $cts(leaf_buffers) -max_skew $cts(max_skew) \
+  -sink_clustering_size $cts(cluster_size)
 
 set ::clock_tree_built 1
 read_mode $place(mode)
@@ -239,6 +241,7 @@ proc mean_arrival {pins} {
 
 # the tree builder balances each leaf tree alone, so the gated trees and the taps are evened out here, each
 # early tree getting delay cells at its root until its mean arrival is within the tolerance of the latest
+# tree's mean before any cell was added
 set roots {}
 dict for {region gate} $gates {
   dict set roots gate_$region [list [$gate getName]/CLK [tree_sinks [[$gate findITerm GCLK] getNet]]]
@@ -249,14 +252,14 @@ for {set pass 0} {$pass < $cts(balance_passes)} {incr pass} {
   estimate_parasitics -placement
   set means {}
   dict for {name root} $roots { dict set means $name [mean_arrival [lindex $root 1]] }
-  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  if {$pass == 0} { set latest [tcl::mathfunc::max {*}[dict values $means]] }
   set changed 0
   dict for {name mean} $means {
     set deficit [expr {$latest - $mean}]
     if {$deficit <= $cts(balance_tolerance)} continue
     set cell ""
     foreach {master delay} $cts(delay_cells) {
-      if {$delay <= $deficit + $cts(balance_tolerance) / 2} {
+      if {$delay <= $deficit} {
         set cell $master
         break
       }
@@ -269,15 +272,15 @@ for {set pass 0} {$pass < $cts(balance_passes)} {incr pass} {
     unset_dont_touch [get_cells [$load getName]]
     unset_dont_touch [get_nets [$net getName]]
     set inst [insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -location [list [microns [$box xMin]] [microns [$box yMin]]] \
-      -buffer_name clock_delay_$name -net_name clock_delay_$name]
+      -buffer_name clock_delay_$name -net_name clock_delay_net_$name]
     set_dont_touch [list $inst $load]
     set_dont_touch [get_nets -of_objects [get_pins $pin]]
     set_dont_touch [get_nets [$net getName]]
     incr added
     incr changed
   }
-  puts [format "clock balance pass %d: latest mean %.3f ns, earliest %.3f ns, %d delay cells added" $pass $latest \
-    [tcl::mathfunc::min {*}[dict values $means]] $changed]
+  puts [format "clock balance pass %d: target %.3f ns, means %.3f to %.3f ns, %d delay cells added" $pass $latest \
+    [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]] $changed]
   if {!$changed} break
   detailed_placement
 }

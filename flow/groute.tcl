@@ -33,6 +33,7 @@ route_globally_on_tracks -congestion_report_file $::env(FLOW_REPORTS)/groute_con
 # timing on the global routes, then the routes again for the cells that repair moved or added
 estimate_parasitics -global_routing
 report_timing_summary $::env(FLOW_REPORTS)/groute_first_timing.txt
+repair_slew_and_load $groute(slew_margin) $groute(cap_margin)
 repair_timing -setup
 repair_timing -hold -hold_margin $cts(hold_margin)
 detailed_placement

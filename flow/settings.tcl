@@ -83,6 +83,9 @@ set scan(chain_balance) 0.10
 set scan(strip_width) 10.0
 set scan(lockup) sky130_fd_sc_hd__dlxtn_1
 set scan(first_stages) {*.stage1*}
+# the serpentine visits the trees in this order; the small trees sit between the two halves of the core tree,
+# so every chain begins and ends on core-clock flops and the scan ports are timed against one tree
+set scan(order) {{core_clk north} {tag_clk south} {tag_clk north} {apb_pclk north} {apb_pclk south} {core_clk south}}
 
 # placement
 set place(density) 0.55
@@ -112,6 +115,8 @@ set groute(clock_layers) met3-met4
 set groute(adjustment) {met1 0.45 met2 0.2 met3 0.1 met4 0.05}
 set groute(diode) sky130_fd_sc_hd__diode_2
 set groute(antenna_margin) 30
+set groute(slew_margin) 20
+set groute(cap_margin) 20
 
 # detailed route and finish
 set route(end_iteration) 64

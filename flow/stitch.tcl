@@ -19,28 +19,28 @@ foreach clock $scan(clocks) {
   }
 }
 
-# each tree's north band, then its south band, each along a serpentine through strips of the die that starts
-# at the end nearer to where the last one stopped; a chain so crosses the SRAM row rarely, and the trees meet
-# at few places
+# the bands of the trees in the order of the settings, each along a serpentine through strips of the die that
+# starts at the end nearer to where the last one stopped; a chain so crosses the SRAM row rarely, and the
+# trees meet at few places
 set strip [dbu $scan(strip_width)]
 set order {}
 set last_x 0
-foreach clock $scan(clocks) {
-  foreach side {north south} {
-    if {![dict exists $bands "$clock $side"]} continue
-    set flops [dict get $bands "$clock $side"]
-    set xs [lmap inst $flops { lindex [$inst getLocation] 0 }]
-    set eastward [expr {abs($last_x - [tcl::mathfunc::min {*}$xs]) <= abs($last_x - [tcl::mathfunc::max {*}$xs])}]
-    set keyed {}
-    foreach inst $flops {
-      lassign [$inst getLocation] x y
-      set column [expr {$eastward ? $x / $strip : -($x / $strip)}]
-      lappend keyed [list $column [expr {$column % 2 ? -$y : $y}] $inst]
-    }
-    foreach flop [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lappend order [lindex $flop 2] }
-    set last_x [lindex [[lindex $order end] getLocation] 0]
+foreach {clock side} [join $scan(order)] {
+  if {![dict exists $bands "$clock $side"]} continue
+  set flops [dict get $bands "$clock $side"]
+  set xs [lmap inst $flops { lindex [$inst getLocation] 0 }]
+  set eastward [expr {abs($last_x - [tcl::mathfunc::min {*}$xs]) <= abs($last_x - [tcl::mathfunc::max {*}$xs])}]
+  set keyed {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    set column [expr {$eastward ? $x / $strip : -($x / $strip)}]
+    lappend keyed [list $column [expr {$column % 2 ? -$y : $y}] $inst]
   }
+  foreach flop [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lappend order [lindex $flop 2] }
+  set last_x [lindex [[lindex $order end] getLocation] 0]
 }
+set unordered [expr {[dict size $domain] - [llength $order]}]
+if {$unordered} { error "$unordered scan flops lie in no band of scan(order)" }
 
 # ten chains of equal length, cut from the serpentine in order
 set total [llength $order]

@@ -4,7 +4,7 @@ SIGNOFF_CONFIG := signoff/limmat_cmb.toml
 CI_SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
 SIGNOFF_CORES ?= 8
 
-.PHONY: ci bench early
+.PHONY: ci bench early flow-check signoff
 
 # the bench, coverage and mutants on the RTL
 bench:
@@ -12,7 +12,27 @@ bench:
 
 # constraints and taps on the placed design, every mode and corner
 early: place place-check
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/5_place.def -j $(SIGNOFF_CORES)
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/5_place.def --out $(BUILD)/signoff_early -j $(SIGNOFF_CORES)
 
-# global route still overflows, so continuous integration stops at placement
-ci: bench place place-check early
+# slack at every stage, global route overflow and the router's violations, each either met or listed as open
+flow-check: final
+	python3 scripts/check_flow.py --groute-log $(LOGS)/groute.log --route-log $(LOGS)/route.log \
+	  place=$(REPORTS)/place_timing.txt stitch=$(REPORTS)/stitch_timing.txt cts=$(REPORTS)/cts_timing.txt \
+	  groute=$(REPORTS)/groute_timing.txt final=$(REPORTS)/final_timing.txt
+
+ci: bench flow stitch-check flow-check early scan-sim xcheck
+	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/final.v
+
+# the whole sign-off on the routed layout and the project's own scripts; every one runs, and the target fails
+# if any of them failed. Outside continuous integration
+SIGNOFF_STEPS := flow-check scan-sim xcheck \
+  "equiv EQUIV_NETLIST=$(BUILD)/final.v" "scan-sim SCAN_NETLIST=$(BUILD)/final.v" \
+  "clock-report CLOCK_DB=$(BUILD)/6_cts.odb CLOCK_REPORTS=$(REPORTS)/clock_cts" \
+  "clock-report CLOCK_DB=$(BUILD)/final.odb CLOCK_SPEF=$(BUILD)/final.spef CLOCK_REPORTS=$(REPORTS)/clock_final"
+
+signoff: flow views
+	@failed=""; \
+	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || failed="$$failed signoff"; \
+	  for step in $(SIGNOFF_STEPS); do $(MAKE) $$step || failed="$$failed [$$step]"; done; \
+	  if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	  echo "make signoff: every check passed"
