@@ -16,3 +16,8 @@ proc favour_timing_over_area {} {
 proc route_globally_on_tracks {args} {
   global_route -keep_to_tracks {*}$args
 }
+
+# timing repair on extracted parasitics of the routed design, rerouting what it changes
+proc repair_on_extracted {rules setup_margin hold_margin} {
+  repair_routed_timing -extract_args [list -ext_model_file $rules] -setup_margin $setup_margin -hold_margin $hold_margin
+}
