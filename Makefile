@@ -42,9 +42,9 @@ define pnr_stage
   echo "$(1): done in $${SECONDS} s"
 endef
 
-.PHONY: flow synth floorplan pdn scan place groute place-check stitch stitch-check cts route final clean FORCE
+.PHONY: flow synth floorplan pdn scan place groute place-check stitch stitch-check cts route eco final clean FORCE
 
-flow: synth floorplan pdn scan place place-check stitch stitch-check cts groute route final gds
+flow: synth floorplan pdn scan place place-check stitch stitch-check cts groute route eco final gds
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -55,6 +55,7 @@ stitch: $(BUILD)/5_stitch.odb
 cts: $(BUILD)/6_cts.odb
 groute: $(BUILD)/7_groute.odb
 route: $(BUILD)/8_route.odb
+eco: $(BUILD)/9_eco.odb
 final: $(BUILD)/final.odb
 
 # run-time copy of the SRAM view without the 0.04 ns pin limit that stops repair
@@ -129,11 +130,17 @@ $(STAMPS)/route: $(BUILD)/7_groute.odb $(SRAM_LIB) FORCE
 $(BUILD)/8_route.odb: $(STAMPS)/route
 	$(call pnr_stage,route,flow/route.tcl,FLOW_INPUT=$(BUILD)/7_groute.odb FLOW_GUIDE=$(BUILD)/7_groute.guide FLOW_OUTPUT=$@ FLOW_REPORTS=$(REPORTS))
 
-$(STAMPS)/final: $(BUILD)/8_route.odb $(SRAM_LIB) FORCE
+$(STAMPS)/eco: $(BUILD)/8_route.odb $(SRAM_LIB) FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(FLOW_SETUP) $(CONSTRAINTS) flow/eco.tcl)
+
+$(BUILD)/9_eco.odb: $(STAMPS)/eco
+	$(call pnr_stage,eco,flow/eco.tcl,FLOW_INPUT=$(BUILD)/8_route.odb FLOW_OUTPUT=$@ FLOW_REPORTS=$(REPORTS))
+
+$(STAMPS)/final: $(BUILD)/9_eco.odb $(SRAM_LIB) FORCE
 	$(call stamp,$(filter-out FORCE,$^) $(FLOW_SETUP) $(CONSTRAINTS) flow/final.tcl)
 
 $(BUILD)/final.odb: $(STAMPS)/final
-	$(call pnr_stage,final,flow/final.tcl,FLOW_INPUT=$(BUILD)/8_route.odb FLOW_OUTPUT=$@ FLOW_DEF=$(BUILD)/final.def FLOW_NETLIST=$(BUILD)/final.v FLOW_SPEF=$(BUILD)/final.spef FLOW_REPORTS=$(REPORTS))
+	$(call pnr_stage,final,flow/final.tcl,FLOW_INPUT=$(BUILD)/9_eco.odb FLOW_OUTPUT=$@ FLOW_DEF=$(BUILD)/final.def FLOW_NETLIST=$(BUILD)/final.v FLOW_SPEF=$(BUILD)/final.spef FLOW_REPORTS=$(REPORTS))
 
 clean:
 	rm -rf $(BUILD)

@@ -46,3 +46,10 @@ scan shift           10 ns in and out against the port's own scan clock
 ===================  =====================================================================
 
 Every input is assumed driven by a ``sky130_fd_sc_hd__buf_2`` and every output loaded with 10 fF.
+
+Hand-off views
+--------------
+
+``make gds views`` writes the views of the routed block into ``build/flow``: the GDS (``final.gds``, pin shapes on datatype 16 and 20), the LEF abstract, the netlist with and without power pins, the SPEF of the final extraction, the SDC of both modes, and a Liberty timing model for the slow (ss_100C_1v60) and the fast (ff_n40C_1v95) corner, each written in a session with only that corner loaded. The timing model covers the functional mode only. Timing that involves the SRAMs rests on their typical view with a 10% derate, so those figures are estimates.
+
+The block is not signed off; its open items stand in the README and in the sign-off configuration's pending list. The largest for integration is the core clock's insertion delay of about 5.4 ns at the slow corner against the planned 4.0 ns, which moves the decoder link's output timing by the same amount.

@@ -83,9 +83,9 @@ set scan(chain_balance) 0.10
 set scan(strip_width) 10.0
 set scan(lockup) sky130_fd_sc_hd__dlxtn_1
 set scan(first_stages) {*.stage1*}
-# the serpentine visits the trees in this order; the small trees sit between the two halves of the core tree,
-# so every chain begins and ends on core-clock flops and the scan ports are timed against one tree
-set scan(order) {{core_clk north} {tag_clk south} {tag_clk north} {apb_pclk north} {apb_pclk south} {core_clk south}}
+# the serpentine visits the bands in this order; each chain begins and ends on flops of the port clock's tree
+set scan(order) {{core_clk north} {core_clk south} {tag_clk south} {tag_clk north} {apb_pclk north} {apb_pclk south}}
+set scan(port_clock) core_clk
 
 # placement
 set place(density) 0.55
@@ -120,5 +120,9 @@ set groute(cap_margin) 20
 
 # detailed route and finish
 set route(end_iteration) 64
+# routed repair
+set eco(setup_margin) 0.02
+set eco(hold_margin) 0.02
+
 set final(fillers) {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 set final(extraction_rules) $platform/rcx_patterns.rules

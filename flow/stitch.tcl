@@ -42,11 +42,23 @@ foreach {clock side} [join $scan(order)] {
 set unordered [expr {[dict size $domain] - [llength $order]}]
 if {$unordered} { error "$unordered scan flops lie in no band of scan(order)" }
 
-# ten chains of equal length, cut from the serpentine in order
-set total [llength $order]
+# ten chains of equal length. The core-clock part of the serpentine and the rest are each cut into ten pieces,
+# and each chain runs through half its core piece, the other trees' piece and the other half, so that every
+# chain begins and ends on core-clock flops and the scan ports are timed against one tree
+set main {}
+set rest {}
+foreach inst $order {
+  if {[dict get $domain [$inst getName]] eq $scan(port_clock)} { lappend main $inst } else { lappend rest $inst }
+}
+proc piece {list k count} {
+  set total [llength $list]
+  lrange $list [expr {$k * $total / $count}] [expr {($k + 1) * $total / $count - 1}]
+}
 set chains {}
 for {set k 0} {$k < $scan(chains)} {incr k} {
-  lappend chains [lrange $order [expr {$k * $total / $scan(chains)}] [expr {($k + 1) * $total / $scan(chains) - 1}]]
+  set core [piece $main $k $scan(chains)]
+  set half [expr {[llength $core] / 2}]
+  lappend chains [concat [lrange $core 0 $half-1] [piece $rest $k $scan(chains)] [lrange $core $half end]]
 }
 
 proc net_of {inst pin} { [$inst findITerm $pin] getNet }

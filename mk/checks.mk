@@ -16,11 +16,12 @@ early: place place-check
 
 # slack at every stage, global route overflow and the router's violations, each either met or listed as open
 flow-check: final
-	python3 scripts/check_flow.py --groute-log $(LOGS)/groute.log --route-log $(LOGS)/route.log \
+	python3 scripts/check_flow.py --groute-log $(LOGS)/groute.log --route-log $(LOGS)/eco.log \
 	  place=$(REPORTS)/place_timing.txt stitch=$(REPORTS)/stitch_timing.txt cts=$(REPORTS)/cts_timing.txt \
 	  groute=$(REPORTS)/groute_timing.txt final=$(REPORTS)/final_timing.txt
 
-ci: bench flow stitch-check flow-check early scan-sim xcheck
+ci: bench flow stitch-check flow-check early xcheck
+	$(MAKE) scan-sim SCAN_NETLIST=$(BUILD)/final.v
 	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/final.v
 
 # the whole sign-off on the routed layout and the project's own scripts; every one runs, and the target fails

@@ -47,3 +47,11 @@ $(VIEWS_SLOW) &: $(STAMPS)/views
 
 $(VIEWS_FAST): $(STAMPS)/views
 	$(call views_stage,fast)
+
+# the layout picture of the README, committed with the run that it shows
+PICTURE_WIDTH ?= 1600
+
+.PHONY: picture
+
+picture: $(BUILD)/final.gds
+	$(PYTHON_EXE) scripts/layout_picture.py $< $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyp doc/layout.png $(PICTURE_WIDTH)

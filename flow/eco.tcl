@@ -1,0 +1,17 @@
+source flow/common.tcl
+
+read_db $::env(FLOW_INPUT)
+read_timing_views
+set ::clock_tree_built 1
+read_mode $place(mode)
+set_routing_layers -signal $groute(signal_layers) -clock $groute(clock_layers)
+
+# the last setup and hold misses are mended on the routed design, against extracted wires
+repair_on_extracted $final(extraction_rules) $eco(setup_margin) $eco(hold_margin)
+
+detailed_route -check_only -output_drc $::env(FLOW_REPORTS)/eco_drc.rpt
+set antennas [check_antennas -report_file $::env(FLOW_REPORTS)/eco_antennas.rpt]
+set faults [check_wiring]
+puts "route: $antennas antenna violations, $faults wiring faults"
+
+write_db $::env(FLOW_OUTPUT)
