@@ -90,12 +90,6 @@ to = ["g_channel[*].u_channel.u_mapping.shifted", "g_channel[*].u_channel.u_mapp
 reason = "flop FIFO words, read only behind the synchronised Gray write pointer"
 
 [[crossing]]
-scheme = "other"
-from = ["g_channel[*].u_channel.u_fifo.memory"]
-to = ["scan_out"]
-reason = "a scan chain ends on this tagger-domain flop; the path is used only while shifting, and the functional mode holds scan_en low"
-
-[[crossing]]
 scheme = "static"
 from = ["u_merge.u_regs.latency", "u_merge.u_regs.quiet", "g_channel[*].u_channel.u_regs.flag_mask"]
 reason = "quasi-static configuration (LATENCY, QUIET, FLAG_MASK), written while the channels concerned are disabled, as the interface description's table of meeting requests states"
