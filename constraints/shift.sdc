@@ -30,15 +30,3 @@ set_input_delay {*}$core_side -max 10.0 $core_inputs
 set_output_delay {*}$core_side -min 0.0 $core_outputs
 set_output_delay {*}$core_side -max 10.0 $core_outputs
 
-# functional crossings between the trees: scan_en takes every D input out of use while shifting, so these
-# paths keep no hold check; the chain's own hops between trees enter through SCD and their lockup latches and
-# stay timed
-
-# core to tagger, D inputs only
-set_false_path -hold -from [get_clocks scan_core_clk] -through [get_pins */D] -to [get_clocks scan_tag_clk]
-# tagger to core, D inputs only
-set_false_path -hold -from [get_clocks scan_tag_clk] -through [get_pins */D] -to [get_clocks scan_core_clk]
-# core to apb, D inputs only
-set_false_path -hold -from [get_clocks scan_core_clk] -through [get_pins */D] -to [get_clocks scan_apb_clk]
-# apb to core, D inputs only
-set_false_path -hold -from [get_clocks scan_apb_clk] -through [get_pins */D] -to [get_clocks scan_core_clk]
