@@ -30,3 +30,15 @@ set_input_delay {*}$core_side -max 10.0 $core_inputs
 set_output_delay {*}$core_side -min 0.0 $core_outputs
 set_output_delay {*}$core_side -max 10.0 $core_outputs
 
+# between the scan trees, hold only: the D inputs carry nothing while shifting, and every chain hop from one
+# tree to another goes through a lockup latch, which holds its data for half a scan period (20 ns) against at
+# most about 5 ns between the trees' insertion delays; setup stays timed
+
+# core to tagger, hold
+set_false_path -hold -from [get_clocks scan_core_clk] -to [get_clocks scan_tag_clk]
+# tagger to core, hold
+set_false_path -hold -from [get_clocks scan_tag_clk] -to [get_clocks scan_core_clk]
+# core to apb, hold
+set_false_path -hold -from [get_clocks scan_core_clk] -to [get_clocks scan_apb_clk]
+# apb to core, hold
+set_false_path -hold -from [get_clocks scan_apb_clk] -to [get_clocks scan_core_clk]

@@ -278,7 +278,7 @@ port and root buffer                0.3 ns        0.3 ns at the port, 0.47 ns at
 feed and trunk, 5.0 mm              1.9 ns        2.4 to 2.6 ns (0.38 ns/mm between repeaters)
 regional gate                       0.3 ns        0.35 to 0.4 ns
 leaf tree                           0.9 ns        1.4 to 1.7 ns (channels), 1.9 to 2.1 ns (merge)
-total                               3.4 ns        5.7 ns at the clock tree, 6.0 ns routed (run r03), limit 4.0 ns
+total                               3.4 ns        5.7 ns at the clock tree, 6.1 ns routed (run r04), limit 4.0 ns
 ==================================  ============  ==============================================
 
 The leaf trees take the largest share of the overrun, because a channel's gated registers lie in both bands, up to 900 um from its gate, and the merge region holds 8,847 registers. The insertion limit is therefore not met by this clock structure; the skew limit of 0.6 ns is met.

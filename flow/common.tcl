@@ -19,6 +19,12 @@ proc read_mode {mode} {
   set_dont_use $views(dont_use)
 }
 
+# conb_1 beside some cells breaks npc.2, and the padding is not kept in the database, so every stage that
+# legalizes sets it again
+proc placement_rules {} {
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+}
+
 proc dbu {microns} {
   expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}
 }

@@ -3,6 +3,7 @@ source flow/common.tcl
 read_db $::env(FLOW_INPUT)
 read_timing_views
 read_mode $place(mode)
+placement_rules
 set_routing_layers -signal $groute(signal_layers) -clock $groute(clock_layers)
 set block [ord::get_db_block]
 set db [ord::get_db]

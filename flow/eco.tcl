@@ -4,6 +4,7 @@ read_db $::env(FLOW_INPUT)
 read_timing_views
 set ::clock_tree_built 1
 read_mode $place(mode)
+placement_rules
 set_routing_layers -signal $groute(signal_layers) -clock $groute(clock_layers)
 
 # the last setup and hold misses are mended on the routed design, against extracted wires

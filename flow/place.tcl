@@ -5,8 +5,7 @@ read_timing_views
 read_mode $place(mode)
 set_routing_layers -signal $groute(signal_layers) -clock $groute(clock_layers)
 
-# conb_1 beside some cells breaks npc.2
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+placement_rules
 
 buffer_ports -inputs -outputs
 assign_fences

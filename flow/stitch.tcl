@@ -3,6 +3,7 @@ source flow/common.tcl
 read_db $::env(FLOW_INPUT)
 read_timing_views
 read_mode $place(mode)
+placement_rules
 set block [ord::get_db_block]
 
 # scan flops by clock tree and band
