@@ -42,3 +42,7 @@ set_false_path -hold -from [get_clocks scan_tag_clk] -to [get_clocks scan_core_c
 set_false_path -hold -from [get_clocks scan_core_clk] -to [get_clocks scan_apb_clk]
 # apb to core, hold
 set_false_path -hold -from [get_clocks scan_apb_clk] -to [get_clocks scan_core_clk]
+
+# resets, hold only: each reaches only the D input of its synchroniser's first stage, which carries nothing while
+# shifting
+set_false_path -hold -from [get_ports {core_rst_n tag_rst_n apb_presetn}]
