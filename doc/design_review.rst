@@ -3,53 +3,83 @@ Design review
 
 The plan was reviewed before any design work by working concrete cases through it: throughput and buffer sizes against the load, the loop and merge latencies, the clock gates' conditions, the reset and mode changes, the clock, port and floorplan budgets. Each finding below was shown by a failing case and fixed in the plan before the RTL was written. A second reading of the plan gave the cases S1 to S5. The last column names the bench run of the Limmat-CMB verification plan, the assertion or the layout run that covers the finding.
 
-===  ==========================================================================  ========  ==========================================================================  ==================================================
+===  ==========================================================================  ========  ==========================================================================  ====================================================
 #    failing case                                                                severity  fix                                                                         covered by
-===  ==========================================================================  ========  ==========================================================================  ==================================================
+===  ==========================================================================  ========  ==========================================================================  ====================================================
 R1   A root that pops one item a cycle, with markers taking pops too, gets       serious   Markers become each edge's bound at the leaf and never take a pop. The      ``test=workload`` (figure at 1.1 events a cycle,
      1.115 items a cycle at a 16-cycle quiet time against 1.0 served, and the              root takes one head from each half in a cycle while both lie in the         no drop), ``test=sparse``
      deskew FIFOs fill in about 0.35 ms.                                                   current symbol, and the accumulator adds two weights a cycle.
-R2   Edges registered at both ends with two-entry skid buffers carry two items  serious   Credits with a four-entry buffer at each consumer, which covers the         ``test=burst``; edge buffer overflow assertion
+R2   Edges registered at both ends with two-entry skid buffers carry two items   serious   Credits with a four-entry buffer at each consumer, which covers the         ``test=burst``; edge buffer overflow assertion
      in four cycles, half the load.                                                        four-cycle round trip.
 R3   Counting the loop latency from the next symbol's first item puts the        serious   A symbol closes when the root's head or bound passes slot 16; guard         loop-latency assertion, ``test=adapt``
-     offset change 13 cycles after the last metric update when guard photons              photons count only as background. The chain is 8 cycles.
+     offset change 13 cycles after the last metric update when guard photons               photons count only as background. The chain is 8 cycles.
      or markers come first.
 R4   A gate enable that sees only the FIFOs and the mailbox freezes an event     serious   The enable takes every stage's valid bit, held two cycles past the last,    gate-idle assertion in every run, ``test=sparse``
-     in the SRAM read or prefetch stage, or a loop result between stages.                 and stays open during flushes and resets.
+     in the SRAM read or prefetch stage, or a loop result between stages.                  and stays open during flushes and resets.
 R5   A channel dark since reset sends no marker, and a decoder stall longer      serious   One free-running tagger time extends every tag and bounds every marker.     ``test=sparse`` (dark channel), ``test=wraps``,
-     than one tag wrap loses the epoch.                                                     A full output buffer drops whole symbols, so the merge never stalls on       ``test=link``
+     than one tag wrap loses the epoch.                                                    A full output buffer drops whole symbols, so the merge never stalls on      ``test=link``
                                                                                            the decoder.
-R6   ``dec_ready`` registered at the pin makes the link repeat or lose a beat,   serious   ``dec_ready`` loads the output register from the pin; a registered copy    ``test=link``; port timing of ``dec_ready``
+R6   ``dec_ready`` registered at the pin makes the link repeat or lose a beat,   serious   ``dec_ready`` loads the output register from the pin; a registered copy     ``test=link``; port timing of ``dec_ready``
      or send every other cycle.                                                            paces the reads.
 R7   A disabled channel's deskew and leaf items stay behind its closed gate      serious   Disabling flushes the channel with its gate open; an item behind the        ``test=disable``
      and corrupt the open symbol when it is enabled again.                                 accumulator's symbol is dropped and counted.
 R8   A tagger reset clears the write pointer while a disabled channel's read     serious   Every reset that clears a crossing into the core forces every gate open     ``test=reset_tag``, ``test=reset_all``
      side keeps its old pointer behind a closed gate: phantom entries.                     while it lasts.
-R9   Enable flops one leaf buffer after the gate give 1.0 ns of skew against    serious   Ungated flops sit on taps balanced to the gated leaves.                     own clock report on the routed layout
+R9   Enable flops one leaf buffer after the gate give 1.0 ns of skew against     serious   Ungated flops sit on taps balanced to the gated leaves.                     own clock report on the routed layout
      0.6 ns.
 R10  One scan clock on all three trees judges APB and decoder port registers     serious   One 40 ns scan clock for each clock port.                                   sign-off timing in shift mode (clocks check)
      against one mean 1.9 ns apart.
 R11  Core insertion at 0.3 ns/mm and a merge leaf tree over 4 mm give 3.6 to     serious   All tree nodes in the merge region; feed and trunk at double width and      own clock report at the clock tree and after routing
      4.6 ns against 4.0.                                                                   spacing, budget 3.4 ns at 0.38 ns/mm.
-R12  A register bus through gated stages never answers the first write after    serious   Bus stages and per-region registers on ungated taps.                        first APB access after each reset in
-     reset, with every gate closed.                                                                                                                                      ``test=reset_*``
+R12  A register bus through gated stages never answers the first write after     serious   Bus stages and per-region registers on ungated taps.                        first APB access after each reset in
+     reset, with every gate closed.                                                                                                                                    ``test=reset_*``
 R13  Two unturned output SRAMs need 1,366 um beside the deskew row, which        minor     Output SRAMs turned like the deskew SRAMs.                                  floorplan check and the placed layout picture
      leaves 1,314 um.
-S1   A sparse channel's event waits in the merge buffer while its own stages    serious   A credit not yet returned counts as work that holds the channel's gate      ``test=sparse``; gate-idle assertion
+S1   A sparse channel's event waits in the merge buffer while its own stages     serious   A credit not yet returned counts as work that holds the channel's gate      ``test=sparse``; gate-idle assertion
      empty, its gate closes, and the returned credit is lost; after four such              open.
      events the channel, and with it the merge, stops.
-S2   A window with every telescope shuttered gives ns = 0 and weight 0 on       serious   Weights start at 1.0 (4096) and never fall below one LSB, so every photon  ``test=adapt`` (shuttered window, then recovery)
+S2   A window with every telescope shuttered gives ns = 0 and weight 0 on        serious   Weights start at 1.0 (4096) and never fall below one LSB, so every photon   ``test=adapt`` (shuttered window, then recovery)
      every channel, so every later symbol is an erasure and the estimators                 adds to the metrics.
      never recover.
-S3   A tagger reset alone sets the tagger time back to epoch 0 while the core   serious   A tagger reset also clears every channel's data path, the tree and the      ``test=reset_tag``
+S3   A tagger reset alone sets the tagger time back to epoch 0 while the core    serious   A tagger reset also clears every channel's data path, the tree and the      ``test=reset_tag``
      keeps its clamps and current symbol, so output stops for as long as the               accumulator, with the gates forced open; the accumulator restarts from the
-     block had run.                                                                         first new bound, and the grid phase is written again.
-S4   With every channel disabled, unlimited bounds let the accumulator close    serious   While no channel is enabled the accumulator is idle and closes nothing;     ``test=disable``
+     block had run.                                                                        first new bound, and the grid phase is written again.
+S4   With every channel disabled, unlimited bounds let the accumulator close     serious   While no channel is enabled the accumulator is idle and closes nothing;     ``test=disable``
      empty symbols faster than real time, so a channel enabled later has its               on the next enable it starts from the first head or bound.
      events dropped as late.
-S5   Dropped symbols shift every later symbol's place in the decoder's stream,  serious   Each run of dropped symbols is kept in a gap queue and sent as as many      ``test=link``
+S5   Dropped symbols shift every later symbol's place in the decoder's stream,   serious   Each run of dropped symbols is kept in a gap queue and sent as as many      ``test=link``
      with no sign at the link.                                                             all-zero symbols in its place; a gap that can't be kept sets
                                                                                            ``POSITION_LOST``.
-===  ==========================================================================  ========  ==========================================================================  ==================================================
+===  ==========================================================================  ========  ==========================================================================  ====================================================
 
 Checked and found sound: the 26.5 Msymbol/s link against 25 Msymbol/s, four tagger cycles a symbol, the 64-unit grid move at each tag wrap, 38.6 us of deskew, 1,024 output words, the flop FIFO drain rate, the area and outline (6.88 mm2, 5.25 x 1.31 mm), the pin counts on each edge, met5 straps on a turned SRAM's met4 rails, the SRAM read at 5.3 ns with derate against 8.7 ns, the tagger input window at 2.5 ns insertion (hold +0.23 ns), the gate enable slack in both modes, the tree hops, the gated share and the cell estimate.
+
+Results on the routed layout
+----------------------------
+
+The tests and runs named in the table were run on the RTL of commit b44523a (bench) and on the routed layouts of runs r03 and r04.
+
+=====  =======================================================================  ==========================
+#      result                                                                   state
+=====  =======================================================================  ==========================
+R1     ``test=workload`` merges 1092 events per 1000 core cycles with none      met
+       dropped, against the goal of 1000
+R2     ``test=burst`` passes; the edge buffer overflow assertion never fires    met
+R3     the loop-latency assertion holds in every run                            met
+R4     the gate-idle assertion holds in every run                               met
+R5     ``test=sparse``, ``test=wraps`` (two tag wraps) and ``test=link`` pass   met
+R6     ``test=link`` with random ``dec_ready`` passes; ``dec_ready``'s port     met
+       timing meets setup and hold at the slow corner (sign-off, r04)
+R7     ``test=disable`` passes                                                  met
+R8     each reset alone and all together at their minimum lengths in            met; random start states
+       mid-traffic pass (``test=reset_tag`` at several phases of a FIFO         only in the gate-level
+       transfer), and the reset X check finds no unknown control output         runs, not every cycle of
+                                                                                a transfer
+R9     core skew over gated and ungated registers 0.38 ns (clock report, r04)   met
+R10    shift-mode port timing against each port's own scan clock meets setup    met
+       and hold at every corner (sign-off, r04)
+R11    core insertion 6.08 ns against 4.0 ns (clock report, r04)                miss, listed as pending
+R12    ``test=reset_core`` makes an APB access in the first cycle after the     met for the core reset;
+       core reset, and the reset X check's first access after each reset        no run accesses every
+       completes                                                                region with all idle
+=====  =======================================================================  ==========================

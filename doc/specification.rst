@@ -8,9 +8,9 @@ The block is one flat level, ``limmat_cmb``, in sky130hd. Its size parameter is 
 Numbers that set the design
 ---------------------------
 
-=============================  ==========================  ===============================================
+=============================  ==========================  ================================================
 quantity                       value                       derivation
-=============================  ==========================  ===============================================
+=============================  ==========================  ================================================
 core clock period              9.434 ns                    106 MHz
 tag unit                       125 ps                      16 units a slot of 2 ns
 symbol                         320 units (40 ns)           16 data slots and 4 guard slots
@@ -22,7 +22,7 @@ sustained load                 1 event a core cycle        over all channels, 13
 tag wrap                       2^26 units (8.39 ms)        2^26 = 209715 x 320 + 64
 deskew depth                   512 items                   38.6 us of one channel's average stream at 8
 output buffer                  128 symbols                 4 beats of 64 bits a symbol in two 512x32 SRAMs
-=============================  ==========================  ===============================================
+=============================  ==========================  ================================================
 
 Time representation
 -------------------
@@ -235,25 +235,25 @@ Resets
 
 Each clock has its own active-low reset: ``core_rst_n``, ``tag_rst_n`` and ``apb_presetn``. Each is synchronized by two flops in its own clock and used as a synchronous reset. Each synchronized reset is also synchronized into the other clocks that share a crossing with it, so every crossing is cleared when either of its sides is in reset.
 
-===============  =================================================================================================
+===============  ========================================================================================================================================================================================================================================================================================================================================================================================================================================================================================
 reset            effect
-===============  =================================================================================================
+===============  ========================================================================================================================================================================================================================================================================================================================================================================================================================================================================================
 ``core_rst_n``   everything on the core clock: configuration and status to their reset values (every channel disabled), the data path, tracker and estimator state, the output buffer and link (``dec_valid`` low). The tagger side's FIFO write pointers and capture stop while the core is seen in reset. APB accesses end with ``apb_pslverr`` and no effect.
 ``tag_rst_n``    the tagger time (unset), capture registers, FIFO write sides and markers. In the core clock it clears every channel's data path (FIFO read side, mapping, deskew pointers, prefetch, clamp, leaf), the merge tree and the accumulator, which returns to idle. Configuration, status counters, tracker and estimator state, the output buffer and the link are kept. After a tagger reset the tagger time restarts from the next tag in epoch 0, so ``GRID_PHASE`` must be written again.
 ``apb_presetn``  the APB slave and the core side of its handshake. An access in flight when the reset comes may or may not take effect, and gets no response.
-===============  =================================================================================================
+===============  ========================================================================================================================================================================================================================================================================================================================================================================================================================================================================================
 
 Any reset that clears a crossing into the core clock (the core reset, or the tagger reset as seen through its synchronizer) forces every gate open while it lasts, so that gated flops see it, disabled channels included. No port accepts a transfer while the logic behind it is in reset: the tagger inputs are ignored while the tagger side or the core is in reset, the APB slave gives no ready in its own reset and an error during a core reset, and ``dec_valid`` stays low during a core reset.
 
 The minimum length of each reset covers its own two-flop synchronizer (up to 2 cycles of its clock plus one for the sampling edge), the synchronizer into each other clock it must reach (up to 3 of those cycles), two cycles to open every gate, and one cycle of gated clock with the reset seen:
 
-===============  =====================  ===========================================================
+===============  =====================  =========================================================================================================
 reset            minimum low time       derivation
-===============  =====================  ===========================================================
+===============  =====================  =========================================================================================================
 ``core_rst_n``   200 ns (8 APB cycles)  it must reach the APB clock (25 ns): 3 + 3 cycles there, with margin, covers 21 core and 20 tagger cycles
 ``tag_rst_n``    80 ns (8 tagger cyc.)  3 tagger cycles, then 3 + 2 + 1 core cycles (57 ns), rounded up
 ``apb_presetn``  200 ns (8 APB cycles)  3 APB cycles, then 3 core cycles to clear the handshake, with the same margin as the core reset
-===============  =====================  ===========================================================
+===============  =====================  =========================================================================================================
 
 Floorplan
 ---------
@@ -271,15 +271,15 @@ Core clock
 
 The core clock enters at the west end at the height of the north band, runs as a repeated feed to the middle of the block, and splits there into a balanced one-dimensional trunk. Each half of the trunk runs to the middle of its four channel gates and then to the middle of each pair, whose repeater drives both gates of the pair. Feed and trunk are built of sky130_fd_sc_hd__clkinv_16 in pairs, so that every gate sees the clock in phase, at most 1,200 um apart, and route on met3 and met4 at double width and spacing. The merge and output region's gate, whose leaf tree is the deepest, takes the clock at the root in the middle. Each gate sits on the trunk at its region, beside an ungated tap (a sky130_fd_sc_hd__clkbuf_4) that drives the region's ungated registers. The tree builder makes only the leaf trees below the gates and taps. It balances each leaf tree alone, so delay cells at the roots of the earlier trees then bring every tree's mean arrival to that of the latest.
 
-==================================  ============  ==============================================
+==================================  ============  ===============================================================
 part of the insertion delay (ss)    budget        as built (placement estimate, first trees)
-==================================  ============  ==============================================
+==================================  ============  ===============================================================
 port and root buffer                0.3 ns        0.3 ns at the port, 0.47 ns at the root
 feed and trunk, 5.0 mm              1.9 ns        2.4 to 2.6 ns (0.38 ns/mm between repeaters)
 regional gate                       0.3 ns        0.35 to 0.4 ns
 leaf tree                           0.9 ns        1.4 to 1.7 ns (channels), 1.9 to 2.1 ns (merge)
 total                               3.4 ns        5.7 ns at the clock tree, 6.1 ns routed (run r04), limit 4.0 ns
-==================================  ============  ==============================================
+==================================  ============  ===============================================================
 
 The leaf trees take the largest share of the overrun, because a channel's gated registers lie in both bands, up to 900 um from its gate, and the merge region holds 8,847 registers. The insertion limit is therefore not met by this clock structure; the skew limit of 0.6 ns is met.
 
@@ -309,12 +309,12 @@ Implementation structure
 
 One module per file. SRAMs, clock gates and synchronizers sit behind wrappers (``sram_512x32``, ``clock_gate``, ``sync_bits``, ``reset_sync``).
 
-========================  ===========================================================
-instance                  contents
-========================  ===========================================================
-``u_reset``               reset synchronizers and their cross-clock copies
-``u_apb_bridge``          APB slave and the request/acknowledge handshake
-``u_tagger_time``         tagger time
+==========================  ====================================================================================================================================================
+instance                    contents
+==========================  ====================================================================================================================================================
+``u_reset``                 reset synchronizers and their cross-clock copies
+``u_apb_bridge``            APB slave and the request/acknowledge handshake
+``u_tagger_time``           tagger time
 ``g_channel[i].u_channel``  one channel: ``u_capture``, ``u_fifo``, ``u_mapping``, ``u_deskew`` (``u_sram``), ``u_tracker``, ``u_estimator``, ``u_leaf``, ``u_regs``, ``u_gate``
-``u_merge``               merge tree nodes and edge buffers, ``u_accumulator``, ``u_decision``, ``u_output`` (``u_sram_low``, ``u_sram_high``), ``u_regs``, ``u_gate``
-========================  ===========================================================
+``u_merge``                 merge tree nodes and edge buffers, ``u_accumulator``, ``u_decision``, ``u_output`` (``u_sram_low``, ``u_sram_high``), ``u_regs``, ``u_gate``
+==========================  ====================================================================================================================================================
