@@ -64,7 +64,7 @@ The padding is now set in every stage that legalizes, and the shift mode drops h
     FAIL  sdc          20 of 22 items passed
             fail input_delay/func: scan_in[0], ... no [[timing.port]] gives input_ns
 
-The reset's shift-mode hold check and the scan ports' functional budget were mended in the constraints and the configuration afterwards (commit 49b4787); the slack check then passed all 36 items on the same layout. DRC_FOLLOWUP
+The reset's shift-mode hold check and the scan ports' functional budget were mended in the constraints and the configuration afterwards (commit 49b4787); the slack check then passed all 36 items on the same layout. The resets are now asynchronous inputs in shift as in the functional mode (commit 694b700), and the sdc check still asks a budget for the scan ports in the functional mode, which the specification does not give (listed as pending). The continuous-integration script passed on a clean clone of commit 694b700 in 15 minutes. The DRC of r04 had not finished when this record was written.
 
 What failed or went unchecked
 -----------------------------

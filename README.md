@@ -34,10 +34,11 @@ Figures are from run r04 (commit c2154bb: routed, repaired on extracted wires, f
 | four-state reset simulation | no unknown control output | XCHECK PASS | reset X check, commit 5cdc288 | met |
 | equivalence of the routed netlist and the RTL | proved | EQUIVALENT (also sign-off equiv and rtl, r03) | equivalence check, r03 and CI | met |
 | clock-domain crossings | every one listed and of its scheme | 11 of 11 items | sign-off crossings, r04 | met |
+| port budgets in the constraints | as the specification's | met but for the scan ports in the functional mode, which the specification gives no budget (listed) | sign-off sdc, r04 | open |
 | global route overflow | none | 148 tracks over the adjusted capacity, all on edges with free tracks | flow check, r04 | miss |
 | router violations, antennas, opens | none | 0, 0, 0 | flow check and sign-off routing, r04 | met |
 | static IR drop, each rail | at most 3% | 0.05% (ideal supplies on the met5 pins) | sign-off ir, r03 | met |
-| DRC, LVS | clean | DRC_STATE; LVS clean (SRAMs as black boxes) | sign-off, DRC_RUN; LVS r03 | DRC_RESULT |
+| DRC, LVS | clean | r03: 32 npc.2 beside tie cells (mended since); r04: DRC run not finished at this commit; LVS clean, SRAMs as black boxes | sign-off, r03 and r04 | open |
 
 Power on the sustained workload is 309 mW at the signed-off period, of which 106 mW is counted in the SRAMs from their Liberty figures and the stated 5 mW each (sign-off power, r03); it is an estimate.
 
