@@ -8,7 +8,7 @@ The picture shows the routed layout of run r04 (commit c2154bb): the row of ten 
 
 ## Status
 
-The block is **not signed off**. The whole sign-off run (run r03, commit 78c509e) ended in SIGNOFF FAIL; its timing group ran out of time on shift-mode exceptions that have since been replaced, and its DRC found 32 npc.2 violations beside tie cells, since mended. The layout of run r04 (commit c2154bb) was then judged by the sign-off's timing, placement, routing, antenna, structure, crossings and DRC checks run on their own. Every item that still fails stands in `signoff/pending` with its figure, and the project's own checks' misses stand there under keys of their own. The RTL is frozen at commit 749839d (run record F01): the outline is fixed at a core of 5385.68 x 1346.40 um (7.25 mm2) and a die of 5405.92 x 1368.16 um (7.40 mm2), from 1,140,803 um2 of standard cells with the scan flops in and 2,845,385 um2 of SRAMs at 54.97% starting utilization. The open items lie in the clock structure and the layout.
+The block is **not signed off**. The whole sign-off run (run r03, commit 78c509e) ended in SIGNOFF FAIL; its timing group ran out of time on shift-mode exceptions that have since been replaced, and its DRC found 32 npc.2 violations beside tie cells, since mended. The layout of run r04 (commit c2154bb) was then judged by the sign-off's timing, placement, routing, antenna, structure and crossings checks run on their own; its DRC run had not finished at this commit. Every item that still fails stands in `signoff/pending` with its figure, and the project's own checks' misses stand there under keys of their own. The RTL is frozen at commit 749839d (run record F01): the outline is fixed at a core of 5385.68 x 1346.40 um (7.25 mm2) and a die of 5405.92 x 1368.16 um (7.40 mm2), from 1,140,803 um2 of standard cells with the scan flops in and 2,845,385 um2 of SRAMs at 54.97% starting utilization. The open items lie in the clock structure and the layout.
 
 ## Targets and results
 
