@@ -277,3 +277,189 @@ proc report_timing_summary {file} {
   report_tns -max -digits 3 >> $file
   report_worst_slack -min -digits 3 >> $file
 }
+
+# the registers below a tree root, through the tree's buffers and inverters
+proc tree_sinks {net} {
+  set sinks {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match *clkbuf* $master] || [string match *clkinv* $master] || [string match *clkdlybuf* $master]} {
+          foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend next [$out getNet] }
+          }
+        } else {
+          lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+    set nets $next
+  }
+  return $sinks
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins { set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}] }
+  expr {$sum / [llength $pins]}
+}
+
+# the roots of the core clock's leaf trees, each with the pin that delay cells go in front of and the registers
+# below it: the nine regional gates, found by name, and the taps beside them that the clock stage names
+proc core_clock_roots {} {
+  global synth
+  set block [ord::get_db_block]
+  set roots {}
+  foreach inst [$block getInsts] {
+    if {![string match $synth(clock_gate) [[$inst getMaster] getName]]} continue
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp {^g_channel\[(\d+)\]\.u_channel\.u_gate\.} $name -> i]} {
+      set region $i
+    } elseif {[string match u_merge.u_gate.* $name]} {
+      set region merge
+    } else {
+      continue
+    }
+    dict set roots gate_$region [list [$inst getName]/CLK [tree_sinks [[$inst findITerm GCLK] getNet]]]
+    set tap [$block findInst clock_tap_$region]
+    if {$tap eq "NULL"} { error "region $region has no clock tap" }
+    dict set roots tap_$region [list clock_tap_$region/A [tree_sinks [[$tap findITerm X] getNet]]]
+  }
+  if {[dict size $roots] != 18} { error "expected 18 core clock roots, found [dict size $roots]" }
+  return $roots
+}
+
+# each early tree gets delay cells at its root until its mean arrival is within the tolerance of the latest
+# tree's mean before any cell was added; parasitics is the option of estimate_parasitics, stage names the cells,
+# and passes bounds the rounds of cells
+proc balance_clock_trees {parasitics stage passes} {
+  global cts
+  set roots [core_clock_roots]
+  set added 0
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    estimate_parasitics $parasitics
+    set means {}
+    dict for {name root} $roots { dict set means $name [mean_arrival [lindex $root 1]] }
+    if {$pass == 0} { set latest [tcl::mathfunc::max {*}[dict values $means]] }
+    set changed 0
+    dict for {name mean} $means {
+      set deficit [expr {$latest - $mean}]
+      if {$deficit <= $cts(balance_tolerance)} continue
+      set cell ""
+      foreach {master delay} $cts(delay_cells) {
+        if {$delay <= $deficit} {
+          set cell $master
+          break
+        }
+      }
+      if {$cell eq ""} continue
+      set pin [lindex [dict get $roots $name] 0]
+      set load [[ord::get_db_block] findInst [lindex [split $pin /] 0]]
+      set net [[$load findITerm [lindex [split $pin /] 1]] getNet]
+      set box [$load getBBox]
+      unset_dont_touch [get_cells [$load getName]]
+      unset_dont_touch [get_nets [$net getName]]
+      set inst [insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -location [list [microns [$box xMin]] [microns [$box yMin]]] \
+        -buffer_name clock_delay_${stage}_$name -net_name clock_delay_net_${stage}_$name]
+      set_dont_touch [list $inst $load]
+      set_dont_touch [get_nets -of_objects [get_pins $pin]]
+      set_dont_touch [get_nets [$net getName]]
+      incr added
+      incr changed
+    }
+    puts [format "clock balance (%s) pass %d: target %.3f ns, means %.3f to %.3f ns, %d delay cells added" $stage $pass $latest \
+      [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]] $changed]
+    if {!$changed} break
+    detailed_placement
+  }
+  puts "clock balance ($stage): $added delay cells in all"
+}
+
+# the cells of a clock tree that drive registers, below a root net, each with the registers' clock pins
+proc tree_leaves {net} {
+  set leaves {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      set pins {}
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match *clkbuf* $master] || [string match *clkinv* $master] || [string match *clkdlybuf* $master]} {
+          foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend next [$out getNet] }
+          }
+        } else {
+          lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+      set driver [$net getFirstOutput]
+      if {[llength $pins] && $driver ne "NULL"} { lappend leaves [list [$driver getInst] $pins] }
+    }
+    set nets $next
+  }
+  return $leaves
+}
+
+# within the core clock's trees, each leaf whose registers' mean arrival is earlier than the latest leaf's by more
+# than the tolerance gets a delay cell in front of its driver, in the driver's fence; the root balancing above
+# evens out only the trees' means, and the leaves' extra buffers and relays spread each tree
+proc balance_clock_leaves {parasitics stage passes} {
+  global cts
+  set block [ord::get_db_block]
+  set roots [core_clock_roots]
+  set added 0
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    estimate_parasitics $parasitics
+    set leaves {}
+    dict for {name root} $roots {
+      lassign [split [lindex $root 0] /] inst_name pin_name
+      set out ""
+      foreach iterm [[$block findInst $inst_name] getITerms] {
+        if {[$iterm isOutputSignal]} { set out [$iterm getNet] }
+      }
+      foreach leaf [tree_leaves $out] { lappend leaves [list {*}$leaf [mean_arrival [lindex $leaf 1]]] }
+    }
+    set means [lmap leaf $leaves { lindex $leaf 2 }]
+    if {$pass == 0} { set latest [tcl::mathfunc::max {*}$means] }
+    set changed 0
+    foreach leaf $leaves {
+      lassign $leaf driver pins mean
+      set deficit [expr {$latest - $mean}]
+      if {$deficit <= $cts(balance_tolerance)} continue
+      set cell ""
+      foreach {master delay} $cts(delay_cells) {
+        if {$delay <= $deficit} {
+          set cell $master
+          break
+        }
+      }
+      if {$cell eq ""} continue
+      # only buffers and inverters inside the tree: the gates and taps are the roots' own
+      set master [[$driver getMaster] getName]
+      if {[string match clock_tap_* [$driver getName]]} continue
+      if {![string match *clkbuf* $master] && ![string match *clkinv* $master] && ![string match *clkdlybuf* $master]} continue
+      set input "[$driver getName]/A"
+      set box [$driver getBBox]
+      insert_buffer -buffer_cell $cell -load_pins [get_pins $input] -location [list [microns [$box xMin]] [microns [$box yMin]]] \
+        -buffer_name clock_delay_${stage}_leaf_$added -net_name clock_delay_net_${stage}_leaf_$added
+      set delay_inst [[[[$driver findITerm [lindex [split $input /] end]] getNet] getFirstOutput] getInst]
+      set group [$driver getGroup]
+      if {$group ne "NULL"} { $group addInst $delay_inst }
+      incr added
+      incr changed
+    }
+    puts [format "clock leaf balance (%s) pass %d: target %.3f ns, %d leaves at %.3f to %.3f ns, %d delay cells added" $stage $pass \
+      $latest [llength $leaves] [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $changed]
+    if {!$changed} break
+    detailed_placement
+  }
+  puts "clock leaf balance ($stage): $added delay cells in all"
+}

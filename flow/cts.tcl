@@ -85,7 +85,7 @@ if {[string match *inv* $cts(buffer)]} {
   set xs [lrange [lsort -real [lmap leaf [dict values $gates] { lindex [centre $leaf] 0 }]] 0 3]
   set half [expr {([lindex $xs 0] + [lindex $xs 3]) / 2}]
   set pair [expr {([lindex $xs 0] + [lindex $xs 1]) / 2}]
-  set trunk_count [expr {[run_count $middle $half] + [run_count $half $pair]}]
+  set trunk_count [expr {[run_count $middle $half] + $cts(root_extra) + [run_count $half $pair]}]
   if {(1 + $feed_count + $trunk_count) % 2} { incr feed_count }
 }
 set root_net [trunk_run clock_feed $feed $port_x $middle $feed_count]
@@ -101,7 +101,7 @@ for {set i 0} {$i < 8} {incr i} {
 if {[llength $west] != 4 || [llength $east] != 4} { error "expected four channel gates a side" }
 
 set leaf_nets {}
-proc trunk_split {name input x0 leaves} {
+proc trunk_split {name input x0 leaves {extra 0}} {
   global leaf_nets
   set xs [lmap leaf $leaves { lindex $leaf 1 }]
   set x1 [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
@@ -109,15 +109,18 @@ proc trunk_split {name input x0 leaves} {
     dict set leaf_nets [lindex $leaves 0 0] $input
     return {}
   }
-  set node [trunk_run $name $input $x0 $x1]
+  set node [trunk_run $name $input $x0 $x1 [expr {[run_count $x0 $x1] + $extra}]]
   set half [expr {[llength $leaves] / 2}]
   set sorted [lsort -real -index 1 $leaves]
   set lengths [trunk_split ${name}_a $node $x1 [lrange $sorted 0 $half-1]]
   trunk_split ${name}_b $node $x1 [lrange $sorted $half end]
   linsert $lengths 0 [expr {abs($x1 - $x0)}]
 }
-set lengths [trunk_split clock_trunk_west $root_net $middle $west]
-trunk_split clock_trunk_east $root_net $middle $east
+# the root drives both halves and the merge region's gate: its first run on each side takes cts(root_extra)
+# more stages, so that the root net stays short (with one stage a side, its loads had 0.53 to 0.56 ns of slew
+# on the flow's own extraction against the limit of 0.5 ns, run r05 trial)
+set lengths [trunk_split clock_trunk_west $root_net $middle $west $cts(root_extra)]
+trunk_split clock_trunk_east $root_net $middle $east $cts(root_extra)
 
 # the merge region's tree is the largest and deepest, so its gate takes the clock from the root itself, through
 # one more inverter where the root is out of phase, and the channels' leaf trees are evened out to it afterwards
@@ -205,87 +208,117 @@ dict for {region gate} $gates {
 }
 lappend leaves [[[$block findBTerm tag_clk] getNet] getName] [[[$block findBTerm apb_pclk] getNet] getName]
 clock_tree_synthesis -clk_nets $leaves -buf_list $cts(leaf_buffers) -max_skew $cts(max_skew) \
-  -sink_clustering_size $cts(cluster_size)
+  -sink_clustering_size $cts(cluster_size) -sink_clustering_max_diameter $cts(cluster_diameter)
 
 set ::clock_tree_built 1
 read_mode $place(mode)
 
-# the registers below a tree root, through the tree's buffers and inverters
-proc tree_sinks {net} {
-  set sinks {}
-  set nets [list $net]
-  while {[llength $nets]} {
-    set next {}
-    foreach net $nets {
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {[string match *clkbuf* [[$inst getMaster] getName]] || [string match *clkinv* [[$inst getMaster] getName]]} {
-          foreach out [$inst getITerms] {
-            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend next [$out getNet] }
-          }
-        } else {
-          lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
-        }
+# the tree builder puts its cells where rows are empty, which left half of the leaf drivers over 100 um from
+# their registers (run r04); a leaf driver that stands further than the reach from the centre of its registers
+# gets a buffer at that centre, in the fence that most of them are in, and drives only the wire to it
+proc leaf_cells {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![string match *clkbuf* $master] && ![string match *clkinv* $master]} continue
+    set below {}
+    foreach out [$inst getITerms] {
+      if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { set below [leaf_cells [$out getNet]] }
+    }
+    if {[llength $below]} { lappend found {*}$below } else { lappend found $inst }
+  }
+  return $found
+}
+# the fence nearest to a point, for a buffer whose registers are in no fence
+proc nearest_fence {x y} {
+  set nearest ""
+  set name ""
+  foreach group [[ord::get_db_block] getGroups] {
+    foreach box [[$group getRegion] getBoundaries] {
+      set dx [expr {max([microns [$box xMin]] - $x, $x - [microns [$box xMax]], 0)}]
+      set dy [expr {max([microns [$box yMin]] - $y, $y - [microns [$box yMax]], 0)}]
+      if {$nearest eq "" || $dx + $dy < $nearest} {
+        set nearest [expr {$dx + $dy}]
+        set name [$group getName]
       }
     }
-    set nets $next
   }
-  return $sinks
+  return $name
 }
 
-proc mean_arrival {pins} {
-  set sum 0.0
-  foreach pin $pins { set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}] }
-  expr {$sum / [llength $pins]}
+# a buffer at the centre of the given registers' clock pins, in the fence that most of them are in; each pin is
+# {name x y group}
+proc leaf_buffer {pins} {
+  global cts split block
+  set sum_x 0.0
+  set sum_y 0.0
+  set votes {}
+  foreach pin $pins {
+    lassign $pin name x y group
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    if {$group ne ""} { dict incr votes $group }
+  }
+  set x [expr {$sum_x / [llength $pins]}]
+  set y [expr {$sum_y / [llength $pins]}]
+  set cell [insert_buffer -buffer_cell $cts(leaf_split_buffer) -load_pins [get_pins [lmap pin $pins { lindex $pin 0 }]] \
+    -location [list $x $y] -buffer_name clock_leaf_$split -net_name clock_leaf_net_$split]
+  if {[dict size $votes]} {
+    set best [lindex [lsort -integer -decreasing -stride 2 -index 1 [lsort -stride 2 -index 0 $votes]] 0]
+  } else {
+    set best [nearest_fence $x $y]
+  }
+  [$block findGroup $best] addInst [sta::sta_to_db_inst $cell]
+  incr split
 }
 
-# the tree builder balances each leaf tree alone, so the gated trees and the taps are evened out here, each
-# early tree getting delay cells at its root until its mean arrival is within the tolerance of the latest
-# tree's mean before any cell was added
-set roots {}
-dict for {region gate} $gates {
-  dict set roots gate_$region [list [$gate getName]/CLK [tree_sinks [[$gate findITerm GCLK] getNet]]]
-  dict set roots tap_$region [list clock_tap_$region/A [tree_sinks [lindex [dict get $taps $region] 1]]]
-}
-set added 0
-for {set pass 0} {$pass < $cts(balance_passes)} {incr pass} {
-  estimate_parasitics -placement
-  set means {}
-  dict for {name root} $roots { dict set means $name [mean_arrival [lindex $root 1]] }
-  if {$pass == 0} { set latest [tcl::mathfunc::max {*}[dict values $means]] }
-  set changed 0
-  dict for {name mean} $means {
-    set deficit [expr {$latest - $mean}]
-    if {$deficit <= $cts(balance_tolerance)} continue
-    set cell ""
-    foreach {master delay} $cts(delay_cells) {
-      if {$delay <= $deficit} {
-        set cell $master
-        break
-      }
+# a leaf driver further than the reach from the centre of its registers gets a buffer there; where its
+# registers spread over more than the span, they are halved along the longer side, and each half gets one
+set split 0
+set halved 0
+foreach root $leaves {
+  foreach inst [leaf_cells [$block findNet $root]] {
+    set out ""
+    foreach iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { set out [$iterm getNet] } }
+    if {$out eq "" || $out eq "NULL"} continue
+    set pins {}
+    foreach iterm [$out getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} continue
+      set group [[$iterm getInst] getGroup]
+      lappend pins [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [microns $x] [microns $y] \
+        [expr {$group eq "NULL" ? "" : [$group getName]}]]
     }
-    if {$cell eq ""} continue
-    set pin [lindex [dict get $roots $name] 0]
-    set load [[ord::get_db_block] findInst [lindex [split $pin /] 0]]
-    set net [[$load findITerm [lindex [split $pin /] 1]] getNet]
-    set box [$load getBBox]
-    unset_dont_touch [get_cells [$load getName]]
-    unset_dont_touch [get_nets [$net getName]]
-    set inst [insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -location [list [microns [$box xMin]] [microns [$box yMin]]] \
-      -buffer_name clock_delay_$name -net_name clock_delay_net_$name]
-    set_dont_touch [list $inst $load]
-    set_dont_touch [get_nets -of_objects [get_pins $pin]]
-    set_dont_touch [get_nets [$net getName]]
-    incr added
-    incr changed
+    if {![llength $pins]} continue
+    set xs [lmap pin $pins { lindex $pin 1 }]
+    set ys [lmap pin $pins { lindex $pin 2 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$width + $height > $cts(leaf_span) && [llength $pins] > 1} {
+      set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $pins]
+      set half [expr {[llength $sorted] / 2}]
+      leaf_buffer [lrange $sorted 0 $half-1]
+      leaf_buffer [lrange $sorted $half end]
+      incr halved
+      continue
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    lassign [centre $inst] x0 y0
+    if {abs($x - $x0) + abs($y - $y0) <= $cts(leaf_reach)} continue
+    leaf_buffer $pins
   }
-  puts [format "clock balance pass %d: target %.3f ns, means %.3f to %.3f ns, %d delay cells added" $pass $latest \
-    [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]] $changed]
-  if {!$changed} break
-  detailed_placement
 }
-puts "clock balance: $added delay cells in all"
+detailed_placement
+puts "clock leaves: $split buffers beside registers, for leaf drivers beyond $cts(leaf_reach) um from them; $halved leaves over $cts(leaf_span) um halved"
+
+# the tree builder balances each leaf tree alone, so the gated trees and the taps are evened out here on
+# placement parasitics, and again on the global routes
+balance_clock_trees -placement cts $cts(balance_passes)
+if {$cts(leaf_balance_passes)} { balance_clock_leaves -placement cts $cts(leaf_balance_passes) }
 
 estimate_parasitics -placement
 report_timing_summary $::env(FLOW_REPORTS)/cts_tree_timing.txt

@@ -34,6 +34,10 @@ route_globally_on_tracks -congestion_report_file $::env(FLOW_REPORTS)/groute_con
 # timing on the global routes, then the routes again for the cells that repair moved or added
 estimate_parasitics -global_routing
 report_timing_summary $::env(FLOW_REPORTS)/groute_first_timing.txt
+
+# the trees were evened out on placement parasitics; the global routes move their means apart again (run r05
+# trials: the merge region's tree 0.4 ns ahead of the channels' once routed), so one more round of delay cells
+balance_clock_trees -global_routing groute 1
 repair_slew_and_load $groute(slew_margin) $groute(cap_margin)
 repair_timing -setup
 repair_timing -hold -hold_margin $cts(hold_margin)
@@ -42,6 +46,16 @@ check_placement
 route_globally_on_tracks -congestion_report_file $::env(FLOW_REPORTS)/groute_congestion.rpt -verbose
 
 # antennas: the SRAM pins carry no gate area in their LEF, so margin is kept on every net
+repair_antennas $groute(diode) -ratio_margin $groute(antenna_margin)
+check_placement
+
+# the diodes load the nets they guard, which left 24 diode pins over the slew limit once routed (run r04), so
+# slew and load are repaired again with the diodes in place, and the nets routed and guarded once more
+estimate_parasitics -global_routing
+repair_slew_and_load $groute(slew_margin) $groute(cap_margin)
+detailed_placement
+check_placement
+route_globally_on_tracks -congestion_report_file $::env(FLOW_REPORTS)/groute_congestion.rpt -verbose
 repair_antennas $groute(diode) -ratio_margin $groute(antenna_margin)
 check_placement
 write_guides $::env(FLOW_GUIDE)

@@ -97,16 +97,30 @@ set place(repair_timing) 1
 
 # clock tree: the core clock's feed and trunk are built by script, the tree builder makes only the leaf trees
 set cts(step) 1200.0
+# stages added to the root's first run on each side (see flow/cts.tcl)
+set cts(root_extra) 1
 set cts(buffer) sky130_fd_sc_hd__clkinv_16
 set cts(tap_buffer) sky130_fd_sc_hd__clkbuf_4
 set cts(tap_offset) 14.0
 set cts(port_reach) 4.0
 set cts(ndr_layers) met3:met4
-set cts(leaf_buffers) {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+# the leaf trees use the strongest cells only, in clusters of at most 24 registers within 150 um; a leaf
+# driver left further than the reach from its registers gets a buffer beside them, and registers spread over
+# more than the span get two: with the smaller cells and clusters of 40, 10,695 clock pins were over 150 ps
+# at typical (run r04)
+set cts(leaf_buffers) {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkbuf_16}
+set cts(leaf_split_buffer) sky130_fd_sc_hd__clkbuf_16
+set cts(leaf_reach) 25.0
+set cts(leaf_span) 300.0
+set cts(cluster_diameter) 150.0
 set cts(max_skew) 0.3
-set cts(cluster_size) 40
+set cts(cluster_size) 24
 set cts(hold_margin) 0.05
 set cts(balance_passes) 6
+# rounds of delay cells in front of early leaves (flow/common.tcl, balance_clock_leaves); 0 leaves them out. In
+# a run r05 trial two rounds took the routed core skew from 0.96 to 0.80 ns for 990 cells and 0.4 ns more
+# insertion, which is over its limit already
+set cts(leaf_balance_passes) 0
 set cts(balance_tolerance) 0.08
 set cts(delay_cells) {sky130_fd_sc_hd__clkdlybuf4s50_1 0.78 sky130_fd_sc_hd__clkdlybuf4s25_1 0.45 sky130_fd_sc_hd__clkdlybuf4s18_1 0.33 sky130_fd_sc_hd__clkbuf_2 0.16}
 
