@@ -28,11 +28,14 @@ set_input_delay {*}$apb_clock -max 12.0 $apb_inputs
 set_output_delay {*}$apb_clock -min 0.0 $apb_outputs
 set_output_delay {*}$apb_clock -max 12.0 $apb_outputs
 
-# scan ports carry nothing in functional mode; they are timed against the core clock with no outside delay,
-# so that no port is left untimed
+# scan ports carry nothing in functional mode; they get a nominal 1.0 ns of the core clock there (the
+# specification, Timing budgets), so that no port is left untimed: a chain's first and last flops may lie
+# 2.7 mm from the west pins
 set scan_clock [at_mean_arrival core_clk]
-set_input_delay {*}$scan_clock 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$scan_clock 0.0 [get_ports {scan_out[*]}]
+set_input_delay {*}$scan_clock -min 0.0 [get_ports {scan_in[*]}]
+set_input_delay {*}$scan_clock -max 1.0 [get_ports {scan_in[*]}]
+set_output_delay {*}$scan_clock -min 0.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$scan_clock -max 1.0 [get_ports {scan_out[*]}]
 
 # the three clocks are asynchronous, and every crossing between them is synchronised; the tagger and the
 # register interface meet only in the core domain

@@ -299,6 +299,7 @@ interface           budget                                             reference
 tagger inputs       input 2.5 ns min, 4.5 ns max                       ``tag_clk`` edge at its pin
 decoder link        output 4.0 ns, ``dec_ready`` input 4.0 ns, min 0   mean core clock arrival at the registers
 APB                 input and output 12 ns, min 0                      mean APB clock arrival
+scan ports, func    input and output 1.0 ns, min 0, carry nothing      mean core clock arrival at the registers
 shift mode          every port input and output 10 ns, min 0           mean arrival of the port's own scan clock
 ==================  =================================================  =========================================
 

@@ -94,10 +94,10 @@ scheme = "static"
 from = ["u_merge.u_regs.latency", "u_merge.u_regs.quiet", "g_channel[*].u_channel.u_regs.flag_mask"]
 reason = "quasi-static configuration (LATENCY, QUIET, FLAG_MASK), written while the channels concerned are disabled, as the interface description's table of meeting requests states"
 
-# the scan ports carry nothing in functional mode; they are timed there against the core clock with no
-# outside delay, so that no port is left untimed
+# the scan ports carry nothing in functional mode; they get a nominal 1.0 ns of the core clock there (the
+# specification, Timing budgets), so that no port is left untimed
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
