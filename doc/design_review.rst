@@ -57,7 +57,7 @@ Checked and found sound: the 26.5 Msymbol/s link against 25 Msymbol/s, four tagg
 Results on the routed layout
 ----------------------------
 
-The tests and runs named in the table were run on the RTL of commit b44523a (bench) and on the routed layouts of runs r03 and r04.
+The tests and runs named in the table were run on the RTL of commit b44523a (bench) and on the routed layouts of runs r03, r04 and r05.
 
 =====  =======================================================================  ==========================
 #      result                                                                   state
@@ -69,16 +69,17 @@ R3     the loop-latency assertion holds in every run                            
 R4     the gate-idle assertion holds in every run                               met
 R5     ``test=sparse``, ``test=wraps`` (two tag wraps) and ``test=link`` pass   met
 R6     ``test=link`` with random ``dec_ready`` passes; ``dec_ready``'s port     met
-       timing meets setup and hold at the slow corner (sign-off, r04)
+       timing meets setup and hold at the slow corner (sign-off, r05)
 R7     ``test=disable`` passes                                                  met
 R8     each reset alone and all together at their minimum lengths in            met; random start states
        mid-traffic pass (``test=reset_tag`` at several phases of a FIFO         only in the gate-level
        transfer), and the reset X check finds no unknown control output         runs, not every cycle of
                                                                                 a transfer
-R9     core skew over gated and ungated registers 0.38 ns (clock report, r04)   met
+R9     core skew over gated and ungated registers 0.84 ns routed, 0.54 ns at    miss, listed as pending
+       the clock tree (clock report, r05); 0.38 ns in r04
 R10    shift-mode port timing against each port's own scan clock meets setup    met
-       and hold at every corner (sign-off, r04)
-R11    core insertion 6.08 ns against 4.0 ns (clock report, r04)                miss, listed as pending
+       and hold at every corner (sign-off, r05)
+R11    core insertion 6.62 ns against 4.0 ns (clock report, r05)                miss, listed as pending
 R12    ``test=reset_core`` makes an APB access in the first cycle after the     met for the core reset;
        core reset, and the reset X check's first access after each reset        no run accesses every
        completes                                                                region with all idle

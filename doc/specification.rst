@@ -269,7 +269,7 @@ Signals use met1 to met4 and the power grid met4 (vertical) and met5 (horizontal
 Core clock
 ~~~~~~~~~~
 
-The core clock enters at the west end at the height of the north band, runs as a repeated feed to the middle of the block, and splits there into a balanced one-dimensional trunk. Each half of the trunk runs to the middle of its four channel gates and then to the middle of each pair, whose repeater drives both gates of the pair. Feed and trunk are built of sky130_fd_sc_hd__clkinv_16 in pairs, so that every gate sees the clock in phase, at most 1,200 um apart, and route on met3 and met4 at double width and spacing. The merge and output region's gate, whose leaf tree is the deepest, takes the clock at the root in the middle. Each gate sits on the trunk at its region, beside an ungated tap (a sky130_fd_sc_hd__clkbuf_4) that drives the region's ungated registers. The tree builder makes only the leaf trees below the gates and taps. It balances each leaf tree alone, so delay cells at the roots of the earlier trees then bring every tree's mean arrival to that of the latest.
+The core clock enters at the west end at the height of the north band, runs as a repeated feed to the middle of the block, and splits there into a balanced one-dimensional trunk. Each half of the trunk runs to the middle of its four channel gates and then to the middle of each pair, whose repeater drives both gates of the pair. Feed and trunk are built of sky130_fd_sc_hd__clkinv_16 in pairs, so that every gate sees the clock in phase, at most 1,200 um apart, and route on met3 and met4 at double width and spacing. The merge and output region's gate, whose leaf tree is the deepest, takes the clock at the root in the middle. Each gate sits on the trunk at its region, beside an ungated tap (a sky130_fd_sc_hd__clkbuf_4) that drives the region's ungated registers. The root's first run on each side takes one stage more than its length asks, so that the root net, which drives both halves and the merge gate, stays short. The tree builder makes only the leaf trees below the gates and taps, of clkinv_16 and clkbuf_16 in clusters of at most 24 registers within 150 um. Since it puts its cells where rows are empty, a leaf driver further than 25 um from the centre of its registers then gets a clkbuf_16 at that centre, or two where the registers spread over 300 um. It balances each leaf tree alone, so delay cells at the roots of the earlier trees then bring every tree's mean arrival to that of the latest, on placement parasitics and again on the global routes.
 
 ==================================  ============  ===============================================================
 part of the insertion delay (ss)    budget        as built (placement estimate, first trees)
@@ -278,10 +278,10 @@ port and root buffer                0.3 ns        0.3 ns at the port, 0.47 ns at
 feed and trunk, 5.0 mm              1.9 ns        2.4 to 2.6 ns (0.38 ns/mm between repeaters)
 regional gate                       0.3 ns        0.35 to 0.4 ns
 leaf tree                           0.9 ns        1.4 to 1.7 ns (channels), 1.9 to 2.1 ns (merge)
-total                               3.4 ns        5.7 ns at the clock tree, 6.1 ns routed (run r04), limit 4.0 ns
+total                               3.4 ns        5.7 ns at the clock tree, 6.6 ns routed (run r05), limit 4.0 ns
 ==================================  ============  ===============================================================
 
-The leaf trees take the largest share of the overrun, because a channel's gated registers lie in both bands, up to 900 um from its gate, and the merge region holds 8,847 registers. The insertion limit is therefore not met by this clock structure; the skew limit of 0.6 ns is met.
+The leaf trees take the largest share of the overrun, because a channel's gated registers lie in both bands, up to 900 um from its gate, and the merge region holds 8,847 registers. The insertion limit is therefore not met by this clock structure. The skew limit of 0.6 ns is met at the clock tree (0.54 ns) but not once routed (0.84 ns, run r05), where the merge region's tree alone spreads 0.67 ns.
 
 A gate's enable launches from its flop at full insertion delay, while the gate sees the clock about 1.3 ns earlier. With the flop beside the gate and one gate of logic before it, about 6 ns of slack remain in either mode.
 
