@@ -95,7 +95,7 @@ electrical (open)               16 pins over the 0.5 ns slew limit at ss and 1 a
 
 The flow's own timing after the routed repair read 0.000 ns of setup and +0.013 ns of hold, so both slack misses lie in the difference between its extraction and the sign-off's. The hold miss is the tagger input window: the capture register's clock arrives at 3.46 ns, behind one of the new leaf buffers, while the inputs may change 2.5 ns after the clock edge at the pin. Both misses stand in the pending list with their figures.
 
-Other figures of the run: 12 of 12 bench runs; line coverage 98.9% and branch coverage 97.6%; mutants 29 of 30 caught over all and 19 of 20 among control mutants; 24 of 24 gate-level runs on the synthesized and final netlists; 358 mW on the sustained workload at typical (the SRAMs' share is an estimate from their Liberty and the stated 5 mW each); static IR drop 0.044% on VGND and 0.038% on VPWR with ideal supplies on the met5 pins; LVS clean with 455,061 instances compared and the SRAMs as black boxes; 11 of 11 crossing items. The runs of the project's own scripts on the same layout: the scan shift simulation on the routed netlist ended in SCAN PASS (ten chains, 5,393 shift cycles at 40 ns), the reset X check in XCHECK PASS, and the equivalence check of the routed netlist against the RTL in EQUIVALENT.
+Other figures of the run: 12 of 12 bench runs; line coverage 98.9% and branch coverage 97.6%; mutants 29 of 30 caught over all and 19 of 20 among control mutants; 24 of 24 gate-level runs on the synthesized and final netlists; 358 mW on the sustained workload at typical (the SRAMs' share is an estimate from their Liberty and the stated 5 mW each); static IR drop 0.044% on VGND and 0.038% on VPWR with ideal supplies on the met5 pins; LVS clean with 455,061 instances compared and the SRAMs as black boxes; 11 of 11 crossing items. The project's own scripts: the scan shift simulation on the routed netlist ended in SCAN PASS (ten chains, 5,393 shift cycles at 40 ns), the reset X check on the RTL in XCHECK PASS, and the equivalence check of the routed netlist against the RTL in EQUIVALENT. The sign-off's verdict lines for this run are committed beside this record as an excerpt of its output.
 
 Open after r05
 --------------
