@@ -7,6 +7,11 @@ read_mode $place(mode)
 placement_rules
 set_routing_layers -signal $groute(signal_layers) -clock $groute(clock_layers)
 
+# the tagger inputs' capture registers get their clock up to 0.35 ns later in sign-off's timing than in the
+# flow's (run r05), so their hold is repaired against a minimum input delay smaller by a margin; the final
+# stage times the constraints as they stand
+set_input_delay -clock tag_clk -min [expr {2.5 - $eco(tag_input_hold_margin)}] [get_ports {tag_valid[*] tag_data[*]}]
+
 # the last setup and hold misses are mended on the routed design, against extracted wires
 repair_on_extracted $final(extraction_rules) $eco(setup_margin) $eco(hold_margin)
 

@@ -136,8 +136,12 @@ set groute(cap_margin) 20
 # detailed route and finish
 set route(end_iteration) 64
 # routed repair
-set eco(setup_margin) 0.02
+# the flow's extraction reads slower paths and later clocks than sign-off's: run r05 read 0.000 ns of setup and
+# +0.013 ns of hold here where sign-off read -0.069 ns and -0.332 ns, the hold miss at a tagger input
+set eco(setup_margin) 0.1
 set eco(hold_margin) 0.02
+# the tagger inputs are repaired for hold against this much less than their minimum input delay
+set eco(tag_input_hold_margin) 0.45
 
 set final(fillers) {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 set final(extraction_rules) $platform/rcx_patterns.rules
