@@ -81,3 +81,16 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_sustained_events_per_kcycle"
 min = 1000
+
+# the outline, fixed at RTL freeze: 4:1 at 55% starting utilization from the measured standard-cell area
+# with scan flops (1,140,803 um2) and the ten SRAMs; die 5405.92 x 1368.16 um
+[[goal]]
+figure = "die_area_um2"
+min = 7390000
+max = 7400000
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 3.95
+max = 4.05
