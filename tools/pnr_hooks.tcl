@@ -21,3 +21,13 @@ proc route_globally_on_tracks {args} {
 proc repair_on_extracted {rules setup_margin hold_margin} {
   repair_routed_timing -extract_args [list -ext_model_file $rules] -setup_margin $setup_margin -hold_margin $hold_margin
 }
+
+# routing layers of single nets, which global and detailed routing and the repairs keep to
+proc keep_nets_on_layers {nets layers} {
+  set_net_routing -layers $layers $nets
+}
+
+# detailed route with some nets routed first, on their guides' layers, and giving way last
+proc route_in_detail {first_nets args} {
+  detailed_route -first_nets $first_nets {*}$args
+}
