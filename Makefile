@@ -140,7 +140,7 @@ $(STAMPS)/final: $(BUILD)/9_eco.odb $(SRAM_LIB) FORCE
 	$(call stamp,$(filter-out FORCE,$^) $(FLOW_SETUP) $(CONSTRAINTS) flow/final.tcl)
 
 $(BUILD)/final.odb: $(STAMPS)/final
-	$(call pnr_stage,final,flow/final.tcl,FLOW_INPUT=$(BUILD)/9_eco.odb FLOW_OUTPUT=$@ FLOW_DEF=$(BUILD)/final.def FLOW_NETLIST=$(BUILD)/final.v FLOW_SPEF=$(BUILD)/final.spef FLOW_REPORTS=$(REPORTS))
+	$(call pnr_stage,final,flow/final.tcl,FLOW_INPUT=$(BUILD)/9_eco.odb FLOW_OUTPUT=$@ FLOW_DEF=$(BUILD)/final.def FLOW_NETLIST=$(BUILD)/final.v FLOW_SPEF_PREFIX=$(BUILD)/final FLOW_REPORTS=$(REPORTS))
 
 clean:
 	rm -rf $(BUILD)

@@ -19,6 +19,59 @@ proc read_mode {mode} {
   set_dont_use $views(dont_use)
 }
 
+# extraction with the kit's rules of one corner (max, nom or min), at sign-off's resistance of a cut
+proc extract_corner {kind spef} {
+  global final
+  foreach {layer ohms} $final(cut_resistance) { [[ord::get_db_tech] findLayer $layer] setResistance $ohms }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file [dict get $final(extraction_rules) $kind]
+  write_spef $spef
+}
+
+# the trunk's nets stay on the upper layers: the router had taken their long runs on met1, at about 1.7 ohm/um at
+# maximum RC, which made each trunk stage up to 0.2 ns slower (run record C02); the trees below the trunk keep every
+# layer, since holding them to met3 and met4 as well overflowed the global routes (run record C03). Returns every
+# net of the clock networks
+proc keep_clock_layers {} {
+  global cts
+  set block [ord::get_db_block]
+  set nets {}
+  foreach port {core_clk tag_clk apb_pclk} { lappend nets [[$block findBTerm $port] getNet] }
+  set trunk {}
+  set all {}
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      lappend all [$net getName]
+      set driver [$net getFirstOutput]
+      set name [expr {$driver eq "NULL" ? [$net getName] : [[$driver getInst] getName]}]
+      foreach pattern $cts(trunk_names) {
+        if {[string match $pattern $name]} { lappend trunk [$net getName] }
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![tree_cell [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ni {A CLK}} continue
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend next [$out getNet] }
+        }
+      }
+    }
+    set nets $next
+  }
+  keep_nets_on_layers [get_nets $trunk] $cts(upper_layers)
+  puts "clock layers: [llength $trunk] trunk nets on $cts(upper_layers), [llength $all] clock nets in all"
+  return $all
+}
+
+proc tree_cell {master} {
+  global cts
+  foreach pattern $cts(tree_cells) {
+    if {[string match $pattern $master]} { return 1 }
+  }
+  return 0
+}
+
 # conb_1 beside some cells breaks npc.2, and the padding is not kept in the database, so every stage that
 # legalizes sets it again
 proc placement_rules {} {

@@ -42,17 +42,21 @@ proc trunk_net {name} {
   return $net
 }
 
-proc trunk_cell {name master_name x input output} {
+# a trunk stage of one or more cells side by side, driving its net in parallel
+proc trunk_cell {name master_name x input output {count 1}} {
   global block db trunk_cells trunk_y
-  set inst [odb::dbInst_create $block [$db findMaster $master_name] $name]
-  $inst setLocation [dbu [expr {$x - [microns [[$inst getMaster] getWidth]] / 2}]] [dbu [expr {$trunk_y - 1.36}]]
-  $inst setPlacementStatus PLACED
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] ne "SIGNAL"} continue
-    $iterm connect [expr {[$iterm isOutputSignal] ? $output : $input}]
+  set master [$db findMaster $master_name]
+  set width [microns [$master getWidth]]
+  for {set copy 0} {$copy < $count} {incr copy} {
+    set inst [odb::dbInst_create $block $master [expr {$copy ? "${name}_copy$copy" : $name}]]
+    $inst setLocation [dbu [expr {$x - $count * $width / 2 + $copy * $width}]] [dbu [expr {$trunk_y - 1.36}]]
+    $inst setPlacementStatus PLACED
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ne "SIGNAL"} continue
+      $iterm connect [expr {[$iterm isOutputSignal] ? $output : $input}]
+    }
+    lappend trunk_cells $inst
   }
-  lappend trunk_cells $inst
-  return $inst
 }
 
 # a run of wire from x0 to x1, repeated every cts(step) microns; returns the net at its far end
@@ -68,7 +72,7 @@ proc trunk_run {name input x0 x1 {count 0}} {
   for {set k 1} {$k <= $count} {incr k} {
     set x [expr {$x0 + ($x1 - $x0) * $k / double($count)}]
     set next [trunk_net ${name}_$k]
-    trunk_cell ${name}_$k $cts(buffer) $x $net $next
+    trunk_cell ${name}_$k $cts(buffer) $x $net $next $cts(trunk_parallel)
     set net $next
   }
   return $net
@@ -79,7 +83,7 @@ set core_sinks [$source_net getITerms]
 set pin_box [[lindex [$clock_port getBPins] 0] getBBox]
 set port_x [expr {[microns [$pin_box xMax]] + $cts(port_reach)}]
 set feed [trunk_net clock_feed_0]
-trunk_cell clock_feed_0 $cts(buffer) $port_x $source_net $feed
+trunk_cell clock_feed_0 $cts(buffer) $port_x $source_net $feed $cts(trunk_parallel)
 set feed_count [run_count $port_x $middle]
 if {[string match *inv* $cts(buffer)]} {
   set xs [lrange [lsort -real [lmap leaf [dict values $gates] { lindex [centre $leaf] 0 }]] 0 3]
@@ -126,7 +130,7 @@ trunk_split clock_trunk_east $root_net $middle $east $cts(root_extra)
 # one more inverter where the root is out of phase, and the channels' leaf trees are evened out to it afterwards
 if {[string match *inv* $cts(buffer)] && $feed_count % 2 == 0} {
   set merge_net [trunk_net clock_trunk_merge_1]
-  trunk_cell clock_trunk_merge_1 $cts(buffer) [expr {$middle + $cts(tap_offset)}] $root_net $merge_net
+  trunk_cell clock_trunk_merge_1 $cts(buffer) [expr {$middle + $cts(tap_offset)}] $root_net $merge_net $cts(trunk_parallel)
   dict set leaf_nets merge $merge_net
 } else {
   dict set leaf_nets merge $root_net
@@ -274,8 +278,8 @@ proc leaf_buffer {pins} {
   incr split
 }
 
-# a leaf driver further than the reach from the centre of its registers gets a buffer there; where its
-# registers spread over more than the span, they are halved along the longer side, and each half gets one
+# where a leaf driver's registers spread over more than the span, they are halved along the longer side, and
+# each half gets a buffer at its centre
 set split 0
 set halved 0
 foreach root $leaves {
@@ -292,28 +296,82 @@ foreach root $leaves {
       lappend pins [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [microns $x] [microns $y] \
         [expr {$group eq "NULL" ? "" : [$group getName]}]]
     }
-    if {![llength $pins]} continue
+    if {[llength $pins] < 2} continue
     set xs [lmap pin $pins { lindex $pin 1 }]
     set ys [lmap pin $pins { lindex $pin 2 }]
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {$width + $height > $cts(leaf_span) && [llength $pins] > 1} {
-      set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $pins]
-      set half [expr {[llength $sorted] / 2}]
-      leaf_buffer [lrange $sorted 0 $half-1]
-      leaf_buffer [lrange $sorted $half end]
-      incr halved
-      continue
+    if {$width + $height <= $cts(leaf_span)} continue
+    set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $pins]
+    set half [expr {[llength $sorted] / 2}]
+    leaf_buffer [lrange $sorted 0 $half-1]
+    leaf_buffer [lrange $sorted $half end]
+    incr halved
+  }
+}
+puts "clock leaves: $halved leaves over $cts(leaf_span) um halved, $split buffers at the halves' centres"
+
+# the tree builder's cells join no fence, so the legalizer had put them in the channels outside the fences, up to
+# 1.1 mm from their loads (run r06); every cell of the trees, from the leaves up, moves to the centre of its loads
+# and joins the fence that most of them are in
+set levels {}
+set nets [lmap root $leaves { $block findNet $root }]
+set level 0
+while {[llength $nets]} {
+  set next {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![tree_cell $master] || [string match *sdlclkp* $master] || [$inst getPlacementStatus] eq "FIRM"} continue
+      dict lappend levels $level $inst
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend next [$out getNet] }
+      }
     }
-    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-    lassign [centre $inst] x0 y0
-    if {abs($x - $x0) + abs($y - $y0) <= $cts(leaf_reach)} continue
-    leaf_buffer $pins
+  }
+  set nets $next
+  incr level
+}
+set moved 0
+foreach level [lsort -integer -decreasing [dict keys $levels]] {
+  foreach inst [dict get $levels $level] {
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    set votes {}
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach load [[$iterm getNet] getITerms] {
+        if {![$load isInputSignal]} continue
+        lassign [centre [$load getInst]] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+        set group [[$load getInst] getGroup]
+        if {$group ne "NULL"} { dict incr votes [$group getName] }
+      }
+    }
+    if {!$count} continue
+    set x [expr {$sum_x / $count}]
+    set y [expr {$sum_y / $count}]
+    set master [$inst getMaster]
+    $inst setLocation [dbu [expr {$x - [microns [$master getWidth]] / 2}]] [dbu [expr {$y - [microns [$master getHeight]] / 2}]]
+    $inst setPlacementStatus PLACED
+    if {[dict size $votes]} {
+      set best [lindex [lsort -integer -decreasing -stride 2 -index 1 [lsort -stride 2 -index 0 $votes]] 0]
+    } else {
+      set best [nearest_fence $x $y]
+    }
+    set group [$inst getGroup]
+    if {$group ne "NULL" && [$group getName] ne $best} { $group removeInst $inst }
+    if {[$inst getGroup] eq "NULL"} { [$block findGroup $best] addInst $inst }
+    incr moved
   }
 }
 detailed_placement
-puts "clock leaves: $split buffers beside registers, for leaf drivers beyond $cts(leaf_reach) um from them; $halved leaves over $cts(leaf_span) um halved"
+puts "clock tree cells: $moved moved to the centres of their loads, in [dict size $levels] levels"
 
 # the tree builder balances each leaf tree alone, so the gated trees and the taps are evened out here on
 # placement parasitics, and again on the global routes
@@ -332,6 +390,7 @@ check_placement
 estimate_parasitics -placement
 report_timing_summary $::env(FLOW_REPORTS)/cts_timing.txt
 report_design_area
+keep_clock_layers
 
 write_db $::env(FLOW_OUTPUT)
 write_def $::env(FLOW_DEF)

@@ -12,8 +12,11 @@ set_routing_layers -signal $groute(signal_layers) -clock $groute(clock_layers)
 # stage times the constraints as they stand
 set_input_delay -clock tag_clk -min [expr {2.5 - $eco(tag_input_hold_margin)}] [get_ports {tag_valid[*] tag_data[*]}]
 
-# the last setup and hold misses are mended on the routed design, against extracted wires
-repair_on_extracted $final(extraction_rules) $eco(setup_margin) $eco(hold_margin)
+# the last setup and hold misses are mended on the routed design, against wires extracted with the maximum-RC
+# rules, which bind setup and slew at the slow corner; the fast corner's hold is timed on the same wires here
+# and on minimum RC in the final stage
+foreach {layer ohms} $final(cut_resistance) { [[ord::get_db_tech] findLayer $layer] setResistance $ohms }
+repair_on_extracted [dict get $final(extraction_rules) max] $eco(setup_margin) $eco(hold_margin)
 
 detailed_route -check_only -output_drc $::env(FLOW_REPORTS)/eco_drc.rpt
 set antennas [check_antennas -report_file $::env(FLOW_REPORTS)/eco_antennas.rpt]

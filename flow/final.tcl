@@ -10,12 +10,15 @@ filler_placement $final(fillers)
 global_connect
 check_placement
 
-extract_parasitics -ext_model_file $final(extraction_rules)
-write_spef $::env(FLOW_SPEF)
-read_spef $::env(FLOW_SPEF)
-report_timing_summary $::env(FLOW_REPORTS)/final_timing.txt
-report_design_area
-
 write_db $::env(FLOW_OUTPUT)
 write_def $::env(FLOW_DEF)
 write_verilog $::env(FLOW_NETLIST)
+
+# one file a corner; the slow corner is timed on maximum RC and the fast one on minimum
+foreach kind {max nom min} {
+  extract_corner $kind $::env(FLOW_SPEF_PREFIX)_$kind.spef
+}
+read_spef -corner slow $::env(FLOW_SPEF_PREFIX)_max.spef
+read_spef -corner fast $::env(FLOW_SPEF_PREFIX)_min.spef
+report_timing_summary $::env(FLOW_REPORTS)/final_timing.txt
+report_design_area

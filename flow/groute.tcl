@@ -28,6 +28,7 @@ if {[llength $blind]} { error "[llength $blind] of $pins SRAM pins have no acces
 puts "pin access: all $pins connected pins of [llength [sram_instances]] SRAMs have access points"
 
 check_sram_supplies
+keep_clock_layers
 
 route_globally_on_tracks -congestion_report_file $::env(FLOW_REPORTS)/groute_congestion.rpt -verbose
 
@@ -55,6 +56,7 @@ estimate_parasitics -global_routing
 repair_slew_and_load $groute(slew_margin) $groute(cap_margin)
 detailed_placement
 check_placement
+keep_clock_layers
 route_globally_on_tracks -congestion_report_file $::env(FLOW_REPORTS)/groute_congestion.rpt -verbose
 repair_antennas $groute(diode) -ratio_margin $groute(antenna_margin)
 check_placement

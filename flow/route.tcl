@@ -9,7 +9,8 @@ read_guides $::env(FLOW_GUIDE)
 
 set bottom [lindex [split $groute(signal_layers) -] 0]
 set top [lindex [split $groute(signal_layers) -] 1]
-detailed_route -output_drc $::env(FLOW_REPORTS)/route_drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top \
+# clock nets first, so that signal wires make way for them
+route_in_detail [keep_clock_layers] -output_drc $::env(FLOW_REPORTS)/route_drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top \
   -droute_end_iter $route(end_iteration) -verbose 1
 
 set antennas [check_antennas -report_file $::env(FLOW_REPORTS)/route_antennas.rpt]

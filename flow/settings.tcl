@@ -100,17 +100,20 @@ set cts(step) 1200.0
 # stages added to the root's first run on each side (see flow/cts.tcl)
 set cts(root_extra) 1
 set cts(buffer) sky130_fd_sc_hd__clkinv_16
+set cts(trunk_parallel) 1
 set cts(tap_buffer) sky130_fd_sc_hd__clkbuf_4
 set cts(tap_offset) 14.0
 set cts(port_reach) 4.0
 set cts(ndr_layers) met3:met4
-# the leaf trees use the strongest cells only, in clusters of at most 24 registers within 150 um; a leaf
-# driver left further than the reach from its registers gets a buffer beside them, and registers spread over
-# more than the span get two: with the smaller cells and clusters of 40, 10,695 clock pins were over 150 ps
-# at typical (run r04)
+# cells of the clock trees, through which the clock networks are traced from the ports
+set cts(tree_cells) {*__clkbuf_* *__clkinv_* *__clkdlybuf* *__sdlclkp_*}
+set cts(upper_layers) met3-met4
+set cts(trunk_names) {core_clk clock_feed_* clock_trunk_*}
+# the leaf trees use the strongest cells only, in clusters of at most 24 registers within 150 um, and registers
+# of one leaf spread over more than the span get two buffers: with the smaller cells and clusters of 40, 10,695
+# clock pins were over 150 ps at typical (run r04)
 set cts(leaf_buffers) {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkbuf_16}
 set cts(leaf_split_buffer) sky130_fd_sc_hd__clkbuf_16
-set cts(leaf_reach) 25.0
 set cts(leaf_span) 300.0
 set cts(cluster_diameter) 150.0
 set cts(max_skew) 0.3
@@ -136,12 +139,20 @@ set groute(cap_margin) 20
 # detailed route and finish
 set route(end_iteration) 64
 # routed repair
-# the flow's extraction reads slower paths and later clocks than sign-off's: run r05 read 0.000 ns of setup and
-# +0.013 ns of hold here where sign-off read -0.069 ns and -0.332 ns, the hold miss at a tagger input
+# on one nominal rule file, run r05 read 0.000 ns of setup and +0.013 ns of hold here where sign-off read
+# -0.069 ns and -0.332 ns (a tagger input); with the kit's rules by corner the flow reads slack within 0.05 ns of
+# sign-off (run record C02), which these margins cover
 set eco(setup_margin) 0.1
 set eco(hold_margin) 0.02
 # the tagger inputs are repaired for hold against this much less than their minimum input delay
 set eco(tag_input_hold_margin) 0.45
 
 set final(fillers) {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-set final(extraction_rules) $platform/rcx_patterns.rules
+# each corner is extracted with the kit's rules for it, as sign-off does: maximum RC at ss, nominal at tt, minimum
+# at ff; on the platform's one nominal rule file the flow read 0.000 ns of setup at ss where sign-off read
+# -0.067 ns, and clock arrivals 4.7% early (run record C02)
+set final(extraction_rules) [dict create \
+  max $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
+  nom $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre \
+  min $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre]
+set final(cut_resistance) {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}

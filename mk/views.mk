@@ -7,7 +7,7 @@ GDS_CELLS ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gd
   $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
 
 VIEWS_DB ?= $(BUILD)/final.odb
-VIEWS_SPEF ?= $(BUILD)/final.spef
+VIEWS_SPEF ?= $(BUILD)/final_max.spef
 VIEWS_DIR ?= $(BUILD)/views
 
 # layout settings, read from the file the stages source so that the GDS uses the LEFs that the layout did

@@ -1,0 +1,66 @@
+C02: extraction by corner, correlated with sign-off
+===================================================
+
+The flow had extracted every corner with the platform's one nominal rule file, in the final stage, the routed repair and the clock report. Sign-off extracts the slow corner with the kit's maximum-RC rules, the typical corner with the nominal rules and the fast corner with the minimum-RC rules, at its own resistance for each cut. On run r05 that gap let a tagger input's hold miss by 0.332 ns at ss in sign-off while the flow read +0.013 ns, and on r06 the flow read 0.000 ns of setup where sign-off read -0.067 ns.
+
+The flow now extracts each corner with the kit's rule file for it (maximum at ss, nominal at tt, minimum at ff) and sign-off's cut resistances (mcon 9.3, via 4.5, via2 3.41, via3 3.41 and via4 0.38 ohm). The final stage writes one SPEF a corner and times the slow corner on maximum RC and the fast one on minimum RC. The routed repair extracts with the maximum-RC rules, since setup and slew at ss bind there.
+
+Correlation on one layout
+-------------------------
+
+Every figure below is from the routed layout of run r06 (commit 87c7dbb). "Flow" is the layout tool's own extraction with the rule file of the corner, timed by the layout tool in one session a corner. "Sign-off" is the whole sign-off run on r06: its worst slacks, its register clock arrivals (listed without the 5% derates) and its slew report. Sign-off lists no arrival at the gates' clock pins, so the gate column gives the layout tool's timer on sign-off's own SPEF files; on the registers that timer reads sign-off's arrivals to within 1 ps (core clock at ss: 6.614 against 6.613 ns latest, 6.244 against 6.243 ns mean).
+
+=================================  ============  ============  ============  =====================
+figure                             flow          sign-off      difference    share
+=================================  ============  ============  ============  =====================
+setup, ss                          -0.112        -0.067        -0.045        0.5% of the period
+hold, ss                           +0.094        +0.118        -0.024        0.3% of the period
+setup, tt                          +1.595        +1.600        -0.005        0.1% of the period
+hold, tt                           +0.032        +0.065        -0.033        0.3% of the period
+setup, ff                          +2.632        +2.627        +0.005        0.1% of the period
+hold, ff                           +0.006        +0.008        -0.002        0.0% of the period
+core clock, latest register, ss    6.770         6.613         +0.157        2.4%
+core clock, mean register, ss      6.454         6.243         +0.211        3.4%
+core clock, latest register, tt    3.895         3.801         +0.094        2.5%
+core clock, latest register, ff    2.585         2.558         +0.027        1.1%
+tagger clock, latest register, ss  3.356         3.469         -0.113        3.3%
+worst clock-tree slew, ss          0.830         0.811         +0.019        2.3%
+worst clock-tree slew, tt          0.531         0.536         -0.005        0.9%
+=================================  ============  ============  ============  =====================
+
+Clock arrival at the regional gates at ss, in ns, with the same extractions:
+
+=========  =====  =====  =====  =====  =====  =====  =====  =====  =====
+gate       ch0    ch1    ch2    ch3    ch4    ch5    ch6    ch7    merge
+=========  =====  =====  =====  =====  =====  =====  =====  =====  =====
+flow       4.151  4.277  3.738  4.264  3.887  4.522  4.569  4.392  2.946
+sign-off   3.832  3.958  3.425  3.939  3.514  4.140  4.191  4.012  2.737
+=========  =====  =====  =====  =====  =====  =====  =====  =====  =====
+
+Before the change, the flow's timing on the nominal rules read 0.000 ns of setup at ss and +0.012 ns of hold at ff on this layout, and its clock report gave 6.62 ns as the latest core-clock arrival with the derates in, which is 6.30 ns without them, 4.7% below sign-off.
+
+What is left
+------------
+
+Slacks now agree to within 0.05 ns (0.5% of the period) at every corner, and the flow reads them on the safe side but for the tagger clock. Register arrivals and clock-tree slews agree to within 2.5%, and the mean core-clock arrival to 3.4%. The trunk is where the two extractions part: the flow reads the gates' clock 0.2 to 0.4 ns (7 to 9%) late. On r06 the router had laid the trunk's long runs on met1, which the two extractors price differently; the flow now keeps the trunk on met3 and met4, and this figure is to be measured again on that layout. The flow's margin is therefore sized as 0.05 ns of setup and hold, which the routed repair's margins cover (0.1 ns of setup, 0.02 ns of hold with the tagger inputs' own 0.45 ns), and 2.5% on clock figures, which the clock report's readings carry on the safe side.
+
+Wire values for the estimates
+-----------------------------
+
+Placement, the clock tree and global-route repair estimate wires from per-layer values. Those of the platform were fitted to nominal extractions of other designs. scripts/fit_wire_rc.py fits each layer's resistance and capacitance per micron (and the capacitance of a pin and the resistance of each cut) to sign-off's maximum-RC SPEF of r06, over the 6,423 two-pin signal nets of 100 um or more, and the flow's estimates now use those values (flow/wire_rc.tcl). The fit's mean values agree between the flow's and sign-off's maximum-RC extraction to 1%.
+
+=====  ==========================  ==========================
+layer  platform, C pF/um / R k/um  fitted, C pF/um / R k/um
+=====  ==========================  ==========================
+met1   1.72e-4 / 8.93e-4           2.35e-4 / 1.93e-3
+met2   1.36e-4 / 8.93e-4           2.08e-4 / 2.03e-3
+met3   2.15e-4 / 1.57e-4           2.59e-4 / 1.35e-4
+met4   1.48e-4 / 1.57e-4           2.26e-4 / 1.33e-4
+=====  ==========================  ==========================
+
+The fit leaves 25 to 33% of scatter per net, because a net's neighbours and its number of vias vary, so the values hold for sums over many nets and not for one net. Signal estimates before routing take the mean of the layers weighted by their share of routed signal wire (2.38e-4 pF/um, 1.17e-3 kohm/um), and clock estimates that of met3 and met4.
+
+Not checked
+-----------
+
+The per-corner extraction is correlated on r06 only, a layout whose trunk lies on met1; the correlation is to be repeated on the first layout with the trunk on met3 and met4. The decoder-ready input's hold at ss reads -0.088 ns with the layout tool's timer on sign-off's SPEF and +0.094 ns on the flow's, where sign-off reads it above +0.118 ns; the port budget there follows the mean clock arrival that each extraction gives, and this was not traced further.
