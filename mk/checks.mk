@@ -29,7 +29,7 @@ ci: bench flow stitch-check flow-check early xcheck
 SIGNOFF_STEPS := flow-check scan-sim xcheck \
   "equiv EQUIV_NETLIST=$(BUILD)/final.v" "scan-sim SCAN_NETLIST=$(BUILD)/final.v" \
   "clock-report CLOCK_DB=$(BUILD)/6_cts.odb CLOCK_REPORTS=$(REPORTS)/clock_cts" \
-  "clock-report CLOCK_DB=$(BUILD)/final.odb CLOCK_SPEF=$(BUILD)/final.spef CLOCK_REPORTS=$(REPORTS)/clock_final"
+  "clock-report CLOCK_DB=$(BUILD)/final.odb CLOCK_REPORTS=$(REPORTS)/clock_final"
 
 signoff: flow views
 	@failed=""; \

@@ -1,14 +1,33 @@
-# clock latency, skew and gating of a layout database, with extracted parasitics where CLOCK_SPEF names them
+# clock latency, skew, gating and gate enables of a layout database, each corner timed in a session of its own
 
 CLOCK_DB ?=
-CLOCK_SPEF ?=
 CLOCK_REPORTS ?= $(REPORTS)
+
+# the final database is timed on the final stage's extractions, the slow corner on maximum RC, the typical on
+# nominal and the fast on minimum; any other database on estimated parasitics, unless all three are given
+clock_final_db = $(filter $(abspath $(BUILD)/final.odb),$(abspath $(CLOCK_DB)))
+CLOCK_SPEF_MAX ?= $(if $(clock_final_db),$(BUILD)/final_max.spef)
+CLOCK_SPEF_NOM ?= $(if $(clock_final_db),$(BUILD)/final_nom.spef)
+CLOCK_SPEF_MIN ?= $(if $(clock_final_db),$(BUILD)/final_min.spef)
+clock_spef_slow = $(CLOCK_SPEF_MAX)
+clock_spef_typical = $(CLOCK_SPEF_NOM)
+clock_spef_fast = $(CLOCK_SPEF_MIN)
+
+clock_corner = $(call pnr_stage,clock_report_$(1),scripts/clock_report.tcl,FLOW_INPUT=$(CLOCK_DB) FLOW_CORNER=$(1) FLOW_REPORTS=$(CLOCK_REPORTS) FLOW_SPEF=$(clock_spef_$(1)))
 
 .PHONY: clock-report
 
 # the database is no prerequisite, so that a report never starts a stage of the flow
 clock-report:
 	@test -f "$(CLOCK_DB)" || { echo "clock-report: CLOCK_DB must name a layout database"; exit 1; }
+	@given="$(strip $(CLOCK_SPEF_MAX) $(CLOCK_SPEF_NOM) $(CLOCK_SPEF_MIN))"; \
+	  if [ -n "$$given" ] && [ $$(echo $$given | wc -w) -ne 3 ]; then \
+	    echo "clock-report: give CLOCK_SPEF_MAX, CLOCK_SPEF_NOM and CLOCK_SPEF_MIN together, or none of them"; exit 1; fi; \
+	  for spef in $$given; do \
+	    test -f "$$spef" || { echo "clock-report: parasitics file $$spef does not exist"; exit 1; }; done
 	@mkdir -p $(LOGS) $(CLOCK_REPORTS)
-	$(call pnr_stage,clock_report,scripts/clock_report.tcl,FLOW_INPUT=$(CLOCK_DB) FLOW_REPORTS=$(CLOCK_REPORTS) FLOW_SPEF=$(CLOCK_SPEF))
-	@grep -h '^clock ' $(LOGS)/clock_report.log
+	@rm -f $(addprefix $(CLOCK_REPORTS)/clock_,slow.tsv typical.tsv fast.tsv report.txt report.json)
+	$(call clock_corner,slow)
+	$(call clock_corner,typical)
+	$(call clock_corner,fast)
+	python3 scripts/clock_report.py --database $(CLOCK_DB) $(CLOCK_REPORTS)

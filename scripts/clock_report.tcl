@@ -1,12 +1,24 @@
 source flow/common.tcl
 
-# limits at the slow corner in ns, and the gated share, each overridden by a cts() setting of the same name
+set corner $::env(FLOW_CORNER)
+if {$corner ni {slow typical fast}} { error "clock report: FLOW_CORNER must be slow, typical or fast, not $corner" }
+if {![regexp {__(\w+)\.lib$} [lindex $views($corner) 0] -> condition]} {
+  error "clock report: no process corner in the name of [lindex $views($corner) 0]"
+}
+set spef [expr {[info exists ::env(FLOW_SPEF)] ? $::env(FLOW_SPEF) : ""}]
+if {$spef ne "" && ![file isfile $spef]} { error "clock report: the parasitics of corner $corner, $spef, do not exist" }
+set out_file [file join $::env(FLOW_REPORTS) clock_$corner.tsv]
+file delete $out_file
+
+# limits in ns, and the gated share, each overridden by a cts() setting of the same name; all but the gate
+# enable slack are judged at the slow corner alone
 array set limit {
   core_insertion 4.0
   core_skew 0.6
   tag_insertion 3.5
   tag_skew 0.5
   gated_share 0.75
+  gate_enable_slack 0.0
 }
 foreach key [array names limit] {
   if {[info exists cts($key)]} { set limit($key) $cts($key) }
@@ -14,39 +26,46 @@ foreach key [array names limit] {
 set tag_plan {2.0 2.5}
 
 read_db $::env(FLOW_INPUT)
-read_timing_views
-
-# the constraints propagate every clock once the tree is said to be built
-set ::clock_tree_built 1
-set mode func
-read_mode $mode
 set block [ord::get_db_block]
-set scene slow
+foreach lib $views($corner) { read_liberty $lib }
+source $views(wire_rc)
+set ::clock_tree_built 1
 
 # parasitics
-if {[info exists ::env(FLOW_SPEF)] && $::env(FLOW_SPEF) ne ""} {
-  read_spef $::env(FLOW_SPEF)
-  set parasitics "read from [file tail $::env(FLOW_SPEF)]"
+if {$spef ne ""} {
+  read_spef -name $corner $spef
+  set parasitics "read from [file tail $spef]"
 } else {
-  set guided 0
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} { error "clock report: [file tail $::env(FLOW_INPUT)] is routed, so corner $corner needs its extracted parasitics" }
+  }
+  set estimate -placement
   foreach net [$block getNets] {
     if {[llength [$net getGuides]]} {
-      set guided 1
+      set estimate -global_routing
       break
     }
   }
-  if {$guided} {
-    estimate_parasitics -global_routing
-    set parasitics "estimated from the global route"
-  } else {
-    estimate_parasitics -placement
-    set parasitics "estimated from the placement"
-  }
+  set parasitics [expr {$estimate eq "-placement" ? "estimated from the placement" : "estimated from the global route"}]
 }
 
+# each mode in a scene of its own, under the case analysis of its own constraints as sign-off times it, where
+# read_mode would free the scan enable for the flow's repair
+set modes {func shift}
+foreach mode $modes {
+  set_mode $mode
+  if {$spef ne ""} {
+    define_scene $mode -mode $mode -liberty $views($corner) -spef $corner
+  } else {
+    define_scene $mode -mode $mode -liberty $views($corner)
+    estimate_parasitics $estimate
+  }
+  read_sdc -mode $mode constraints/$mode.sdc
+}
+set_mode func
+
 # late arrival of the rising source edge at a pin, or "" where it arrives inverted or not at all
-proc rise_latency {pin clock} {
-  global scene
+proc rise_latency {pin clock {scene func}} {
   with_output_to_variable text { report_arrival -scene $scene -digits 4 $pin }
   if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late] || ![string is double -strict $late]} {
     return ""
@@ -62,19 +81,20 @@ proc spread {values} {
   dict create count [llength $values] min $min max $max mean $mean skew [expr {$max - $min}]
 }
 
-# a channel's two bands form one region, and so do the two merge bands
-proc region_of {name} {
-  set band [band_of $name]
-  if {$band eq ""} { return free }
-  if {$band eq "merge_tree"} { return merge }
-  regsub {_(north|south)$} $band {} band
-  return $band
-}
-
 # the SRAMs count as memories, not macros, in their timing view
 proc is_flop {pin} {
   set cell [get_property $pin instance]
   expr {![get_property $cell is_macro] && ![get_property $cell is_memory] && ![get_property $cell is_clock_gate]}
+}
+
+# the clock of the current mode that enters at a port
+proc clock_at_port {port} {
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      if {[get_full_name $source] eq $port} { return [get_name $clock] }
+    }
+  }
+  return ""
 }
 
 set faults {}
@@ -86,7 +106,7 @@ set bus_clock apb_pclk
 foreach clock [list $core_clock $tag_clock $bus_clock] {
   set sinks($clock) {}
   if {![llength [get_clocks -quiet $clock]]} {
-    lappend faults "$clock is not a clock of mode $mode"
+    lappend faults "$clock is not a clock of mode func"
     continue
   }
   foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
@@ -109,25 +129,45 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     lappend unclocked $name
   }
 }
-foreach name [lrange $unclocked 0 9] { lappend faults "no clock of mode $mode reaches $name" }
+foreach name [lrange $unclocked 0 9] { lappend faults "no clock of mode func reaches $name" }
 if {[llength $unclocked] > 10} { lappend faults "[expr {[llength $unclocked] - 10}] more registers without a clock" }
 
-# regional gates
+# regional gates, found by cell and name as the clock stage finds them
+set regions {channel_0 channel_1 channel_2 channel_3 channel_4 channel_5 channel_6 channel_7 merge}
+set found {}
+foreach inst [$block getInsts] {
+  if {![string match $synth(clock_gate) [[$inst getMaster] getName]]} continue
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp {^g_channel\[(\d+)\]\.u_channel\.u_gate\.} $name -> i]} {
+    dict lappend found channel_$i $name
+  } elseif {[string match u_merge.u_gate.* $name]} {
+    dict lappend found merge $name
+  }
+}
 set gates {}
-foreach channel {0 1 2 3 4 5 6 7} { lappend gates "g_channel\[$channel\].u_channel.u_gate.u_cell" }
-lappend gates u_merge.u_gate.u_cell
 set gate_clk {}
-foreach gate $gates {
-  if {![llength [get_cells -quiet $gate]]} {
-    lappend faults "regional gate $gate is missing"
+foreach region $regions {
+  set names [expr {[dict exists $found $region] ? [dict get $found $region] : {}}]
+  if {![llength $names]} {
+    set expected [expr {$region eq "merge" ? "u_merge.u_gate.u_cell" : "g_channel\[[string range $region 8 end]\].u_channel.u_gate.u_cell"}]
+    lappend faults "region $region has no regional gate ($expected is missing)"
     continue
   }
+  if {[llength $names] > 1} {
+    lappend faults "region $region has [llength $names] regional gates where one is expected: [join $names {, }]"
+    continue
+  }
+  set gate [lindex $names 0]
+  dict set gates $gate $region
   set latency [rise_latency [get_pins $gate/CLK] $core_clock]
   if {$latency eq ""} {
     lappend faults "the rising edge of $core_clock reaches $gate/CLK inverted or not at all"
     continue
   }
   dict set gate_clk $gate $latency
+}
+foreach region [dict keys $found] {
+  if {$region ni $regions} { lappend faults "regional gate [dict get $found $region] belongs to no region" }
 }
 
 # walk each clock from its port through buffers and inverters, and the core clock also through the regional gates
@@ -154,7 +194,7 @@ foreach clock [list $core_clock $tag_clock $bus_clock] {
       }
       set cell [get_property $pin instance]
       set cell_name [get_full_name $cell]
-      if {$clock eq $core_clock && $root eq "tap" && $cell_name in $gates && [get_property $pin name] eq "CLK"} {
+      if {$clock eq $core_clock && $root eq "tap" && [dict exists $gates $cell_name] && [get_property $pin name] eq "CLK"} {
         foreach next [get_nets -quiet -of_objects [get_pins $cell_name/GCLK]] { lappend queue $next $cell_name }
         continue
       }
@@ -170,7 +210,7 @@ foreach clock [list $core_clock $tag_clock $bus_clock] {
 }
 
 # a net that the SPEF lacks would be timed without its wire
-if {[info exists ::env(FLOW_SPEF)] && $::env(FLOW_SPEF) ne ""} {
+if {$spef ne ""} {
   with_output_to_variable text { report_parasitic_annotation -report_unannotated }
   set unannotated {}
   foreach line [split $text \n] {
@@ -184,7 +224,7 @@ if {[info exists ::env(FLOW_SPEF)] && $::env(FLOW_SPEF) ne ""} {
       if {$driver && [dict exists $unannotated [get_full_name $pin]]} { lappend bare $name }
     }
   }
-  foreach name [lrange $bare 0 9] { lappend faults "clock net $name has no parasitics in [file tail $::env(FLOW_SPEF)]" }
+  foreach name [lrange $bare 0 9] { lappend faults "clock net $name has no parasitics in [file tail $spef]" }
   if {[llength $bare] > 10} { lappend faults "[expr {[llength $bare] - 10}] more clock nets without parasitics" }
 }
 
@@ -196,7 +236,7 @@ foreach name [lrange $stray 0 9] { lappend faults "$name takes $core_clock neith
 if {[llength $stray] > 10} { lappend faults "[expr {[llength $stray] - 10}] more $core_clock registers outside the gates and taps" }
 
 # groups, where each ungated register joins the tap beside the regional gate nearest to it along the trunk
-foreach gate $gates { set below($gate) {} }
+dict for {gate region} $gates { set below($gate) {} }
 set ungated_cells {}
 dict for {name root} $root_of($core_clock) {
   if {$root eq "tap"} { dict set ungated_cells [string range $name 0 [string last / $name]-1] $name }
@@ -205,7 +245,7 @@ set gate_x {}
 set cell_x {}
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
-  if {$name in $gates} { dict set gate_x $name [lindex [$inst getLocation] 0] }
+  if {[dict exists $gates $name]} { dict set gate_x $name [lindex [$inst getLocation] 0] }
   if {[dict exists $ungated_cells $name]} { dict set cell_x $name [lindex [$inst getLocation] 0] }
 }
 set taps {}
@@ -218,140 +258,107 @@ dict for {cell name} $ungated_cells {
       set best $distance
     }
   }
-  dict lappend taps [expr {$nearest eq "" ? "all" : [region_of $nearest]}] [dict get $sinks($core_clock) $name]
+  dict lappend taps [expr {$nearest eq "" ? "all" : [dict get $gates $nearest]}] [dict get $sinks($core_clock) $name]
 }
 dict for {name root} $root_of($core_clock) {
   if {$root ne "tap"} { lappend below($root) [dict get $sinks($core_clock) $name] }
 }
 
-set figures {}
-dict set figures database [file tail $::env(FLOW_INPUT)]
-dict set figures mode $mode
-dict set figures scene $scene
-dict set figures parasitics $parasitics
-
-proc add_figures {prefix stats} {
-  global figures
-  dict for {key value} $stats {
-    dict set figures ${prefix}_$key [expr {$key eq "count" ? $value : [format %.4f $value]}]
+# gate enables in each mode: the worst setup and hold path to GATE, and the clock at both ends of the setup path
+set enables {}
+foreach mode $modes {
+  set_mode $mode
+  set mode_clock [clock_at_port core_clk]
+  if {$mode_clock eq ""} {
+    lappend faults "mode $mode has no clock at port core_clk"
+    continue
+  }
+  dict for {gate region} $gates {
+    set clk [rise_latency [get_pins $gate/CLK] $mode_clock $mode]
+    if {$clk eq ""} {
+      lappend faults "the rising edge of $mode_clock reaches $gate/CLK inverted or not at all in mode $mode"
+      set clk none
+    }
+    set launch untimed
+    set launch_clk untimed
+    foreach {check delay} {setup max hold min} {
+      set ends [find_timing_paths -to [get_pins $gate/GATE] -path_delay $delay -scenes $mode]
+      set slack($check) untimed
+      set worst ""
+      foreach end $ends {
+        set value [get_property $end slack]
+        if {![string is double -strict $value]} { error "clock report: $check slack '$value' at $gate/GATE in mode $mode is no number" }
+        if {$worst eq "" || $value < $slack($check)} {
+          set slack($check) $value
+          set worst $end
+        }
+      }
+      if {$check ne "setup" || $worst eq ""} continue
+      set start [get_property $worst startpoint]
+      if {[get_property $start is_port]} {
+        set launch [get_full_name $start]
+        set launch_clk port
+        continue
+      }
+      set start_cell [get_property $start instance]
+      set launch [get_full_name $start_cell]
+      set launch_clock [get_name [get_property $worst startpoint_clock]]
+      set launch_clk ""
+      foreach pin [get_pins -of_objects $start_cell] {
+        if {[get_property $pin is_register_clock]} { set launch_clk [rise_latency $pin $launch_clock $mode] }
+      }
+      if {$launch_clk eq ""} {
+        lappend faults "the rising edge of $launch_clock reaches no clock pin of $launch, which launches the enable of $gate in mode $mode"
+        set launch_clk none
+      }
+    }
+    lappend enables [list $region $gate $mode $slack(setup) $slack(hold) $clk $launch $launch_clk]
   }
 }
+set_mode func
 
-proc columns {stats} {
-  if {![dict size $stats]} { return {0 - - - -} }
-  list [dict get $stats count] {*}[lmap key {min max mean skew} { format %.3f [dict get $stats $key] }]
+# figures of the corner
+proc stats_fields {stats} {
+  if {![dict size $stats]} { return {0 none none none none} }
+  list [dict get $stats count] {*}[lmap key {min max mean skew} { format %.4f [dict get $stats $key] }]
 }
 
-set lines {}
-set corner [file rootname [file tail [lindex $views($scene) 0]]]
-lappend lines "Clock report of [file tail $::env(FLOW_INPUT)], mode $mode, corner $scene ($corner)" ""
-lappend lines "Parasitics are $parasitics. Each latency is the late arrival of the rising clock edge at a clock pin, in ns." ""
-set numbers "%9s %9s %9s %9s %9s"
-
-lappend lines "Regional gates"
-lappend lines [format "%-10s %-38s %9s $numbers" region gate CLK registers min max mean skew]
+set records {}
+proc record {args} {
+  global records
+  lappend records [join $args \t]
+}
+record corner $corner $condition
+record database [file tail $::env(FLOW_INPUT)]
+record parasitics $parasitics
+foreach key [lsort [array names limit]] {
+  record limit $key $limit($key) [expr {$key in {gated_share gate_enable_slack} ? "at least" : "at most"}]
+}
+record plan $tag_clock {*}$tag_plan
+foreach clock [list $core_clock $tag_clock $bus_clock] {
+  record clock $clock {*}[stats_fields [spread [dict values $sinks($clock)]]]
+}
 set gated 0
-foreach gate $gates {
-  set region [region_of $gate]
-  set stats [spread $below($gate)]
-  set clk -
-  if {[dict exists $gate_clk $gate]} {
-    set clk [format %.3f [dict get $gate_clk $gate]]
-    dict set figures gate_${region}_clk [format %.4f [dict get $gate_clk $gate]]
-  }
-  lappend lines [format "%-10s %-38s %9s $numbers" $region $gate $clk {*}[columns $stats]]
-  dict set figures gate_${region}_count 0
-  add_figures gate_$region $stats
-  if {[llength [get_cells -quiet $gate]] && ![dict size $stats]} { lappend faults "regional gate $gate clocks no register" }
+dict for {gate region} $gates {
+  set clk [expr {[dict exists $gate_clk $gate] ? [format %.4f [dict get $gate_clk $gate]] : "none"}]
+  record gate $region $gate $clk {*}[stats_fields [spread $below($gate)]]
+  if {![llength $below($gate)]} { lappend faults "regional gate $gate clocks no register" }
   incr gated [llength $below($gate)]
 }
-lappend lines ""
-
-lappend lines "Ungated taps, by the nearest regional gate"
-lappend lines [format "%-10s $numbers" region registers min max mean skew]
 set ungated 0
 foreach region [lsort [dict keys $taps]] {
-  set stats [spread [dict get $taps $region]]
-  lappend lines [format "%-10s $numbers" $region {*}[columns $stats]]
-  add_figures tap_$region $stats
-  incr ungated [dict get $stats count]
+  record tap $region {*}[stats_fields [spread [dict get $taps $region]]]
+  incr ungated [llength [dict get $taps $region]]
 }
-lappend lines ""
-
-lappend lines "Clocks"
-lappend lines [format "%-10s $numbers" clock registers min max mean skew]
-foreach clock [list $core_clock $tag_clock $bus_clock] {
-  set overall($clock) [spread [dict values $sinks($clock)]]
-  lappend lines [format "%-10s $numbers" $clock {*}[columns $overall($clock)]]
-  add_figures $clock $overall($clock)
-}
-lappend lines ""
-
-set flops [dict size $sinks($core_clock)]
-set share [expr {$flops ? double($gated) / $flops : 0.0}]
-lappend lines [format "Of the %d flops on %s, %d are behind regional gates (%.1f %%), %d on taps and %d elsewhere." \
-  $flops $core_clock $gated [expr {100 * $share}] $ungated [llength $stray]]
-dict set figures core_flops $flops
-dict set figures core_flops_gated $gated
-dict set figures core_flops_ungated $ungated
-dict set figures gated_share [format %.4f $share]
-if {[dict size $others]} {
-  lappend lines "Other loads of the clock networks, which count as no register:"
-  dict for {load count} $others { lappend lines "  $count $load" }
-}
-lappend lines ""
-
-# targets
-set targets {}
-foreach {key clock figure} [list core_insertion $core_clock max core_skew $core_clock skew \
-                                 tag_insertion $tag_clock max tag_skew $tag_clock skew] {
-  if {[dict size $overall($clock)]} {
-    set value [dict get $overall($clock) $figure]
-    lappend targets $key $value "at most" [expr {$value <= $limit($key)}]
-  } else {
-    lappend targets $key none "at most" 0
-  }
-}
-if {$flops} {
-  lappend targets gated_share $share "at least" [expr {$share >= $limit(gated_share)}]
-} else {
-  lappend targets gated_share none "at least" 0
+record flops $core_clock [dict size $sinks($core_clock)] $gated $ungated [llength $stray]
+dict for {load count} $others { record load {*}$load $count }
+foreach row $enables { record enable {*}$row }
+foreach fault $faults {
+  record fault $fault
+  puts "clock fault ($corner): $fault"
 }
 
-lappend lines "Targets"
-set misses 0
-foreach {key value sense met} $targets {
-  set verdict [expr {$met ? "pass" : "miss"}]
-  if {!$met} { incr misses }
-  if {$value ne "none"} { set value [format %.3f $value] }
-  set line [format "%-15s %9s  %-8s %6.3f  %s" $key $value $sense $limit($key) $verdict]
-  lappend lines $line
-  puts "clock target: $line"
-  dict set figures limit_$key $limit($key)
-  dict set figures result_$key $verdict
-}
-if {[dict size $overall($tag_clock)]} {
-  set tag_insertion [dict get $overall($tag_clock) max]
-  lassign $tag_plan low high
-  set within [expr {$tag_insertion >= $low && $tag_insertion <= $high ? "within" : "outside"}]
-  lappend lines [format "The %s insertion of %.3f ns is %s the plan of %.1f to %.1f ns." $tag_clock $tag_insertion $within $low $high]
-}
-
-if {[llength $faults]} {
-  lappend lines "" "Faults"
-  foreach fault $faults {
-    lappend lines "  $fault"
-    puts "clock fault: $fault"
-  }
-}
-dict set figures misses $misses
-dict set figures faults [llength $faults]
-dict set figures result [expr {$misses || [llength $faults] ? "fail" : "pass"}]
-
-set out [open $::env(FLOW_REPORTS)/clock_report.txt w]
-puts $out [join $lines \n]
+set out [open $out_file w]
+puts $out [join $records \n]
 close $out
-write_figures $::env(FLOW_REPORTS)/clock_report.json $figures
-
-if {$misses || [llength $faults]} { error "clock report: $misses targets missed, [llength $faults] faults" }
-puts "clock report: every target met"
+puts "clock report: corner $corner ($condition) written to $out_file with [llength $faults] faults"
