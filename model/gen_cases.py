@@ -36,6 +36,10 @@ SEG_IGNORE = 4          # nothing is compared
 KIND_HEADER, KIND_EXACT, KIND_LOW, KIND_HIGH, KIND_END, KIND_ZEROS = 1, 2, 3, 4, 5, 6
 DECISION_ANY = 0xFF
 
+# cycle fields of the events file that mark no event
+CYCLE_END = 0xFFFFFFF
+CYCLE_REPEAT = 0xFFFFFFE
+
 # registers
 ID, GRID_PHASE, TAG_TIMING, LOOP, WINDOW, SYMBOL = 0x000, 0x004, 0x008, 0x00C, 0x010, 0x014
 SYMBOLS_DROPPED, ITEMS_LATE, LINK_STATUS = 0x018, 0x01C, 0x020
@@ -70,6 +74,7 @@ class Case:
         self.t = 0.0
         self.conditions = lm.TaggerConditions(CHANNELS)
         self.notes = []
+        self.repeats = {}
 
     # script
 
@@ -157,6 +162,14 @@ class Case:
         self.events.append(lm.Event(cycle, ch, ((flags & 0x3F) << 26) | (tag & lm.TAG_MASK), len(self.events)))
         return self.events[-1]
 
+    def repeat(self, group, count, cycle_step, tag_step):
+        """Appends count copies of the events in group, each shifted by one more step; the events
+        file holds the group once and a repeat entry."""
+        for k in range(1, count + 1):
+            for event in group:
+                self.event(event.cycle + k * cycle_step, event.channel, event.tag + k * tag_step, event.flags)
+        self.repeats[group[0]] = (len(group), count, cycle_step, tag_step)
+
     def run_tagger(self, last_cycle):
         self.events.sort(key=lambda e: (e.cycle, e.channel))
         for i, event in enumerate(self.events):
@@ -169,9 +182,28 @@ class Case:
         base = os.path.join(folder, self.name)
         with open(base + ".events.hex", "w") as f:
             f.write(HEADER + "\n")
-            for e in self.events:
-                f.write(f"{(e.cycle << 36) | (e.channel << 32) | e.data:016x}\n")
-            f.write(f"{(0xFFFFFFF << 36):016x}\n")
+            i = 0
+            while i < len(self.events):
+                e = self.events[i]
+                if e not in self.repeats:
+                    f.write(f"{(e.cycle << 36) | (e.channel << 32) | e.data:016x}\n")
+                    i += 1
+                    continue
+                size, count, cycle_step, tag_step = self.repeats[e]
+                group = self.events[i:i + size]
+                for k in range(1, count + 1):
+                    for j, g in enumerate(group):
+                        copy = self.events[i + k * size + j]
+                        if (copy.cycle, copy.channel, copy.data) != (g.cycle + k * cycle_step, g.channel,
+                                                                     (g.data & ~lm.TAG_MASK)
+                                                                     | ((g.tag + k * tag_step) & lm.TAG_MASK)):
+                            raise ValueError(f"{self.name}: event {i + k * size + j} breaks a repeat")
+                for g in group:
+                    f.write(f"{(g.cycle << 36) | (g.channel << 32) | g.data:016x}\n")
+                f.write(f"{(CYCLE_REPEAT << 36) | (size << 16) | count:016x}\n")
+                f.write(f"{(cycle_step << 36) | (tag_step & lm.TAG_MASK):016x}\n")
+                i += size * (count + 1)
+            f.write(f"{(CYCLE_END << 36):016x}\n")
         with open(base + ".script.hex", "w") as f:
             f.write(HEADER + "\n")
             for code, flags, a, b, c, d in self.script:

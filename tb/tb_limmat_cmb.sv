@@ -124,8 +124,16 @@ module tb_limmat_cmb;
   end
 
   // tagger driver: events of cycle n are driven at the falling edge before rising edge n
+  // A repeat entry {CYCLE_REPEAT, size, count} and the step entry after it play the size entries before
+  // them count more times, each time one cycle step and one tag step (modulo 2^26) later.
+  localparam logic [27:0] CYCLE_END = 28'hFFFFFFF;
+  localparam logic [27:0] CYCLE_REPEAT = 28'hFFFFFFE;
+
   int event_index = 0;
   int events_driven = 0;
+  int repeats_left = -1;
+  int cycle_shift = 0;
+  logic [25:0] tag_shift = '0;
   longint first_event_core = -1;
   longint last_event_core = -1;
   logic [31:0] junk = 32'h1234_5678;
@@ -135,22 +143,45 @@ module tb_limmat_cmb;
   always @(negedge tag_clk) begin
     logic [CHANNELS-1:0] valid;
     logic [32*CHANNELS-1:0] data;
+    logic [63:0] entry;
+    int cycle;
+    bit more;
     valid = '0;
     for (int ch = 0; ch < CHANNELS; ch++) begin
       junk = {junk[30:0], junk[31] ^ junk[21] ^ junk[1] ^ junk[0]};
       data[32*ch +: 32] = junk;
     end
-    while (events[event_index][63:36] != 28'hFFFFFFF && int'(events[event_index][63:36]) <= tag_count) begin
-      if (int'(events[event_index][63:36]) < tag_count)
-        fail($sformatf("event %0d of cycle %0d came too late to drive", event_index, events[event_index][63:36]));
-      else begin
-        valid[events[event_index][34:32]] = 1'b1;
-        data[32*events[event_index][35:32] +: 32] = events[event_index][31:0];
-        events_driven++;
-        if (first_event_core < 0) first_event_core = core_count;
-        last_event_core = core_count;
+    more = 1;
+    while (more) begin
+      entry = events[event_index];
+      cycle = int'(entry[63:36]) + cycle_shift;
+      if (entry[63:36] == CYCLE_REPEAT) begin
+        if (repeats_left < 0) repeats_left = int'(entry[15:0]);
+        if (repeats_left > 0) begin
+          repeats_left--;
+          cycle_shift += int'(events[event_index + 1][63:36]);
+          tag_shift += events[event_index + 1][25:0];
+          event_index -= int'(entry[31:16]);
+        end else begin
+          repeats_left = -1;
+          cycle_shift = 0;
+          tag_shift = '0;
+          event_index += 2;
+        end
+      end else if (entry[63:36] == CYCLE_END || cycle > tag_count) begin
+        more = 0;
+      end else begin
+        if (cycle < tag_count)
+          fail($sformatf("event %0d of cycle %0d came too late to drive", event_index, cycle));
+        else begin
+          valid[entry[34:32]] = 1'b1;
+          data[32*entry[35:32] +: 32] = {entry[31:26], entry[25:0] + tag_shift};
+          events_driven++;
+          if (first_event_core < 0) first_event_core = core_count;
+          last_event_core = core_count;
+        end
+        event_index++;
       end
-      event_index++;
     end
     tag_valid <= valid;
     tag_data <= data;
