@@ -1684,6 +1684,117 @@ def case_overflow():
     return case
 
 
+def case_saturate():
+    """Channel 0 alone, with ADAPT, over one window in which its background count B saturates."""
+    case = Case("saturate", 1010)
+    power_on(case)
+    case.next_segment()
+    setup = Setup()
+    setup.grid_phase = 40
+    setup.quiet = 0
+    setup.enable = [ch == 0 for ch in range(CHANNELS)]
+    setup.adapt[0] = True
+
+    # each symbol holds 15 photons in slot 3, which decides it, 14 in every other data slot and one on
+    # each guard unit: S grows by 15 and B by 274 a symbol, and a symbol takes 289 tagger cycles
+    signal_slot = 3
+    data = sorted(slot * lm.SLOT_UNITS + j for slot in range(lm.DATA_SLOTS)
+                  for j in range(15 if slot == signal_slot else 14))
+    guard = list(range(lm.DATA_UNITS, lm.UNITS))
+    guarded_background = len(data) - 15 + len(guard)
+    closing_background = len(data) - 15
+
+    # the tags move 320 units in 289 cycles and the tagger time 80 units a cycle, so a tagger reset starts
+    # each of three stretches before the tags lag by half a wrap. A stretch ends on a symbol without guard
+    # photons, which closes with every guard photon before it, and one photon in the next symbol, which
+    # closes it and is lost at the reset. The last symbol takes B past 2^20 - 1, and the window ends in
+    # the empty symbols after it.
+    stretches = 3
+    guarded_symbols = -(-((1 << 20) - stretches * closing_background) // guarded_background)
+    counts = [guarded_symbols // stretches + (1 if k < guarded_symbols % stretches else 0) for k in range(stretches)]
+    tail = 400
+    setup.window = guarded_symbols + stretches + 100
+    configure(case, setup)
+
+    plans = []
+    for index, count in enumerate(counts):
+        if index:
+            case.read(channel_reg(0, WEIGHT), lm.WEIGHT_ONE, 0xFFFF)
+            t_assert = case.t
+            case.reset(TAG, 0)
+            case.conditions.time_reset.append((tag_cycle_at(t_assert), True))
+            case.wait(t_assert + 200.0)
+            case.reset(TAG, 1)
+            case.conditions.time_reset.append((tag_cycle_at(case.t + 40.0), False))
+            case.next_segment()
+        start = tag_cycle_at(case.t + 1000.0)
+        base = 12_500 * (index + 1)
+        clock = TaggerClock(start, base * lm.UNITS + setup.grid_phase)
+        group = [case.event(start + i, 0, base * lm.UNITS + off + setup.grid_phase)
+                 for i, off in enumerate(data + guard)]
+        case.repeat(group, count - 1, len(group), lm.UNITS)
+        cycle = start + count * len(group)
+        last = base + count
+        for off in data:
+            case.event(cycle, 0, last * lm.UNITS + off + setup.grid_phase)
+            cycle += 1
+        closing = last + (tail if index == stretches - 1 else 1)
+        tag = closing * lm.UNITS + setup.grid_phase
+        case.event(cycle, 0, tag)
+        if clock.time(cycle) - tag > (1 << 25) - 1000 * lm.TAGGER_UNITS:
+            raise ValueError(f"saturate: stretch {index} falls behind the tagger time by {clock.time(cycle) - tag}")
+        plans.append(((start - 5, cycle + 10), base, last))
+        case.notes.append(f"stretch {index}: {count + 1} symbols, tags {clock.time(cycle) - tag} units behind at the end")
+
+        drain = 4000.0
+        if index < stretches - 1:
+            case.wait(tag_edge(cycle) + drain)
+            case.complete(drain)
+
+    # the empty symbols close at least three cycles apart, and the computation takes under 600 cycles
+    t_weight = tag_edge(cycle) + 3000.0 + (3 * tail + 600) * CORE_PERIOD
+    case.wait(t_weight)
+
+    words = case.run_tagger(cycle + 100)
+    if any(w.marker or w.time != w.event.tag for w in words[0]):
+        raise ValueError("saturate: an event was extended into another wrap")
+    config = {"window": setup.window, "weights": setup.weights, "coarse": list(setup.coarse),
+              "track": setup.track, "adapt": setup.adapt, "kp": setup.kp, "ki": setup.ki}
+    loop = lm.LoopModel(CHANNELS, config)
+    estimator = lm.Estimator(setup.window)
+    s = b = 0
+    sums = []
+    weight = None
+    for index, (seg_cycles, base, last) in enumerate(plans):
+        photons = [p for p in static_photons(case, words, setup, seg_cycles) if p.position < (last + 1) * lm.UNITS]
+        add_segment(case, photons, leading_from=first_bound(words, setup, seg_cycles),
+                    tail=4 if index == stretches - 1 else 0)
+        raw = [[p.position for p in photons]] + [[] for _ in range(CHANNELS - 1)]
+        loop.run(raw, base, last + (tail - 1 if index == stretches - 1 else 0))
+    for entry in loop.trace:
+        _, s_count, b_count, _ = entry["results"][0]
+        s += s_count
+        b += b_count
+        sums.append(b)
+        result = estimator.add(s_count, b_count)
+        if result is not None:
+            weight = result
+            break
+    crossing = next(i for i, total in enumerate(sums) if total >= 1 << 20)
+    if crossing != guarded_symbols + stretches - 1 or weight is None:
+        raise ValueError(f"saturate: B passes 2^20 - 1 at result {crossing}, not at the last symbol with photons")
+    # the saturation value must show in the weight
+    if lm.estimator_weight(s, (1 << 20) - 1 - (1 << 10)) == weight:
+        raise ValueError("saturate: the weight does not depend on the saturation value of B")
+    case.notes.append(f"S {s} B {b} saturated, weight {weight}, window {setup.window}")
+
+    case.read(channel_reg(0, WEIGHT), weight, 0xFFFF)
+    case.complete(case.t - tag_edge(cycle))
+    check_counters(case)
+    case.end()
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "sparse": case_sparse,
@@ -1697,6 +1808,7 @@ CASES = {
     "link": case_link,
     "adapt": case_adapt,
     "overflow": case_overflow,
+    "saturate": case_saturate,
 }
 
 

@@ -18,6 +18,14 @@ sdc = ["constraints/shift.sdc"]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
+# saturating one channel's background count takes 11 ms of input at one event a tagger cycle; the run is
+# kept out of the twelve bench runs, so that the gate-level simulations do not repeat it
+[[extra_bench]]
+top = "tb_limmat_cmb"
+files = ["tb/tb_limmat_cmb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=saturate"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
