@@ -36,6 +36,10 @@ SEG_IGNORE = 4          # nothing is compared
 KIND_HEADER, KIND_EXACT, KIND_LOW, KIND_HIGH, KIND_END, KIND_ZEROS = 1, 2, 3, 4, 5, 6
 DECISION_ANY = 0xFF
 
+# cycle fields of the events file that mark no event
+CYCLE_END = 0xFFFFFFF
+CYCLE_REPEAT = 0xFFFFFFE
+
 # registers
 ID, GRID_PHASE, TAG_TIMING, LOOP, WINDOW, SYMBOL = 0x000, 0x004, 0x008, 0x00C, 0x010, 0x014
 SYMBOLS_DROPPED, ITEMS_LATE, LINK_STATUS = 0x018, 0x01C, 0x020
@@ -70,6 +74,7 @@ class Case:
         self.t = 0.0
         self.conditions = lm.TaggerConditions(CHANNELS)
         self.notes = []
+        self.repeats = {}
 
     # script
 
@@ -157,6 +162,14 @@ class Case:
         self.events.append(lm.Event(cycle, ch, ((flags & 0x3F) << 26) | (tag & lm.TAG_MASK), len(self.events)))
         return self.events[-1]
 
+    def repeat(self, group, count, cycle_step, tag_step):
+        """Appends count copies of the events in group, each shifted by one more step; the events
+        file holds the group once and a repeat entry."""
+        for k in range(1, count + 1):
+            for event in group:
+                self.event(event.cycle + k * cycle_step, event.channel, event.tag + k * tag_step, event.flags)
+        self.repeats[group[0]] = (len(group), count, cycle_step, tag_step)
+
     def run_tagger(self, last_cycle):
         self.events.sort(key=lambda e: (e.cycle, e.channel))
         for i, event in enumerate(self.events):
@@ -169,9 +182,28 @@ class Case:
         base = os.path.join(folder, self.name)
         with open(base + ".events.hex", "w") as f:
             f.write(HEADER + "\n")
-            for e in self.events:
-                f.write(f"{(e.cycle << 36) | (e.channel << 32) | e.data:016x}\n")
-            f.write(f"{(0xFFFFFFF << 36):016x}\n")
+            i = 0
+            while i < len(self.events):
+                e = self.events[i]
+                if e not in self.repeats:
+                    f.write(f"{(e.cycle << 36) | (e.channel << 32) | e.data:016x}\n")
+                    i += 1
+                    continue
+                size, count, cycle_step, tag_step = self.repeats[e]
+                group = self.events[i:i + size]
+                for k in range(1, count + 1):
+                    for j, g in enumerate(group):
+                        copy = self.events[i + k * size + j]
+                        if (copy.cycle, copy.channel, copy.data) != (g.cycle + k * cycle_step, g.channel,
+                                                                     (g.data & ~lm.TAG_MASK)
+                                                                     | ((g.tag + k * tag_step) & lm.TAG_MASK)):
+                            raise ValueError(f"{self.name}: event {i + k * size + j} breaks a repeat")
+                for g in group:
+                    f.write(f"{(g.cycle << 36) | (g.channel << 32) | g.data:016x}\n")
+                f.write(f"{(CYCLE_REPEAT << 36) | (size << 16) | count:016x}\n")
+                f.write(f"{(cycle_step << 36) | (tag_step & lm.TAG_MASK):016x}\n")
+                i += size * (count + 1)
+            f.write(f"{(CYCLE_END << 36):016x}\n")
         with open(base + ".script.hex", "w") as f:
             f.write(HEADER + "\n")
             for code, flags, a, b, c, d in self.script:
@@ -1652,6 +1684,117 @@ def case_overflow():
     return case
 
 
+def case_saturate():
+    """Channel 0 alone, with ADAPT, over one window in which its background count B saturates."""
+    case = Case("saturate", 1010)
+    power_on(case)
+    case.next_segment()
+    setup = Setup()
+    setup.grid_phase = 40
+    setup.quiet = 0
+    setup.enable = [ch == 0 for ch in range(CHANNELS)]
+    setup.adapt[0] = True
+
+    # each symbol holds 15 photons in slot 3, which decides it, 14 in every other data slot and one on
+    # each guard unit: S grows by 15 and B by 274 a symbol, and a symbol takes 289 tagger cycles
+    signal_slot = 3
+    data = sorted(slot * lm.SLOT_UNITS + j for slot in range(lm.DATA_SLOTS)
+                  for j in range(15 if slot == signal_slot else 14))
+    guard = list(range(lm.DATA_UNITS, lm.UNITS))
+    guarded_background = len(data) - 15 + len(guard)
+    closing_background = len(data) - 15
+
+    # the tags move 320 units in 289 cycles and the tagger time 80 units a cycle, so a tagger reset starts
+    # each of three stretches before the tags lag by half a wrap. A stretch ends on a symbol without guard
+    # photons, which closes with every guard photon before it, and one photon in the next symbol, which
+    # closes it and is lost at the reset. The last symbol takes B past 2^20 - 1, and the window ends in
+    # the empty symbols after it.
+    stretches = 3
+    guarded_symbols = -(-((1 << 20) - stretches * closing_background) // guarded_background)
+    counts = [guarded_symbols // stretches + (1 if k < guarded_symbols % stretches else 0) for k in range(stretches)]
+    tail = 400
+    setup.window = guarded_symbols + stretches + 100
+    configure(case, setup)
+
+    plans = []
+    for index, count in enumerate(counts):
+        if index:
+            case.read(channel_reg(0, WEIGHT), lm.WEIGHT_ONE, 0xFFFF)
+            t_assert = case.t
+            case.reset(TAG, 0)
+            case.conditions.time_reset.append((tag_cycle_at(t_assert), True))
+            case.wait(t_assert + 200.0)
+            case.reset(TAG, 1)
+            case.conditions.time_reset.append((tag_cycle_at(case.t + 40.0), False))
+            case.next_segment()
+        start = tag_cycle_at(case.t + 1000.0)
+        base = 12_500 * (index + 1)
+        clock = TaggerClock(start, base * lm.UNITS + setup.grid_phase)
+        group = [case.event(start + i, 0, base * lm.UNITS + off + setup.grid_phase)
+                 for i, off in enumerate(data + guard)]
+        case.repeat(group, count - 1, len(group), lm.UNITS)
+        cycle = start + count * len(group)
+        last = base + count
+        for off in data:
+            case.event(cycle, 0, last * lm.UNITS + off + setup.grid_phase)
+            cycle += 1
+        closing = last + (tail if index == stretches - 1 else 1)
+        tag = closing * lm.UNITS + setup.grid_phase
+        case.event(cycle, 0, tag)
+        if clock.time(cycle) - tag > (1 << 25) - 1000 * lm.TAGGER_UNITS:
+            raise ValueError(f"saturate: stretch {index} falls behind the tagger time by {clock.time(cycle) - tag}")
+        plans.append(((start - 5, cycle + 10), base, last))
+        case.notes.append(f"stretch {index}: {count + 1} symbols, tags {clock.time(cycle) - tag} units behind at the end")
+
+        drain = 4000.0
+        if index < stretches - 1:
+            case.wait(tag_edge(cycle) + drain)
+            case.complete(drain)
+
+    # the empty symbols close at least three cycles apart, and the computation takes under 600 cycles
+    t_weight = tag_edge(cycle) + 3000.0 + (3 * tail + 600) * CORE_PERIOD
+    case.wait(t_weight)
+
+    words = case.run_tagger(cycle + 100)
+    if any(w.marker or w.time != w.event.tag for w in words[0]):
+        raise ValueError("saturate: an event was extended into another wrap")
+    config = {"window": setup.window, "weights": setup.weights, "coarse": list(setup.coarse),
+              "track": setup.track, "adapt": setup.adapt, "kp": setup.kp, "ki": setup.ki}
+    loop = lm.LoopModel(CHANNELS, config)
+    estimator = lm.Estimator(setup.window)
+    s = b = 0
+    sums = []
+    weight = None
+    for index, (seg_cycles, base, last) in enumerate(plans):
+        photons = [p for p in static_photons(case, words, setup, seg_cycles) if p.position < (last + 1) * lm.UNITS]
+        add_segment(case, photons, leading_from=first_bound(words, setup, seg_cycles),
+                    tail=4 if index == stretches - 1 else 0)
+        raw = [[p.position for p in photons]] + [[] for _ in range(CHANNELS - 1)]
+        loop.run(raw, base, last + (tail - 1 if index == stretches - 1 else 0))
+    for entry in loop.trace:
+        _, s_count, b_count, _ = entry["results"][0]
+        s += s_count
+        b += b_count
+        sums.append(b)
+        result = estimator.add(s_count, b_count)
+        if result is not None:
+            weight = result
+            break
+    crossing = next(i for i, total in enumerate(sums) if total >= 1 << 20)
+    if crossing != guarded_symbols + stretches - 1 or weight is None:
+        raise ValueError(f"saturate: B passes 2^20 - 1 at result {crossing}, not at the last symbol with photons")
+    # the saturation value must show in the weight
+    if lm.estimator_weight(s, (1 << 20) - 1 - (1 << 10)) == weight:
+        raise ValueError("saturate: the weight does not depend on the saturation value of B")
+    case.notes.append(f"S {s} B {b} saturated, weight {weight}, window {setup.window}")
+
+    case.read(channel_reg(0, WEIGHT), weight, 0xFFFF)
+    case.complete(case.t - tag_edge(cycle))
+    check_counters(case)
+    case.end()
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "sparse": case_sparse,
@@ -1665,6 +1808,7 @@ CASES = {
     "link": case_link,
     "adapt": case_adapt,
     "overflow": case_overflow,
+    "saturate": case_saturate,
 }
 
 
