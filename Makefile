@@ -23,7 +23,7 @@ RTL_FILES = $(call design,files)
 RTL_INCLUDES = $(call design,inc)
 
 FLOW_SETUP := flow/settings.tcl flow/common.tcl $(PNR_INPUTS)
-CONSTRAINTS := constraints/common.tcl constraints/func.sdc constraints/shift.sdc
+CONSTRAINTS := constraints/common.tcl constraints/derates.tcl constraints/func.sdc constraints/shift.sdc
 
 export FLOW_BUILD := $(BUILD)
 export THREADS

@@ -11,13 +11,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
-# variation
-set_timing_derate -early 0.95 -cell_delay
-set_timing_derate -late 1.05 -cell_delay
-set_timing_derate -early 0.95 -net_delay
-set_timing_derate -late 1.05 -net_delay
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+source [file join [file dirname [info script]] derates.tcl]
 
 # the SRAM address and mask pins ask for 0.04 ns, which no cell meets; they are held to this limit instead
 set_max_transition 0.5 [current_design]

@@ -23,7 +23,7 @@ Each session times both modes from their own constraints, the functional mode wi
 Figures
 -------
 
-A latency is the late arrival of the rising clock edge at a clock pin in the functional mode, with the late derate of the constraints. Only flops count as registers. The SRAM clock pins, the lockup latches and the clock gates are listed apart as other loads of the clock networks.
+A latency is the late arrival of the rising clock edge at a clock pin in the functional mode, without the variation derates of the constraints, as sign-off lists its clock arrivals and as insertion delay is quoted for clock balancing. The enable slacks keep the derates, and so do the latencies in the enable table, which explain those slacks. Only flops count as registers. The SRAM clock pins, the lockup latches and the clock gates are listed apart as other loads of the clock networks.
 
 Each core-clock flop belongs to the regional gate whose tree clocks it, or to the ungated tap of the region whose gate is nearest to it along the trunk. A core-clock flop that takes its clock from neither is a fault.
 

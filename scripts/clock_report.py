@@ -193,8 +193,9 @@ def main():
     lines += table(["corner", "cell library", "parasitics"],
                    [[labels[corner], figures["condition"], figures["parasitics"]] for corner, figures in corners.items()],
                    "lll")
-    lines += ["", "Each latency is the late arrival of the rising clock edge at a clock pin, and each slack the worst "
-              "path's, in ns. The regional gates, taps and targets are taken at "
+    lines += ["", "Each latency is the late arrival of the rising clock edge at a clock pin, without the variation "
+              "derates but in the enable table, and each slack the worst path's with them, in ns. The regional gates, "
+              "taps and targets are taken at "
               f"{slow['condition']} in the functional mode, the gate enable slack at every corner in both modes.", ""]
 
     lines.append(f"Regional gates ({labels['slow']})")

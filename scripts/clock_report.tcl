@@ -62,6 +62,18 @@ foreach mode $modes {
   }
   read_sdc -mode $mode constraints/$mode.sdc
 }
+
+# insertion delay and skew are read without the variation derates, as sign-off lists its clock arrivals; the slacks
+# keep them
+set_mode latency
+if {$spef ne ""} {
+  define_scene latency -mode latency -liberty $views($corner) -spef $corner
+} else {
+  define_scene latency -mode latency -liberty $views($corner)
+  estimate_parasitics $estimate
+}
+read_sdc -mode latency constraints/func.sdc
+unset_timing_derate
 set_mode func
 
 # late arrival of the rising source edge at a pin, or "" where it arrives inverted or not at all
@@ -111,7 +123,7 @@ foreach clock [list $core_clock $tag_clock $bus_clock] {
   }
   foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
     if {![is_flop $pin]} continue
-    set latency [rise_latency $pin $clock]
+    set latency [rise_latency $pin $clock latency]
     if {$latency eq ""} {
       lappend faults "the rising edge of $clock reaches [get_full_name $pin] inverted or not at all"
       continue
@@ -159,7 +171,7 @@ foreach region $regions {
   }
   set gate [lindex $names 0]
   dict set gates $gate $region
-  set latency [rise_latency [get_pins $gate/CLK] $core_clock]
+  set latency [rise_latency [get_pins $gate/CLK] $core_clock latency]
   if {$latency eq ""} {
     lappend faults "the rising edge of $core_clock reaches $gate/CLK inverted or not at all"
     continue
