@@ -183,7 +183,9 @@ foreach iterm $core_sinks {
   $iterm connect $tap_net
   incr moved
 }
-if {[$source_net getITermCount] != 1} { error "core_clk still drives [expr {[$source_net getITermCount] - 1}] pins besides the feed" }
+if {[$source_net getITermCount] != $cts(trunk_parallel)} {
+  error "core_clk still drives [expr {[$source_net getITermCount] - $cts(trunk_parallel)}] pins besides the feed"
+}
 puts "clock trunk: [llength $trunk_cells] cells, [llength $trunk_nets] nets, $moved ungated registers on nine taps"
 
 # the trunk is the plan's own: repair keeps it, and it routes at double width and spacing
@@ -312,8 +314,49 @@ foreach root $leaves {
 puts "clock leaves: $halved leaves over $cts(leaf_span) um halved, $split buffers at the halves' centres"
 
 # the tree builder's cells join no fence, so the legalizer had put them in the channels outside the fences, up to
-# 1.1 mm from their loads (run r06); every cell of the trees, from the leaves up, moves to the centre of its loads
-# and joins the fence that most of them are in
+# 1.1 mm from their loads (run r06). Each leaf driver moves to the centre of its registers and each cell between
+# the root and the leaves halfway from its driver to the centre of its loads, top down; the cells on the roots stay
+# beside their gate, tap or pin, since moved off they had left the tagger clock's port net 2 mm long (run record
+# C03). Every cell joins the fence that most of its loads are in
+proc load_centre {inst} {
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  set votes {}
+  set leaf 1
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {![$load isInputSignal]} continue
+      set cell [$load getInst]
+      if {[tree_cell [[$cell getMaster] getName]]} { set leaf 0 }
+      lassign [centre $cell] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+      set group [$cell getGroup]
+      if {$group ne "NULL"} { dict incr votes [$group getName] }
+    }
+  }
+  if {!$count} { return {} }
+  list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $votes $leaf
+}
+
+proc move_tree_cell {inst x y votes} {
+  global block
+  set master [$inst getMaster]
+  $inst setLocation [dbu [expr {$x - [microns [$master getWidth]] / 2}]] [dbu [expr {$y - [microns [$master getHeight]] / 2}]]
+  $inst setPlacementStatus PLACED
+  if {[dict size $votes]} {
+    set best [lindex [lsort -integer -decreasing -stride 2 -index 1 [lsort -stride 2 -index 0 $votes]] 0]
+  } else {
+    set best [nearest_fence $x $y]
+  }
+  set group [$inst getGroup]
+  if {$group ne "NULL" && [$group getName] ne $best} { $group removeInst $inst }
+  if {[$inst getGroup] eq "NULL"} { [$block findGroup $best] addInst $inst }
+}
+
 set levels {}
 set nets [lmap root $leaves { $block findNet $root }]
 set level 0
@@ -335,43 +378,28 @@ while {[llength $nets]} {
   incr level
 }
 set moved 0
-foreach level [lsort -integer -decreasing [dict keys $levels]] {
+foreach level [dict keys $levels] {
   foreach inst [dict get $levels $level] {
-    set sum_x 0.0
-    set sum_y 0.0
-    set count 0
-    set votes {}
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-      foreach load [[$iterm getNet] getITerms] {
-        if {![$load isInputSignal]} continue
-        lassign [centre [$load getInst]] x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-        incr count
-        set group [[$load getInst] getGroup]
-        if {$group ne "NULL"} { dict incr votes [$group getName] }
-      }
-    }
-    if {!$count} continue
-    set x [expr {$sum_x / $count}]
-    set y [expr {$sum_y / $count}]
-    set master [$inst getMaster]
-    $inst setLocation [dbu [expr {$x - [microns [$master getWidth]] / 2}]] [dbu [expr {$y - [microns [$master getHeight]] / 2}]]
-    $inst setPlacementStatus PLACED
-    if {[dict size $votes]} {
-      set best [lindex [lsort -integer -decreasing -stride 2 -index 1 [lsort -stride 2 -index 0 $votes]] 0]
-    } else {
-      set best [nearest_fence $x $y]
-    }
-    set group [$inst getGroup]
-    if {$group ne "NULL" && [$group getName] ne $best} { $group removeInst $inst }
-    if {[$inst getGroup] eq "NULL"} { [$block findGroup $best] addInst $inst }
+    lassign [load_centre $inst] x y votes leaf
+    if {$x eq "" || !$leaf} continue
+    move_tree_cell $inst $x $y $votes
+    incr moved
+  }
+}
+foreach level [lsort -integer [dict keys $levels]] {
+  if {$level == 0} continue
+  foreach inst [dict get $levels $level] {
+    lassign [load_centre $inst] x y votes leaf
+    if {$x eq "" || $leaf} continue
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [centre [$driver getInst]] x0 y0
+    move_tree_cell $inst [expr {($x + $x0) / 2}] [expr {($y + $y0) / 2}] $votes
     incr moved
   }
 }
 detailed_placement
-puts "clock tree cells: $moved moved to the centres of their loads, in [dict size $levels] levels"
+puts "clock tree cells: $moved moved towards their loads, in [dict size $levels] levels"
 
 # the tree builder balances each leaf tree alone, so the gated trees and the taps are evened out here on
 # placement parasitics, and again on the global routes
