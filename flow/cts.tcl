@@ -83,7 +83,8 @@ set core_sinks [$source_net getITerms]
 set pin_box [[lindex [$clock_port getBPins] 0] getBBox]
 set port_x [expr {[microns [$pin_box xMax]] + $cts(port_reach)}]
 set feed [trunk_net clock_feed_0]
-trunk_cell clock_feed_0 $cts(buffer) $port_x $source_net $feed $cts(trunk_parallel)
+# the cell at the pin stays single, since the board's driver sees its input
+trunk_cell clock_feed_0 $cts(buffer) $port_x $source_net $feed
 set feed_count [run_count $port_x $middle]
 if {[string match *inv* $cts(buffer)]} {
   set xs [lrange [lsort -real [lmap leaf [dict values $gates] { lindex [centre $leaf] 0 }]] 0 3]
@@ -120,9 +121,8 @@ proc trunk_split {name input x0 leaves {extra 0}} {
   trunk_split ${name}_b $node $x1 [lrange $sorted $half end]
   linsert $lengths 0 [expr {abs($x1 - $x0)}]
 }
-# the root drives both halves and the merge region's gate: its first run on each side takes cts(root_extra)
-# more stages, so that the root net stays short (with one stage a side, its loads had 0.53 to 0.56 ns of slew
-# on the flow's own extraction against the limit of 0.5 ns, run r05 trial)
+# the root drives both halves and the merge region's gate: its first run on each side may take cts(root_extra)
+# more stages, to keep the root net short where one driver meets its slew limit there (run r05 trial, on met1)
 set lengths [trunk_split clock_trunk_west $root_net $middle $west $cts(root_extra)]
 trunk_split clock_trunk_east $root_net $middle $east $cts(root_extra)
 
@@ -183,9 +183,7 @@ foreach iterm $core_sinks {
   $iterm connect $tap_net
   incr moved
 }
-if {[$source_net getITermCount] != $cts(trunk_parallel)} {
-  error "core_clk still drives [expr {[$source_net getITermCount] - $cts(trunk_parallel)}] pins besides the feed"
-}
+if {[$source_net getITermCount] != 1} { error "core_clk still drives [expr {[$source_net getITermCount] - 1}] pins besides the feed" }
 puts "clock trunk: [llength $trunk_cells] cells, [llength $trunk_nets] nets, $moved ungated registers on nine taps"
 
 # the trunk is the plan's own: repair keeps it, and it routes at double width and spacing
@@ -213,7 +211,7 @@ dict for {region gate} $gates {
   lappend leaves [[[$gate findITerm GCLK] getNet] getName] [[lindex [dict get $taps $region] 1] getName]
 }
 lappend leaves [[[$block findBTerm tag_clk] getNet] getName] [[[$block findBTerm apb_pclk] getNet] getName]
-clock_tree_synthesis -clk_nets $leaves -buf_list $cts(leaf_buffers) -max_skew $cts(max_skew) \
+clock_tree_synthesis -clk_nets $leaves -buf_list $cts(leaf_buffers) -max_skew $cts(max_skew) -max_slew $cts(max_slew) \
   -sink_clustering_size $cts(cluster_size) -sink_clustering_max_diameter $cts(cluster_diameter)
 
 set ::clock_tree_built 1

@@ -97,11 +97,13 @@ set place(mode) func
 set place(repair_timing) 1
 
 # clock tree: the core clock's feed and trunk are built by script, the tree builder makes only the leaf trees
-set cts(step) 1200.0
-# stages added to the root's first run on each side (see flow/cts.tcl)
-set cts(root_extra) 1
+# trunk stages of two clkinv_16 in parallel, at most 1.4 mm apart: by the slow corner's tables on met3 and
+# met4 at maximum RC a pair takes about 0.29 ns/mm from 1.0 to 1.4 mm a stage and a single cell about 0.43
+# (the specification, Clock budget)
+set cts(step) 1400.0
+set cts(root_extra) 0
 set cts(buffer) sky130_fd_sc_hd__clkinv_16
-set cts(trunk_parallel) 1
+set cts(trunk_parallel) 2
 set cts(tap_buffer) sky130_fd_sc_hd__clkbuf_4
 set cts(tap_offset) 14.0
 set cts(port_reach) 4.0
@@ -118,6 +120,9 @@ set cts(leaf_split_buffer) sky130_fd_sc_hd__clkbuf_16
 set cts(leaf_span) 300.0
 set cts(cluster_diameter) 150.0
 set cts(max_skew) 0.3
+# the leaf trees aim at sharper edges than the 0.5 ns limit: at 0.3 ns the core insertion fell from 6.26 to
+# 5.69 ns and the skew from 1.18 to 0.83 ns (runs r07f and r07g, run record C03)
+set cts(max_slew) 0.3
 set cts(cluster_size) 24
 set cts(hold_margin) 0.05
 set cts(balance_passes) 6

@@ -51,7 +51,13 @@ $(VIEWS_FAST): $(STAMPS)/views
 # the layout picture of the README, committed with the run that it shows
 PICTURE_WIDTH ?= 1600
 
-.PHONY: picture
+.PHONY: picture plan-pictures
 
 picture: $(BUILD)/final.gds
 	$(PYTHON_EXE) scripts/layout_picture.py $< $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyp doc/layout.png $(PICTURE_WIDTH)
+
+# the placement by fence with the clock trunk, gates and leaf drivers, and the global route's congestion
+plan-pictures: $(BUILD)/final.def
+	$(PYTHON_EXE) scripts/plan_picture.py fences $< doc/plan.png --lef $(GDS_LEFS) --width $(PICTURE_WIDTH)
+	$(PYTHON_EXE) scripts/plan_picture.py congestion $< doc/congestion.png --lef $(GDS_LEFS) \
+	  --congestion $(REPORTS)/groute_congestion.rpt --width $(PICTURE_WIDTH)
