@@ -1,3 +1,4 @@
+# one tester clock drives all three clock ports while shifting, so paths between the trees are timed in phase
 create_clock -name scan_core_clk -period 40.0 [get_ports core_clk]
 create_clock -name scan_tag_clk -period 40.0 [get_ports tag_clk]
 create_clock -name scan_apb_clk -period 40.0 [get_ports apb_pclk]
@@ -30,18 +31,19 @@ set_input_delay {*}$core_side -max 10.0 $core_inputs
 set_output_delay {*}$core_side -min 0.0 $core_outputs
 set_output_delay {*}$core_side -max 10.0 $core_outputs
 
-# between the scan trees, hold only: the D inputs carry nothing while shifting, and every chain hop from one
-# tree to another goes through a lockup latch, which holds its data for half a scan period (20 ns) against at
-# most about 5 ns between the trees' insertion delays; setup stays timed
+# between the scan trees
+# a chain hop from one tree to another enters SCD through a lockup latch on the launching tree and is timed in
+# full, setup and hold
 
-# core to tagger, hold
-set_false_path -hold -from [get_clocks scan_core_clk] -to [get_clocks scan_tag_clk]
-# tagger to core, hold
-set_false_path -hold -from [get_clocks scan_tag_clk] -to [get_clocks scan_core_clk]
-# core to apb, hold
-set_false_path -hold -from [get_clocks scan_core_clk] -to [get_clocks scan_apb_clk]
-# apb to core, hold
-set_false_path -hold -from [get_clocks scan_apb_clk] -to [get_clocks scan_core_clk]
+# tagger and APB to core, hold at the receivers' D inputs only
+# every scan flop takes SCD while scan_en holds its SCE high, so no D input is sampled in shift. Timed, the
+# functional crossings into the core miss hold by the core tree's 3 to 5 ns of extra insertion (run r06 at ss,
+# tagger to core -2.642 ns at g_channel[6].u_channel.u_fifo.u_write_pointer_sync.stage1[3], APB to core
+# -4.241 ns at g_stage[0].u_stage.bus_req_address_out[3]). The receivers are the synchronisers' first stages,
+# the mapping registers behind the flop FIFO and the register bus's first stage behind the APB hold registers,
+# named so that a new crossing shows as a miss. SCD, DE and setup stay timed
+set receivers [get_cells {*.stage1* g_channel[*].u_channel.u_mapping.shifted* g_stage[*].u_stage.bus_req_*_out*}]
+set_false_path -hold -from [get_clocks {scan_tag_clk scan_apb_clk}] -to [get_pins -of_objects $receivers -filter "lib_pin_name == D"]
 
 # resets are asynchronous inputs in shift as in the functional mode, each synchronised in its own domain
 
