@@ -150,3 +150,4 @@ include tools/sim.mk
 include tools/equiv.mk
 include mk/clock.mk
 include mk/views.mk
+include mk/power.mk
