@@ -151,3 +151,4 @@ include tools/equiv.mk
 include mk/clock.mk
 include mk/views.mk
 include mk/scan.mk
+include mk/power.mk
