@@ -11,6 +11,7 @@ set views(tracks) $platform/make_tracks.tcl
 set views(wire_rc) $platform/setRC.tcl
 set views(sram_lib) $::env(FLOW_BUILD)/lib/${sram_master}_TT_1p8V_25C.lib
 set views(slow) [list $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib $views(sram_lib)]
+set views(typical) [list $cell_lib_dir/sky130_fd_sc_hd__tt_025C_1v80.lib $views(sram_lib)]
 set views(fast) [list $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib $views(sram_lib)]
 # and2_0 has its nitride poly cut so near its edge that a decap or buffer beside it breaks npc.2 (run r04: 27 faults)
 set views(dont_use) {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__and2_0}

@@ -6,20 +6,10 @@ GDS_DEF ?= $(BUILD)/final.def
 GDS_CELLS ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
   $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
 
-VIEWS_DB ?= $(BUILD)/final.odb
-VIEWS_SPEF ?= $(BUILD)/final.spef
-VIEWS_DIR ?= $(BUILD)/views
-
 # layout settings, read from the file the stages source so that the GDS uses the LEFs that the layout did
 flow_setting = $(shell echo 'source flow/settings.tcl; puts $(1)' | FLOW_BUILD=$(BUILD) tclsh)
 GDS_TECH := $(call flow_setting,$$platform/sky130hd.lyt)
 GDS_LEFS := $(call flow_setting,"$$views(tech_lef) $$views(cell_lef) $$views(macro_lef)")
-
-# views.tcl names each Liberty after the conditions of the corner's cell library (ss_100C_1v60)
-views_condition = $(call flow_setting,[regsub {^.*__(\w+)\.lib$$} [lindex $$views($(1)) 0] {\1}])
-VIEWS_SLOW := $(addprefix $(VIEWS_DIR)/$(TOP),_$(call views_condition,slow).lib .lef .v _pg.v _func.sdc _shift.sdc \
-  $(if $(VIEWS_SPEF),.spef))
-VIEWS_FAST := $(VIEWS_DIR)/$(TOP)_$(call views_condition,fast).lib
 
 .PHONY: gds views
 
@@ -34,19 +24,39 @@ $(BUILD)/final.gds: $(GDS_DEF) scripts/write_gds.py $(GDS_TECH) $(GDS_LEFS) $(GD
 	  grep -h '^write_gds: [0-9]' $(LOGS)/gds.log; \
 	  echo "gds: done in $${SECONDS} s"
 
-views: $(VIEWS_SLOW) $(VIEWS_FAST)
+# views of the final layout, one session a corner. The layout and its parasitics are stamped by their content
+# and are not prerequisites, so that writing the views never starts a stage of the flow
+VIEWS_DB ?= $(BUILD)/final.odb
+VIEWS_DIR ?= $(BUILD)/views
+VIEWS_CORNERS := slow typical fast
 
-$(STAMPS)/views: $(VIEWS_DB) $(SRAM_LIB) FORCE
-	$(call stamp,$(VIEWS_DB) $(VIEWS_SPEF) $(SRAM_LIB) $(FLOW_SETUP) $(CONSTRAINTS) flow/views.tcl,$(VIEWS_DIR))
+# each corner's parasitics as the final stage extracts them, and the kit's rules it extracts them with
+EXTRACTION_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+VIEWS_SPEF_slow ?= $(BUILD)/final_max.spef
+VIEWS_SPEF_typical ?= $(BUILD)/final_nom.spef
+VIEWS_SPEF_fast ?= $(BUILD)/final_min.spef
+VIEWS_RULES_slow ?= $(EXTRACTION_RULES).max.calibre
+VIEWS_RULES_typical ?= $(EXTRACTION_RULES).nom.calibre
+VIEWS_RULES_fast ?= $(EXTRACTION_RULES).min.calibre
 
-# one session a corner, because with both corners loaded the fast model takes part of the slow corner's delays
-views_stage = $(call pnr_stage,views_$(1),flow/views.tcl,FLOW_INPUT=$(VIEWS_DB) FLOW_CORNER=$(1) FLOW_VIEWS=$(VIEWS_DIR) FLOW_SPEF=$(VIEWS_SPEF))
+# views.tcl names each Liberty and SPEF after the conditions of the corner's cell library (ss_100C_1v60)
+views_condition = $(call flow_setting,[regsub {^.*__(\w+)\.lib$$} [lindex $$views($(1)) 0] {\1}])
+$(foreach corner,$(VIEWS_CORNERS),$(eval VIEWS_CONDITION_$(corner) := $(call views_condition,$(corner))))
+views_of = $(addprefix $(VIEWS_DIR)/$(TOP)_$(VIEWS_CONDITION_$(1)),.lib .spef .spef.rules)
+VIEWS_SLOW_ONLY := $(addprefix $(VIEWS_DIR)/$(TOP),.lef .v _pg.v _func.sdc _shift.sdc)
+VIEWS := $(foreach corner,$(VIEWS_CORNERS),$(call views_of,$(corner))) $(VIEWS_SLOW_ONLY)
 
-$(VIEWS_SLOW) &: $(STAMPS)/views
-	$(call views_stage,slow)
+views: $(VIEWS)
 
-$(VIEWS_FAST): $(STAMPS)/views
-	$(call views_stage,fast)
+define views_corner
+$(STAMPS)/views_$(1): $(SRAM_LIB) FORCE
+	$$(call stamp,$(VIEWS_DB) $(VIEWS_SPEF_$(1)) $(VIEWS_RULES_$(1)) $(SRAM_LIB) $(FLOW_SETUP) $(CONSTRAINTS) flow/views.tcl,$(VIEWS_DIR))
+
+$(call views_of,$(1)) $(if $(filter slow,$(1)),$(VIEWS_SLOW_ONLY)) &: $(STAMPS)/views_$(1)
+	$$(call pnr_stage,views_$(1),flow/views.tcl,FLOW_INPUT=$(VIEWS_DB) FLOW_CORNER=$(1) FLOW_VIEWS=$(VIEWS_DIR) \
+	  FLOW_SPEF=$(VIEWS_SPEF_$(1)) FLOW_RULES=$(VIEWS_RULES_$(1)))
+endef
+$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_corner,$(corner))))
 
 # the layout picture of the README, committed with the run that it shows
 PICTURE_WIDTH ?= 1600
