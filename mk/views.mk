@@ -44,7 +44,8 @@ views_condition = $(call flow_setting,[regsub {^.*__(\w+)\.lib$$} [lindex $$view
 $(foreach corner,$(VIEWS_CORNERS),$(eval VIEWS_CONDITION_$(corner) := $(call views_condition,$(corner))))
 views_of = $(addprefix $(VIEWS_DIR)/$(TOP)_$(VIEWS_CONDITION_$(1)),.lib .spef .spef.rules)
 VIEWS_SLOW_ONLY := $(addprefix $(VIEWS_DIR)/$(TOP),.lef .v _pg.v _func.sdc _shift.sdc)
-VIEWS := $(foreach corner,$(VIEWS_CORNERS),$(call views_of,$(corner))) $(VIEWS_SLOW_ONLY)
+VIEWS_SCAN := $(VIEWS_DIR)/$(TOP)_scan.json
+VIEWS := $(foreach corner,$(VIEWS_CORNERS),$(call views_of,$(corner))) $(VIEWS_SLOW_ONLY) $(VIEWS_SCAN)
 
 views: $(VIEWS)
 
@@ -57,6 +58,13 @@ $(call views_of,$(1)) $(if $(filter slow,$(1)),$(VIEWS_SLOW_ONLY)) &: $(STAMPS)/
 	  FLOW_SPEF=$(VIEWS_SPEF_$(1)) FLOW_RULES=$(VIEWS_RULES_$(1)))
 endef
 $(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_corner,$(corner))))
+
+# the scan chains as the database has them, traced from each scan input
+$(STAMPS)/views_scan: $(SRAM_LIB) FORCE
+	$(call stamp,$(VIEWS_DB) $(SRAM_LIB) $(FLOW_SETUP) $(CONSTRAINTS) flow/scan_view.tcl,$(VIEWS_SCAN))
+
+$(VIEWS_SCAN): $(STAMPS)/views_scan
+	$(call pnr_stage,views_scan,flow/scan_view.tcl,FLOW_INPUT=$(VIEWS_DB) FLOW_OUTPUT=$@)
 
 # the layout picture of the README, committed with the run that it shows
 PICTURE_WIDTH ?= 1600
