@@ -11,7 +11,7 @@ flow_setting = $(shell echo 'source flow/settings.tcl; puts $(1)' | FLOW_BUILD=$
 GDS_TECH := $(call flow_setting,$$platform/sky130hd.lyt)
 GDS_LEFS := $(call flow_setting,"$$views(tech_lef) $$views(cell_lef) $$views(macro_lef)")
 
-.PHONY: gds views
+.PHONY: gds views views-check
 
 gds: $(BUILD)/final.gds
 
@@ -65,6 +65,30 @@ $(STAMPS)/views_scan: $(SRAM_LIB) FORCE
 
 $(VIEWS_SCAN): $(STAMPS)/views_scan
 	$(call pnr_stage,views_scan,flow/scan_view.tcl,FLOW_INPUT=$(VIEWS_DB) FLOW_OUTPUT=$@)
+
+# checks of the views: the timing model's port arcs against the flat layout's timing at each corner, in a
+# session like the one that wrote the model, then pins, ports, parasitics and scan chains
+VIEWS_CHECK_DIR ?= $(BUILD)/views_check
+VIEWS_GDS ?= $(BUILD)/final.gds
+PORT_CHECK_TOLERANCE ?= 0.002
+PORT_DELAY_TOLERANCE ?= 0.015
+port_timing = $(VIEWS_CHECK_DIR)/port_timing_$(VIEWS_CONDITION_$(1)).tsv
+
+define port_timing_corner
+$(call port_timing,$(1)): $(call views_of,$(1)) scripts/port_timing.tcl $(FLOW_SETUP)
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	$$(call pnr_stage,port_timing_$(1),scripts/port_timing.tcl,FLOW_INPUT=$(VIEWS_DB) FLOW_CORNER=$(1) \
+	  FLOW_SPEF=$(VIEWS_SPEF_$(1)) FLOW_MODEL_SDC=$(BUILD)/views_sdc/$(1) FLOW_OUTPUT=$$@)
+endef
+$(foreach corner,$(VIEWS_CORNERS),$(eval $(call port_timing_corner,$(corner))))
+
+VIEWS_CHECK_ARGS = --top $(TOP) --views $(VIEWS_DIR) --gds $(VIEWS_GDS) --tech $(GDS_TECH) --settings flow/settings.tcl \
+  --check-tolerance $(PORT_CHECK_TOLERANCE) --delay-tolerance $(PORT_DELAY_TOLERANCE) \
+  $(foreach corner,$(VIEWS_CORNERS),--corner $(corner)=$(VIEWS_CONDITION_$(corner)):$(call port_timing,$(corner)))
+VIEWS_CHECK_INPUTS = $(VIEWS) $(VIEWS_GDS) $(foreach corner,$(VIEWS_CORNERS),$(call port_timing,$(corner)))
+
+views-check: $(VIEWS_CHECK_INPUTS)
+	python3 scripts/check_views.py $(VIEWS_CHECK_ARGS)
 
 # the layout picture of the README, committed with the run that it shows
 PICTURE_WIDTH ?= 1600
