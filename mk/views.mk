@@ -11,7 +11,7 @@ flow_setting = $(shell echo 'source flow/settings.tcl; puts $(1)' | FLOW_BUILD=$
 GDS_TECH := $(call flow_setting,$$platform/sky130hd.lyt)
 GDS_LEFS := $(call flow_setting,"$$views(tech_lef) $$views(cell_lef) $$views(macro_lef)")
 
-.PHONY: gds views views-check
+.PHONY: gds views views-check views-faults
 
 gds: $(BUILD)/final.gds
 
@@ -89,6 +89,11 @@ VIEWS_CHECK_INPUTS = $(VIEWS) $(VIEWS_GDS) $(foreach corner,$(VIEWS_CORNERS),$(c
 
 views-check: $(VIEWS_CHECK_INPUTS)
 	python3 scripts/check_views.py $(VIEWS_CHECK_ARGS)
+
+# wrong copies of the views, each of which must fail exactly the checks that it names
+VIEWS_FAULT_JOBS ?= 4
+views-faults: $(VIEWS_CHECK_INPUTS)
+	python3 scripts/check_views_faults.py --work $(VIEWS_CHECK_DIR)/faults --jobs $(VIEWS_FAULT_JOBS) $(VIEWS_CHECK_ARGS)
 
 # the layout picture of the README, committed with the run that it shows
 PICTURE_WIDTH ?= 1600
