@@ -1,8 +1,8 @@
 # shift-mode setup and hold of every chain hop between clock trees, on a routed layout with extracted parasitics
 
 SCAN_HOPS_DB ?= $(BUILD)/final.odb
-SCAN_HOPS_SLOW_SPEF ?=
-SCAN_HOPS_FAST_SPEF ?=
+SCAN_HOPS_SLOW_SPEF ?= $(BUILD)/final_max.spef
+SCAN_HOPS_FAST_SPEF ?= $(BUILD)/final_min.spef
 SCAN_HOPS_SDC ?= constraints/shift.sdc
 SCAN_HOPS_REPORTS ?= $(REPORTS)/scan_hops
 
