@@ -313,9 +313,10 @@ puts "clock leaves: $halved leaves over $cts(leaf_span) um halved, $split buffer
 
 # the tree builder's cells join no fence, so the legalizer had put them in the channels outside the fences, up to
 # 1.1 mm from their loads (run r06). Each leaf driver moves to the centre of its registers and each cell between
-# the root and the leaves halfway from its driver to the centre of its loads, top down; the cells on the roots stay
-# beside their gate, tap or pin, since moved off they had left the tagger clock's port net 2 mm long (run record
-# C03). Every cell joins the fence that most of its loads are in
+# the root and the leaves halfway from its driver to the centre of its loads, top down; the cells on the roots move
+# beside their gate or tap, since moved to their loads they had left the tagger clock's port net 2 mm long (run
+# record C03), and left where the tree builder put them the merge gate drove 0.1 pF of wire. Every cell joins the
+# fence that most of its loads are in, or the nearest
 proc load_centre {inst} {
   set sum_x 0.0
   set sum_y 0.0
@@ -385,14 +386,17 @@ foreach level [dict keys $levels] {
   }
 }
 foreach level [lsort -integer [dict keys $levels]] {
-  if {$level == 0} continue
   foreach inst [dict get $levels $level] {
     lassign [load_centre $inst] x y votes leaf
     if {$x eq "" || $leaf} continue
     set driver [[[$inst findITerm A] getNet] getFirstOutput]
     if {$driver eq "NULL"} continue
     lassign [centre [$driver getInst]] x0 y0
-    move_tree_cell $inst [expr {($x + $x0) / 2}] [expr {($y + $y0) / 2}] $votes
+    if {$level == 0} {
+      move_tree_cell $inst $x0 $y0 {}
+    } else {
+      move_tree_cell $inst [expr {($x + $x0) / 2}] [expr {($y + $y0) / 2}] $votes
+    }
     incr moved
   }
 }
