@@ -121,8 +121,9 @@ set cts(leaf_span) 300.0
 set cts(cluster_diameter) 150.0
 set cts(max_skew) 0.3
 # the leaf trees aim at sharper edges than the 0.5 ns limit: at 0.3 ns the core insertion fell from 6.26 to
-# 5.69 ns and the skew from 1.18 to 0.83 ns (runs r07f and r07g, run record C03)
-set cts(max_slew) 0.3
+# 5.69 ns and the skew from 1.18 to 0.83 ns (runs r07f and r07g); at 0.25 ns, with the trees' first cells beside
+# their gates, the skew is 0.60 ns for 0.2 ns more insertion than at 0.3 (runs r07h and r07j, run record C03)
+set cts(max_slew) 0.25
 set cts(cluster_size) 24
 set cts(hold_margin) 0.05
 set cts(balance_passes) 6
