@@ -84,3 +84,36 @@ R12    ``test=reset_core`` makes an APB access in the first cycle after the     
        core reset, and the reset X check's first access after each reset        no run accesses every
        completes                                                                region with all idle
 =====  =======================================================================  ==========================
+
+Closure review
+--------------
+
+A review of the routed layout of run r06 and of its sign-off run, made after the RTL freeze, worked the same kind of cases through the flow and the layout: the flow's timing against sign-off's, the clock's stages against its budget, the gate enables, the shift-mode exceptions, the global routes and the verification that sign-off's mutants leave. Each finding below was shown by a failing case on that layout or on the frozen RTL. A finding found by measuring the block's own workloads is added as P1.
+
+===  ==========================================================================  ========  ==========================================================================  ====================================================
+#    failing case                                                                severity  fix                                                                         covered by
+===  ==========================================================================  ========  ==========================================================================  ====================================================
+C1   The flow extracts every corner with one nominal rule file; on r05 it read  serious   Each corner is extracted with the kit's rules for it (maximum RC at ss,     run record C02 (correlation on r06)
+     a tagger input's hold as +0.013 ns where sign-off read -0.332 ns, and on              nominal at tt, minimum at ff) and sign-off's cut resistances, in the final
+     r06 setup as 0.000 ns for -0.067 ns.                                                  stage, the routed repair and the clock report.
+C2   The router lays the clock trunk's long runs on met1 at about 1.7 ohm/um,   serious   The trunk's nets are held to met3 and met4 and every clock net is routed    run record C03; clock stage report
+     0.16 to 0.22 ns of wire a stage.                                                      first.
+C3   The tree builder's cells join no fence and stand in the channels, up to    serious   Each tree cell moves towards its loads and joins their fence; the trunk is  run record C03; clock report; plan picture
+     1.1 mm from their loads; 2,004 added leaf buffers cost one more level,                built of paired stages; the leaf trees aim at 0.25 ns edges.
+     and the core insertion is 6.61 ns against 4.0 ns.
+C4   The gate enables' slack is nowhere reported at every corner and mode,      minor     The clock report gives each gate's enable setup and hold slack at ss, tt    clock report (run record C04)
+     although the requirements allow no negative slack on any of them.                     and ff in both modes, with the gate's and the launching register's clock.
+C5   The shift constraints drop hold between the three scan clocks, so 20 of    serious   The clock-to-clock exceptions are removed and every hop is timed through    own scan hop check (run record X01); sign-off
+     the 21 chain hops between trees have no hold check from their lockup                  its lockup latch; hold stays false only from the tagger and APB clocks to   timing in shift mode
+     latch; a hop without its latch misses hold by 1.152 ns at ss and would                the named receivers of the crossings into the core, which no scan flop
+     go unseen.                                                                            samples while ``scan_en`` is high.
+C6   Global routing overflows by 441 tracks, mostly horizontal, in the north    minor     The tree cells leave the channels (C3); the rest is listed with its         congestion picture; flow check
+     band beside the output SRAMs and in the south band by the tagger region.              picture.
+V1   No run brings a channel's ``B`` to its saturation value, so an inverted    minor     The saturate run sends 1,106,103 events of channel 0 at one event a tagger  ``test=saturate`` (extra bench of the sign-off
+     bit of the value 2^20 - 1 changes no result (sign-off mutant 6).                      cycle, split by two tagger resets into three stretches; ``B`` saturates at  configuration)
+                                                                                           the last symbol of one window, and ``WEIGHT`` is read exactly.
+P1   An enabled channel whose photons stop keeps its gate open 88 to 100% of    minor     None in the frozen RTL: every symbol result counts as work for every        power workloads (run record W01)
+     the time, because every symbol result (one each 4.24 core cycles while                enabled channel. The saving is measured per workload and stated in the
+     any channel has seen a tag) counts as work for it; the tagger clock has               integration notes.
+     no gate (59.5 mW at typical).
+===  ==========================================================================  ========  ==========================================================================  ====================================================

@@ -269,21 +269,31 @@ Signals use met1 to met4 and the power grid met4 (vertical) and met5 (horizontal
 Core clock
 ~~~~~~~~~~
 
-The core clock enters at the west end at the height of the north band, runs as a repeated feed to the middle of the block, and splits there into a balanced one-dimensional trunk. Each half of the trunk runs to the middle of its four channel gates and then to the middle of each pair, whose repeater drives both gates of the pair. Feed and trunk are built of sky130_fd_sc_hd__clkinv_16 in pairs, so that every gate sees the clock in phase, at most 1,200 um apart, and route on met3 and met4 at double width and spacing. The merge and output region's gate, whose leaf tree is the deepest, takes the clock at the root in the middle. Each gate sits on the trunk at its region, beside an ungated tap (a sky130_fd_sc_hd__clkbuf_4) that drives the region's ungated registers. The root's first run on each side takes one stage more than its length asks, so that the root net, which drives both halves and the merge gate, stays short. The tree builder makes only the leaf trees below the gates and taps, of clkinv_16 and clkbuf_16 in clusters of at most 24 registers within 150 um. Since it puts its cells where rows are empty, a leaf driver further than 25 um from the centre of its registers then gets a clkbuf_16 at that centre, or two where the registers spread over 300 um. It balances each leaf tree alone, so delay cells at the roots of the earlier trees then bring every tree's mean arrival to that of the latest, on placement parasitics and again on the global routes.
+The core clock enters at the west end at the height of the north band, runs as a repeated feed to the middle of the block, and splits there into a balanced one-dimensional trunk. Each half of the trunk runs to the middle of its four channel gates and then to the middle of each pair, whose stage drives both gates of the pair. The merge and output region's gate takes the clock at the root, through one more stage for its phase. Each gate sits on the trunk at its region, beside an ungated tap (a sky130_fd_sc_hd__clkbuf_4) that drives the region's ungated registers.
 
-==================================  ============  ===============================================================
-part of the insertion delay (ss)    budget        as built (placement estimate, first trees)
-==================================  ============  ===============================================================
-port and root buffer                0.3 ns        0.3 ns at the port, 0.47 ns at the root
-feed and trunk, 5.0 mm              1.9 ns        2.4 to 2.6 ns (0.38 ns/mm between repeaters)
-regional gate                       0.3 ns        0.35 to 0.4 ns
-leaf tree                           0.9 ns        1.4 to 1.7 ns (channels), 1.9 to 2.1 ns (merge)
-total                               3.4 ns        5.7 ns at the clock tree, 6.6 ns routed (run r05), limit 4.0 ns
-==================================  ============  ===============================================================
+Every stage of the feed and trunk but the one at the pin is two sky130_fd_sc_hd__clkinv_16 in parallel, at most 1.4 mm apart. The slow corner's tables give a single clkinv_16 about 0.43 ns/mm on met3 and met4 at maximum RC, for any stage from 0.8 to 2 mm, because its own delay grows with the wire it drives; a pair takes about 0.29 ns/mm from 1.0 to 1.4 mm a stage. The cell at the pin stays single, since the board's driver sees its input. An even number of inverters reaches every gate. The trunk's nets are held to met3 and met4 at double width and spacing, and the clock nets are routed before the signal nets.
 
-The leaf trees take the largest share of the overrun, because a channel's gated registers lie in both bands, up to 900 um from its gate, and the merge region holds 8,847 registers. The insertion limit is therefore not met by this clock structure. The skew limit of 0.6 ns is met at the clock tree (0.54 ns) but not once routed (0.84 ns, run r05), where the merge region's tree alone spreads 0.67 ns.
+The tree builder makes the leaf trees below the gates and taps, of clkinv_16 and clkbuf_16 in clusters of at most 24 registers within 150 um, aiming at 0.25 ns edges. Its cells join no fence, so the clock stage then moves each leaf driver to the centre of its registers, each cell between the root and the leaves halfway from its driver to the centre of its loads, and each tree's first cell beside its gate or tap, and every cell joins the fence of most of its loads. Registers of one leaf that spread over 300 um get two buffers at the centres of their halves. Delay cells at the roots of the earlier trees then bring every tree's mean arrival to that of the latest, on placement parasitics and again on the global routes.
 
-A gate's enable launches from its flop at full insertion delay, while the gate sees the clock about 1.3 ns earlier. With the flop beside the gate and one gate of logic before it, about 6 ns of slack remain in either mode.
+The budget below is that of the slow corner with maximum-RC wires, from the Liberty tables and the measured wire capacitance, and without the variation derates. The measured columns come from run r07j, at the clock tree on placement parasitics and routed on the flow's maximum-RC extraction (run record C03).
+
+=================================================  ========  ===================  ===================
+stage (ss, maximum RC)                             budget    at the clock tree    routed
+=================================================  ========  ===================  ===================
+port, with the board's driver                      0.25 ns   0.25 ns              0.25 ns
+feed to the root: the pin's cell, one paired       1.00 ns   1.14 ns              1.54 ns
+stage and the root's paired stage, 2.7 mm
+trunk half to the farthest gate: three paired      0.85 ns   0.84 ns              1.10 ns
+stages, 2.4 mm
+delay cells that balance the trees                 0.20 ns   0.4 to 1.0 ns        0.4 to 1.2 ns
+regional gate (sdlclkp_4)                          0.35 ns   0.32 to 0.45 ns      0.31 to 0.45 ns
+leaf tree                                          1.20 ns   1.6 to 2.2 ns        1.5 to 2.2 ns
+insertion, latest register                         4.00 ns   4.83 ns              5.63 ns
+=================================================  ========  ===================  ===================
+
+The insertion limit is not met. The feed and trunk take about 0.5 ns/mm routed instead of the tables' 0.29, because the routed stages see more wire capacitance and slower edges than the estimate. The leaf trees take four to six levels, 1.5 to 2.2 ns, where the budget allows four levels at 0.3 ns, and the merge region's tree over its 8,847 registers is the deepest. The balance cells then delay the earlier trees by up to 1.2 ns to the latest mean. The skew over all registers is 0.60 ns routed against the limit of 0.6 ns.
+
+A gate's enable launches from its flop on the region's tap, at full insertion delay, while the gate sees the clock 1.5 to 2.6 ns earlier. The clock report gives the gate enables' slack at every corner in both modes; the least is above 0.6 ns.
 
 Tagger clock
 ~~~~~~~~~~~~

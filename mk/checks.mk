@@ -23,6 +23,8 @@ flow-check: final
 ci: bench flow stitch-check flow-check early xcheck
 	$(MAKE) scan-sim SCAN_NETLIST=$(BUILD)/final.v
 	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/final.v
+	$(MAKE) scan-hops
+	$(MAKE) views-check
 
 # the whole sign-off on the routed layout and the project's own scripts; every one runs, and the target fails
 # if any of them failed. Outside continuous integration

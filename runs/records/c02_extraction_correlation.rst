@@ -47,7 +47,7 @@ Slacks now agree to within 0.05 ns (0.5% of the period) at every corner, and the
 Wire values for the estimates
 -----------------------------
 
-Placement, the clock tree and global-route repair estimate wires from per-layer values. Those of the platform were fitted to nominal extractions of other designs. scripts/fit_wire_rc.py fits each layer's resistance and capacitance per micron (and the capacitance of a pin and the resistance of each cut) to sign-off's maximum-RC SPEF of r06, over the 6,423 two-pin signal nets of 100 um or more, and the flow's estimates now use those values (flow/wire_rc.tcl). The fit's mean values agree between the flow's and sign-off's maximum-RC extraction to 1%.
+Placement, the clock tree and global-route repair estimate wires from per-layer values. Those of the platform were fitted to nominal extractions of other designs. scripts/fit_wire_rc.py fits each layer's resistance and capacitance per micron (and the capacitance of a pin and the resistance of each cut) to sign-off's maximum-RC SPEF of r06, over the 6,423 two-pin signal nets of 100 um or more. The fit's mean values agree between the flow's and sign-off's maximum-RC extraction to 1%.
 
 =====  ==========================  ==========================
 layer  platform, C pF/um / R k/um  fitted, C pF/um / R k/um
@@ -58,7 +58,9 @@ met3   2.15e-4 / 1.57e-4           2.59e-4 / 1.35e-4
 met4   1.48e-4 / 1.57e-4           2.26e-4 / 1.33e-4
 =====  ==========================  ==========================
 
-The fit leaves 25 to 33% of scatter per net, because a net's neighbours and its number of vias vary, so the values hold for sums over many nets and not for one net. Signal estimates before routing take the mean of the layers weighted by their share of routed signal wire (2.38e-4 pF/um, 1.17e-3 kohm/um), and clock estimates that of met3 and met4.
+The fit leaves 25 to 33% of scatter per net, because a net's neighbours and its number of vias vary, so the values hold for sums over many nets and not for one net. The fitted resistance of met3 and met4 also comes out below the kit's own maximum (2.32e-4 kohm/um for a minimum wire), since wide clock wires weigh in it.
+
+A run with these values in the estimates (the capacitance fitted, the resistance of a minimum wire from the kit's maximum-RC rules, signal estimates weighted by the layers' share of routed wire: 2.38e-4 pF/um and 1.08e-3 kohm/um) placed and repaired with 40% more capacitance and twice the met1 resistance: it overflowed the global routes by 555 tracks where the same flow on the platform's values overflowed by 227, and ended at -1.67 ns of setup in the flow's timing against -1.79 ns (runs r07c and r07b, run record C03). The flow therefore keeps the platform's values for its estimates, which read the routed feed and trunk about 30% fast (run record C03), and leaves the correction to the routed repair on maximum-RC extraction.
 
 Not checked
 -----------

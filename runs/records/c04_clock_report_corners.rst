@@ -1,4 +1,4 @@
-C02: clock report by corner on the routed layout of run r06
+C04: clock report by corner on the routed layout of run r06
 ===========================================================
 
 The clock report of commit 576bdd6 times each corner in a session of its own on that corner's extraction, and adds the insertion delay at the clock ports by corner and the regional gate enable table in both modes. It was run on the frozen routed database of run r06. The final stage of r06 wrote one extraction only, so sign-off's own extractions of that layout stand in for the three that the final stage is to write: ss_100C_1v60 on maximum RC, tt_025C_1v80 on nominal and ff_n40C_1v95 on minimum. The whole report is committed beside this record. Each corner took 11 to 15 s at four threads, and the whole report 36 s.
@@ -10,6 +10,8 @@ The report before this change read the slow and the fast library into one sessio
 
 Figures
 -------
+
+The figures in this section, and the report committed beside this record, were read with the late derate of the constraints in every latency. The report now reads latencies without the derates, in a scene of its own, and keeps them for the enable slacks: on the same database and parasitics it then gives 6.614 ns of core insertion, 0.821 ns of core skew, 3.469 ns of tagger insertion and 0.558 ns of tagger skew at ss, where sign-off's own clock arrivals of r06 give 6.613 ns and 3.469 ns.
 
 The slow-corner figures move with the extraction, not with the session. The former report run on the same maximum-RC file gives the same figures to the last digit as the new one, so the increase comes from sign-off's maximum-RC rules, which give the clock wires more delay than the final stage's extraction. The tagger clock insertion now misses its limit too.
 
