@@ -98,7 +98,7 @@ views-faults: $(VIEWS_CHECK_INPUTS)
 # the layout picture of the README, committed with the run that it shows
 PICTURE_WIDTH ?= 1600
 
-.PHONY: picture plan-pictures
+.PHONY: picture plan-pictures pin-table
 
 picture: $(BUILD)/final.gds
 	$(PYTHON_EXE) scripts/layout_picture.py $< $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyp doc/layout.png $(PICTURE_WIDTH)
@@ -108,3 +108,7 @@ plan-pictures: $(BUILD)/final.def
 	$(PYTHON_EXE) scripts/plan_picture.py fences $< doc/plan.png --lef $(GDS_LEFS) --width $(PICTURE_WIDTH)
 	$(PYTHON_EXE) scripts/plan_picture.py congestion $< doc/congestion.png --lef $(GDS_LEFS) \
 	  --congestion $(REPORTS)/groute_congestion.rpt --width $(PICTURE_WIDTH)
+
+# the pin table of the integration notes, from the final DEF; RUN names the run it records
+pin-table: $(BUILD)/final.def
+	python3 scripts/pin_table.py $< doc/pins.rst --run $(RUN)
