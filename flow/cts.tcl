@@ -211,9 +211,6 @@ dict for {region gate} $gates {
   lappend leaves [[[$gate findITerm GCLK] getNet] getName] [[lindex [dict get $taps $region] 1] getName]
 }
 lappend leaves [[[$block findBTerm tag_clk] getNet] getName] [[[$block findBTerm apb_pclk] getNet] getName]
-# the fences admit other cells while the trees are built, so that the tree builder can place its cells beside
-# their loads; exclusive, they had kept them in the channels, up to 1.1 mm away (run r06)
-foreach group [$block getGroups] { [$group getRegion] setRegionType INCLUSIVE }
 clock_tree_synthesis -clk_nets $leaves -buf_list $cts(leaf_buffers) -max_skew $cts(max_skew) -max_slew $cts(max_slew) \
   -sink_clustering_size $cts(cluster_size) -sink_clustering_max_diameter $cts(cluster_diameter)
 
@@ -314,20 +311,52 @@ foreach root $leaves {
 }
 puts "clock leaves: $halved leaves over $cts(leaf_span) um halved, $split buffers at the halves' centres"
 
-# every cell of the trees joins the fence that it stands in, or the nearest, and the fences are exclusive again;
-# each tree's first cell moves beside its gate or tap, where the tree builder had left the merge gate driving
-# 0.1 pF of wire (run r07g)
-proc fence_at {x y} {
-  foreach group [[ord::get_db_block] getGroups] {
-    foreach box [[$group getRegion] getBoundaries] {
-      if {$x >= [microns [$box xMin]] && $x <= [microns [$box xMax]] && $y >= [microns [$box yMin]] && $y <= [microns [$box yMax]]} {
-        return [$group getName]
-      }
+# the tree builder's cells join no fence, so the legalizer had put them in the channels outside the fences, up to
+# 1.1 mm from their loads (run r06). Each leaf driver moves to the centre of its registers and each cell between
+# the root and the leaves halfway from its driver to the centre of its loads, top down; the cells on the roots move
+# beside their gate or tap, since moved to their loads they had left the tagger clock's port net 2 mm long (run
+# record C03), and left where the tree builder put them the merge gate drove 0.1 pF of wire. Every cell joins the
+# fence that most of its loads are in, or the nearest
+proc load_centre {inst} {
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  set votes {}
+  set leaf 1
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {![$load isInputSignal]} continue
+      set cell [$load getInst]
+      if {[tree_cell [[$cell getMaster] getName]]} { set leaf 0 }
+      lassign [centre $cell] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+      set group [$cell getGroup]
+      if {$group ne "NULL"} { dict incr votes [$group getName] }
     }
   }
-  nearest_fence $x $y
+  if {!$count} { return {} }
+  list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $votes $leaf
 }
-set level_of {}
+
+proc move_tree_cell {inst x y votes} {
+  global block
+  set master [$inst getMaster]
+  $inst setLocation [dbu [expr {$x - [microns [$master getWidth]] / 2}]] [dbu [expr {$y - [microns [$master getHeight]] / 2}]]
+  $inst setPlacementStatus PLACED
+  if {[dict size $votes]} {
+    set best [lindex [lsort -integer -decreasing -stride 2 -index 1 [lsort -stride 2 -index 0 $votes]] 0]
+  } else {
+    set best [nearest_fence $x $y]
+  }
+  set group [$inst getGroup]
+  if {$group ne "NULL" && [$group getName] ne $best} { $group removeInst $inst }
+  if {[$inst getGroup] eq "NULL"} { [$block findGroup $best] addInst $inst }
+}
+
+set levels {}
 set nets [lmap root $leaves { $block findNet $root }]
 set level 0
 while {[llength $nets]} {
@@ -338,7 +367,7 @@ while {[llength $nets]} {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
       if {![tree_cell $master] || [string match *sdlclkp* $master] || [$inst getPlacementStatus] eq "FIRM"} continue
-      dict set level_of $inst $level
+      dict lappend levels $level $inst
       foreach out [$inst getITerms] {
         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend next [$out getNet] }
       }
@@ -348,24 +377,31 @@ while {[llength $nets]} {
   incr level
 }
 set moved 0
-dict for {inst level} $level_of {
-  set driver [[[$inst findITerm A] getNet] getFirstOutput]
-  if {$level == 0 && $driver ne "NULL"} {
-    lassign [centre [$driver getInst]] x y
-    set master [$inst getMaster]
-    $inst setLocation [dbu [expr {$x - [microns [$master getWidth]] / 2}]] [dbu [expr {$y - [microns [$master getHeight]] / 2}]]
-    $inst setPlacementStatus PLACED
+foreach level [dict keys $levels] {
+  foreach inst [dict get $levels $level] {
+    lassign [load_centre $inst] x y votes leaf
+    if {$x eq "" || !$leaf} continue
+    move_tree_cell $inst $x $y $votes
     incr moved
   }
-  lassign [centre $inst] x y
-  set best [fence_at $x $y]
-  set group [$inst getGroup]
-  if {$group ne "NULL" && [$group getName] ne $best} { $group removeInst $inst }
-  if {[$inst getGroup] eq "NULL"} { [$block findGroup $best] addInst $inst }
 }
-foreach group [$block getGroups] { [$group getRegion] setRegionType EXCLUSIVE }
+foreach level [lsort -integer [dict keys $levels]] {
+  foreach inst [dict get $levels $level] {
+    lassign [load_centre $inst] x y votes leaf
+    if {$x eq "" || $leaf} continue
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [centre [$driver getInst]] x0 y0
+    if {$level == 0} {
+      move_tree_cell $inst $x0 $y0 {}
+    } else {
+      move_tree_cell $inst [expr {($x + $x0) / 2}] [expr {($y + $y0) / 2}] $votes
+    }
+    incr moved
+  }
+}
 detailed_placement
-puts "clock tree cells: [dict size $level_of] in fences, $moved first cells moved beside their gates and taps"
+puts "clock tree cells: $moved moved towards their loads, in [dict size $levels] levels"
 
 # the tree builder balances each leaf tree alone, so the gated trees and the taps are evened out here on
 # placement parasitics, and again on the global routes

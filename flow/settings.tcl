@@ -91,19 +91,16 @@ set scan(port_clock) core_clk
 
 # placement
 set place(density) 0.55
-# the placer spreads cells where its estimate of routing demand passes this; at 0.85 the global routes
-# overflowed by 177 tracks, at 0.75 by 86 (runs r07j and r07l)
-set place(routing_target) 0.75
+set place(routing_target) 0.85
 set place(padding) 1
 set place(mode) func
 set place(repair_timing) 1
 
 # clock tree: the core clock's feed and trunk are built by script, the tree builder makes only the leaf trees
-# trunk stages of two clkinv_16 in parallel, at most 1.0 mm apart: by the slow corner's tables on met3 and
+# trunk stages of two clkinv_16 in parallel, at most 1.4 mm apart: by the slow corner's tables on met3 and
 # met4 at maximum RC a pair takes about 0.29 ns/mm from 1.0 to 1.4 mm a stage and a single cell about 0.43
-# (the specification, Core clock), but at 1.4 mm the feed's inputs had 0.57 to 0.65 ns of slew in sign-off
-# (run r07j)
-set cts(step) 1000.0
+# (the specification, Clock budget)
+set cts(step) 1400.0
 set cts(root_extra) 0
 set cts(buffer) sky130_fd_sc_hd__clkinv_16
 set cts(trunk_parallel) 2

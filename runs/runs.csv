@@ -8,3 +8,19 @@ r03,78c509e,whole sign-off,0.000,0.000,0.023,200,0,1495028,r03_first_signoff,rou
 r04,c2154bb,sign-off checks run alone,0.000,0.000,-0.0015,148,0,1513400,r03_first_signoff,tie-cell padding in every stage; shift hold miss on tag_rst_n at ff; clock slew and diode slew open
 r05,407e86d,whole sign-off,0.000,0.000,0.013,441,0,1550100,r05_clock_leaves,"leaf clock buffers beside registers; and2_0 kept out; sign-off FAIL on slack (setup -0.069, hold -0.332 ns, sign-off timing), electrical slew open; DRC and LVS clean"
 r06,87c7dbb,whole sign-off,0.000,0.000,0.012,441,0,1550600,r06_tagger_hold,routed repair with 0.45 ns of hold margin at the tagger inputs; sign-off OPEN: setup -0.067 ns (listed) and clock-tree slew (listed); hold met; DRC and LVS clean
+r07a,trial on 5e04e0f,global route (stopped),,,,20172,,,c03_core_clock_budget,"every clock net above the registers held to met3 and met4 with fitted wire values; global routing overflowed"
+r07b,trial on 5e04e0f,final (filled and extracted),-1.79,,,227,0,,c03_core_clock_budget,"trunk on met3 and met4 routed first; tree cells moved to their loads; core insertion 6.45 ns and tagger 6.29 ns at ss"
+r07c,trial on 5e04e0f,final (filled and extracted),-1.67,,,555,0,,c02_extraction_correlation,"r07b with the fitted wire values in the estimates"
+r07d,trial on ff84507,final (filled and extracted),-0.184,-8.861,0.013,169,0,,c03_core_clock_budget,"first tree cells left in place; core insertion 6.13 ns and skew 0.94 ns at ss"
+r07e,trial on fa8e320,final (filled and extracted),-0.166,-3.228,0.004,160,0,,c03_core_clock_budget,"paired trunk stages; core insertion 5.91 ns"
+r07f,trial on fa8e320,final (filled and extracted),0.000,0.000,0.020,166,0,,c03_core_clock_budget,"paired stages to 1.4 mm; core insertion 6.26 ns and skew 1.18 ns"
+r07g,4ebbf68,final (filled and extracted),0.000,0.000,0.038,150,0,,c03_core_clock_budget,"leaf trees at 0.3 ns edges; core insertion 5.69 ns and skew 0.83 ns"
+r07h,trial on 4ebbf68,final (filled and extracted),0.000,0.000,0.021,128,0,,c03_core_clock_budget,"first cells beside their gates; core insertion 5.43 ns and skew 0.81 ns"
+r07j,28d7fdf,final (filled and extracted),0.000,0.000,0.020,177,0,,c03_core_clock_budget,"leaf trees at 0.25 ns edges; core insertion 5.63 ns and skew 0.60 ns; sign-off slack passes and 977 clock pins over the slew limit"
+r07l,trial on 28d7fdf,final (filled and extracted),0.000,0.000,0.038,86,0,,c03_core_clock_budget,"r07h with the placer's routing target at 0.75; core insertion 5.34 ns and skew 0.92 ns"
+r07o,a7d2dbe,final (filled and extracted),-0.002,-0.002,0.053,216,0,,c03_core_clock_budget,"tree builder placing inside the fences; trunk stages to 1.0 mm; core insertion 5.99 ns and skew 1.24 ns; 54 pins over the slew limit in the flow's extraction"
+r07u,trial on a7d2dbe,final (filled and extracted),0.000,0.000,0.043,120,0,,c03_core_clock_budget,"moved tree cells with overloaded drivers copied; tagger root driver overloaded; core insertion 5.88 ns and skew 1.40 ns"
+r08,a7d2dbe,final (filled and extracted),-0.002,-0.002,0.053,216,0,,c03_core_clock_budget,"r07o's distribution from a clean checkout; sign-off slack met, 84 pins over the slew limit at ss, clock-pin slew at tt 215 ps and core port skew 0.587 ns"
+r08b,trial on a7d2dbe,final (filled and extracted),-0.112,-1.640,0.002,201,0,,c03_core_clock_budget,"one more trunk stage a side and three cells at the root; core insertion 6.61 ns; 104 pins over the slew limit in sign-off"
+r08,a7d2dbe,final (filled and extracted),-0.002,-0.002,0.053,216,0,,c03_core_clock_budget,"r07o's distribution from a clean checkout; sign-off slack met, 84 pins over the slew limit at ss, clock-pin slew at tt 215 ps and core port skew 0.587 ns"
+r08b,trial on a7d2dbe,final (filled and extracted),-0.112,-1.640,0.002,201,0,,c03_core_clock_budget,"one more trunk stage a side and three cells at the root; core insertion 6.61 ns; 104 pins over the slew limit in sign-off"

@@ -37,6 +37,11 @@ r07f  paired stages up to 1.4 mm, no extra stage at the root,      6.26       1.
 r07g  r07f with the leaf trees aiming at 0.3 ns edges              5.69       0.83   150       0.000
 r07h  r07g with each tree's first cell beside its gate or tap      5.43       0.81   128       0.000
 r07j  r07h with the leaf trees aiming at 0.25 ns edges             5.63       0.60   177       0.000
+r07o  the tree builder placing its cells inside the fences, which  5.99       1.24   216       -0.002
+      admit other cells while it builds; stages to 1.0 mm
+r07u  r07j with every driver over 0.35 pF of estimated load        5.88       1.40   120       0.000
+      copied and its loads shared out
+r08b  r07o with one stage more a side and three cells at the root  6.61       1.20   201       -0.112
 ====  ===========================================================  =========  =====  ========  ============
 
 In r07b the tagger tree's first cell had moved to the centre of its loads, 2 mm from the tagger clock's pin, and the tagger insertion rose to 6.29 ns; r07d keeps the first cells, and the tagger tree comes to 2.95 ns and 0.50 ns of skew. The fitted wire values (r07c) made placement and repair buffer more and overflowed the global routes more, so the flow keeps the platform's values for its estimates and extracts with the kit's rules by corner; the estimates read the routed feed and trunk 30% fast (the budget table below). Runs r07i and r07k, the same as r07j and r07h with a balance tolerance of 0.04 ns in place of 0.08, gave the same figures to the picosecond, since no delay cell is shorter than 0.16 ns.
@@ -58,7 +63,24 @@ latest register                                   4.00 ns   4.83 ns             
 
 Routed, the feed's stages take 0.37 ns (the pin's single cell), 0.52 ns and 0.65 ns (the root's pair, which drives both halves and the merge branch, 0.65 pF), and the trunk's 0.46, 0.39 and 0.26 ns. The leaf trees of the channels have four or five levels below the gate and the merge region's six. The latest natural tree, before any delay cell, is channel 2's or the merge region's at 5.1 ns; the earliest, the merge region's tap, is 3.5 ns.
 
+Sign-off on three of them
+-------------------------
+
+The sign-off checks slack, electrical and clocks were run alone on the layouts of r07j, of r07o's distribution built again from commit a7d2dbe (run r08, the same figures as r07o) and of r08b:
+
+=====  ===========================================  =====================================================  ===========================
+run    slack                                        electrical (pins over 0.5 ns)                          clocks
+=====  ===========================================  =====================================================  ===========================
+r07j   every item met                               977 at ss, worst 0.745 ns, none at tt                  every item met
+r08    every item met                               84 at ss, worst 0.819 ns (the root's loads), 4 at tt   clock-pin slew at tt 215 ps
+                                                                                                           (limit 150), core port skew
+                                                                                                           0.587 ns (limit 0.5)
+r08b   every item met                               104 at ss, worst 0.731 ns, none at tt                  not run
+=====  ===========================================  =====================================================  ===========================
+
+In r07j the slew misses are at the inputs of the leaf drivers, which the clock stage moves to the centre of their registers, so that the cells driving them drive wider nets than the tree builder planned (552 pins in the merge region's tree, 325 in the tagger's, 90 in the channels'); the feed's and trunk's inputs at 1.4 mm a stage reach 0.71 ns. Copying the overloaded drivers (r07u) overloaded the levels above them. Placed by the tree builder inside the fences (r07o, r08, r08b), the trees meet the slew limit on all but the merge region's upper levels and the root's loads, but their leaves are slower at typical, and the merge region's tree spreads 1.2 ns.
+
 Result
 ------
 
-The best distribution for skew, r07j, is the flow's: 5.63 ns of insertion (limit 4.0 ns) and 0.60 ns of skew (limit 0.6 ns). r07h reads 0.2 ns less insertion and 0.2 ns more skew. The insertion stays in the pending list with this record: what limits it is, stage by stage, the feed and trunk at 0.5 ns/mm routed where the tables promise 0.29, leaf trees of four to six levels where the budget allows four of 0.3 ns, and the balancing cells that wait for the deepest tree. The next steps that the figures point to are leaf trees built by the project's own script with a fixed depth and the sites of their drivers kept free in the fences, and a trunk of three cells a stage; neither was tried.
+The flow keeps r07j's distribution: 5.63 ns of insertion (limit 4.0 ns) and 0.601 ns of skew (limit 0.6 ns) at ss on maximum RC, and in sign-off every slack and clock item met, with 977 pins over the slew limit at ss. The insertion, the skew and the slew stay in the pending list with this record. What limits the insertion is, stage by stage, the feed and trunk at 0.5 ns/mm routed where the tables promise 0.29, leaf trees of four to six levels where the budget allows four of 0.3 ns, and the balancing cells that wait for the deepest tree. The next steps that the figures point to are leaf trees built by the project's own script with a fixed depth, the sites of their drivers kept free in the fences, and the drivers sized for the nets that moving their loads makes; none of these was tried.
