@@ -28,7 +28,7 @@ ci: bench flow stitch-check flow-check early xcheck
 
 # the whole sign-off on the routed layout and the project's own scripts; every one runs, and the target fails
 # if any of them failed. Outside continuous integration
-SIGNOFF_STEPS := flow-check views-check scan-hops power plan-pictures scan-sim xcheck \
+SIGNOFF_STEPS = flow-check views-check scan-hops power plan-pictures scan-sim xcheck \
   "equiv EQUIV_NETLIST=$(BUILD)/final.v" "scan-sim SCAN_NETLIST=$(BUILD)/final.v" \
   "clock-report CLOCK_DB=$(BUILD)/6_cts.odb CLOCK_REPORTS=$(REPORTS)/clock_cts" \
   "clock-report CLOCK_DB=$(BUILD)/final.odb CLOCK_REPORTS=$(REPORTS)/clock_final"

@@ -42,6 +42,11 @@ name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
 reason = "the SRAM view asks 0.04 ns at its address and mask pins, which no cell of the kit meets at any load; these pins are held to the SDC's 0.5 ns instead"
 
 [[allow]]
+what = "drivers"
+names = ["clock_feed_*_out", "clock_trunk_*_out"]
+reason = "each stage of the core clock's feed and trunk but the one at the pin is two or three sky130_fd_sc_hd__clkinv_16 of one input net driving one output net in parallel; they switch together and never fight"
+
+[[allow]]
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "registers are 32-bit words, so the two byte-address bits are not decoded"
