@@ -25,6 +25,9 @@ RTL_INCLUDES = $(call design,inc)
 FLOW_SETUP := flow/settings.tcl flow/common.tcl $(PNR_INPUTS)
 CONSTRAINTS := constraints/common.tcl constraints/derates.tcl constraints/func.sdc constraints/shift.sdc
 
+# the core clock's feed and trunk stages whose inverters are paralleled; logic checks read each group as one cell
+PARALLEL_CLOCK_NETS := 'clock_feed_*_out' 'clock_trunk_*_out'
+
 export FLOW_BUILD := $(BUILD)
 export THREADS
 

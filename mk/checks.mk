@@ -4,7 +4,7 @@ SIGNOFF_CONFIG := signoff/limmat_cmb.toml
 CI_SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
 SIGNOFF_CORES ?= 8
 
-.PHONY: ci bench early flow-check signoff
+.PHONY: ci bench early flow-check signoff fold-fault
 
 # the bench, coverage and mutants on the RTL
 bench:
@@ -23,8 +23,23 @@ flow-check: final
 ci: bench flow stitch-check flow-check early xcheck
 	$(MAKE) scan-sim SCAN_NETLIST=$(BUILD)/final.v
 	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/final.v
+	$(MAKE) fold-fault
 	$(MAKE) scan-hops
 	$(MAKE) views-check
+
+# the folding of paralleled clock inverters for the equivalence check, on a copy in which one copy's input is
+# moved to another net: the folding must refuse it, since the two cells are then no copies
+FOLD_FAULT_DIR = $(BUILD)/fold_fault
+fold-fault: final
+	@mkdir -p $(FOLD_FAULT_DIR)
+	sed -E 's/^( *sky130_fd_sc_hd__clkinv_16 clock_feed_2_copy1 \(\.A\()clock_feed_1_out\)/\1clock_feed_0_out)/' \
+	  $(BUILD)/final.v > $(FOLD_FAULT_DIR)/netlist.v
+	@! cmp -s $(BUILD)/final.v $(FOLD_FAULT_DIR)/netlist.v || { echo "fold-fault: no clock_feed_2_copy1 to change"; exit 1; }
+	@if python3 scripts/fold_parallel_drivers.py $(FOLD_FAULT_DIR)/netlist.v $(FOLD_FAULT_DIR)/folded.v \
+	    --nets $(PARALLEL_CLOCK_NETS) 2> $(FOLD_FAULT_DIR)/fold.log; then \
+	  echo "fold-fault: the changed netlist was folded"; exit 1; fi
+	@grep -q 'clock_feed_2_out keeps 2 drivers' $(FOLD_FAULT_DIR)/fold.log || { cat $(FOLD_FAULT_DIR)/fold.log; exit 1; }
+	@echo "fold-fault: the changed netlist was refused as it must be: $$(cat $(FOLD_FAULT_DIR)/fold.log)"
 
 # the whole sign-off on the routed layout and the project's own scripts; every one runs, and the target fails
 # if any of them failed. Outside continuous integration
