@@ -47,13 +47,16 @@ $(EQUIV_REFERENCE): $(DESIGN_JSON) $(RTL_FILES) $(EQUIV_SRAM_LIB)
 
 EQUIV_INPUTS := $(EQUIV_REFERENCE) $(EQUIV_STAGED) $(EQUIV_SRAM_LIB) tools/equiv_job.yaml
 
-# $(1) run name, $(2) netlist; the line of $(1).result is written whatever the end
+# $(1) run name, $(2) netlist; the line of $(1).result is written whatever the end. The checker refuses a net
+# with several drivers, so the core clock's paralleled feed and trunk inverters are read as one cell each
 define equiv_check
 rm -rf $(EQUIV_WORK)/$(1) $(EQUIV_WORK)/$(1).*; mkdir -p $(EQUIV_WORK)/$(1); \
   refuse() { echo "NOT_RUN, $$1: $(2)" | tee $(EQUIV_WORK)/$(1).result; exit 1; }; \
   test -f $(2) || refuse "no netlist"; \
   perl -0777 -pe 's{^(module\s+\S+\s*\()([^;]*?)\);}{$$1 . join(",", grep { !/^\s*$(EQUIV_SCAN_OUT)\s*$$/ } split /,/, $$2) . ");"}me; \
-    s{^(\s*)output(\s+(?:\[\d+:\d+\]\s+)?$(EQUIV_SCAN_OUT);)}{$$1wire$$2}m' $(2) > $(EQUIV_WORK)/$(1)/netlist.v; \
+    s{^(\s*)output(\s+(?:\[\d+:\d+\]\s+)?$(EQUIV_SCAN_OUT);)}{$$1wire$$2}m' $(2) > $(EQUIV_WORK)/$(1).unfolded.v; \
+  python3 scripts/fold_parallel_drivers.py $(EQUIV_WORK)/$(1).unfolded.v $(EQUIV_WORK)/$(1)/netlist.v \
+    --nets $(PARALLEL_CLOCK_NETS) || refuse "parallel drivers that are not copies"; \
   ! grep -q -E '^\s*output\b.*\b$(EQUIV_SCAN_OUT)\b' $(EQUIV_WORK)/$(1)/netlist.v || refuse "$(EQUIV_SCAN_OUT) still an output"; \
   sed -e 's|@RUN@|$(1)|g' -e 's|@TOP@|$(TOP)|g' -e 's|@CELL_LIB@|$(EQUIV_CELL_LIB)|' \
     -e 's|@SRAM_LIB@|lib/$(notdir $(EQUIV_SRAM_LIB))|' -e 's|@CLOCKS@|$(EQUIV_CLOCKS)|' \
