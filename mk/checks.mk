@@ -42,7 +42,8 @@ fold-fault: final
 	@echo "fold-fault: the changed netlist was refused as it must be: $$(cat $(FOLD_FAULT_DIR)/fold.log)"
 
 # the whole sign-off on the routed layout and the project's own scripts; every one runs, and the target fails
-# if any of them failed. Outside continuous integration
+# if any of them failed. Outside continuous integration. SIGNOFF_ARGS=--release applies the release bars, under
+# which an item listed as open fails
 SIGNOFF_STEPS = flow-check views-check scan-hops power plan-pictures scan-sim xcheck \
   "equiv EQUIV_NETLIST=$(BUILD)/final.v" "scan-sim SCAN_NETLIST=$(BUILD)/final.v" \
   "clock-report CLOCK_DB=$(BUILD)/6_cts.odb CLOCK_REPORTS=$(REPORTS)/clock_cts" \
@@ -50,7 +51,7 @@ SIGNOFF_STEPS = flow-check views-check scan-hops power plan-pictures scan-sim xc
 
 signoff: flow
 	@failed=""; \
-	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || failed="$$failed signoff"; \
+	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
 	  for step in $(SIGNOFF_STEPS); do $(MAKE) $$step || failed="$$failed [$$step]"; done; \
 	  if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	  echo "make signoff: every check passed"
