@@ -31,3 +31,20 @@ clock-report:
 	$(call clock_corner,typical)
 	$(call clock_corner,fast)
 	python3 scripts/clock_report.py --database $(CLOCK_DB) $(CLOCK_REPORTS)
+
+# the pins over their slew limit at ss on maximum RC, grouped by the net that feeds them
+SLEW_DB ?= $(BUILD)/final.odb
+SLEW_SPEF_MAX ?= $(BUILD)/final_max.spef
+SLEW_SPEF_MIN ?= $(BUILD)/final_min.spef
+SLEW_REPORTS ?= $(REPORTS)/slew
+
+.PHONY: slew-nets
+slew-nets: $(SRAM_LIB)
+	@for file in $(SLEW_DB) $(SLEW_SPEF_MAX) $(SLEW_SPEF_MIN); do \
+	  test -f $$file || { echo "slew-nets: $$file does not exist"; exit 1; }; done
+	@mkdir -p $(LOGS) $(SLEW_REPORTS)
+	@rm -f $(SLEW_REPORTS)/slew_pins.txt $(SLEW_REPORTS)/slew_nets.tsv
+	@SLEW_DB=$(SLEW_DB) SLEW_SPEF_MAX=$(SLEW_SPEF_MAX) SLEW_SPEF_MIN=$(SLEW_SPEF_MIN) SLEW_REPORTS=$(SLEW_REPORTS) \
+	  $(call PNR_RUN,scripts/slew_nets.tcl,$(LOGS)/slew_nets.log) || { tail -n 20 $(LOGS)/slew_nets.log; exit 1; }
+	@grep '^slew nets:' $(LOGS)/slew_nets.log
+	@test -s $(SLEW_REPORTS)/slew_nets.tsv
