@@ -48,3 +48,17 @@ slew-nets: $(SRAM_LIB)
 	  $(call PNR_RUN,scripts/slew_nets.tcl,$(LOGS)/slew_nets.log) || { tail -n 20 $(LOGS)/slew_nets.log; exit 1; }
 	@grep '^slew nets:' $(LOGS)/slew_nets.log
 	@test -s $(SLEW_REPORTS)/slew_nets.tsv
+
+# one register-to-register path at ss on maximum RC, with its clock tree expanded
+PATH_DB ?= $(BUILD)/final.odb
+PATH_SPEF_MAX ?= $(BUILD)/final_max.spef
+PATH_SPEF_MIN ?= $(BUILD)/final_min.spef
+PATH_OUT ?= $(REPORTS)/path.txt
+
+.PHONY: path-report
+path-report: $(SRAM_LIB)
+	@test -n "$(PATH_FROM)" && test -n "$(PATH_TO)" || { echo "path-report: give PATH_FROM and PATH_TO"; exit 1; }
+	@mkdir -p $(LOGS) $(dir $(PATH_OUT))
+	@PATH_DB=$(PATH_DB) PATH_SPEF_MAX=$(PATH_SPEF_MAX) PATH_SPEF_MIN=$(PATH_SPEF_MIN) PATH_FROM='$(PATH_FROM)' PATH_TO='$(PATH_TO)' \
+	  $(call PNR_RUN,scripts/path_report.tcl,$(PATH_OUT)) || { tail -n 20 $(PATH_OUT); exit 1; }
+	@grep -E '^path_report:|slack \(' $(PATH_OUT)
