@@ -93,27 +93,49 @@ A review of the routed layout of run r06 and of its sign-off run, made after the
 ===  ==========================================================================  ========  ==========================================================================  ====================================================
 #    failing case                                                                severity  fix                                                                         covered by
 ===  ==========================================================================  ========  ==========================================================================  ====================================================
-C1   The flow extracts every corner with one nominal rule file; on r05 it read  serious   Each corner is extracted with the kit's rules for it (maximum RC at ss,     run record C02 (correlation on r06)
+C1   The flow extracts every corner with one nominal rule file; on r05 it read   serious   Each corner is extracted with the kit's rules for it (maximum RC at ss,     run record C02 (correlation on r06)
      a tagger input's hold as +0.013 ns where sign-off read -0.332 ns, and on              nominal at tt, minimum at ff) and sign-off's cut resistances, in the final
      r06 setup as 0.000 ns for -0.067 ns.                                                  stage, the routed repair and the clock report.
-C2   The router lays the clock trunk's long runs on met1 at about 1.7 ohm/um,   serious   The trunk's nets are held to met3 and met4 and every clock net is routed    run record C03; clock stage report
+C2   The router lays the clock trunk's long runs on met1 at about 1.7 ohm/um,    serious   The trunk's nets are held to met3 and met4 and every clock net is routed    run record C03; clock stage report
      0.16 to 0.22 ns of wire a stage.                                                      first.
-C3   The tree builder's cells join no fence and stand in the channels, up to    serious   Each tree cell moves towards its loads and joins their fence; the trunk is  run record C03; clock report; plan picture
+C3   The tree builder's cells join no fence and stand in the channels, up to     serious   Each tree cell moves towards its loads and joins their fence; the trunk is  run record C03; clock report; plan picture
      1.1 mm from their loads; 2,004 added leaf buffers cost one more level,                built of paired stages; the leaf trees aim at 0.25 ns edges.
      and the core insertion is 6.61 ns against 4.0 ns.
-C4   The gate enables' slack is nowhere reported at every corner and mode,      minor     The clock report gives each gate's enable setup and hold slack at ss, tt    clock report (run record C04)
+C4   The gate enables' slack is nowhere reported at every corner and mode,       minor     The clock report gives each gate's enable setup and hold slack at ss, tt    clock report (run record C04)
      although the requirements allow no negative slack on any of them.                     and ff in both modes, with the gate's and the launching register's clock.
-C5   The shift constraints drop hold between the three scan clocks, so 20 of    serious   The clock-to-clock exceptions are removed and every hop is timed through    own scan hop check (run record X01); sign-off
+C5   The shift constraints drop hold between the three scan clocks, so 20 of     serious   The clock-to-clock exceptions are removed and every hop is timed through    own scan hop check (run record X01); sign-off
      the 21 chain hops between trees have no hold check from their lockup                  its lockup latch; hold stays false only from the tagger and APB clocks to   timing in shift mode
      latch; a hop without its latch misses hold by 1.152 ns at ss and would                the named receivers of the crossings into the core, which no scan flop
      go unseen.                                                                            samples while ``scan_en`` is high.
-C6   Global routing overflows by 441 tracks, mostly horizontal, in the north    minor     The tree cells leave the channels (C3); the rest is listed with its         congestion picture; flow check
+C6   Global routing overflows by 441 tracks, mostly horizontal, in the north     minor     The tree cells leave the channels (C3); the rest is listed with its         congestion picture; flow check
      band beside the output SRAMs and in the south band by the tagger region.              picture.
-V1   No run brings a channel's ``B`` to its saturation value, so an inverted    minor     The saturate run sends 1,106,103 events of channel 0 at one event a tagger  ``test=saturate`` (extra bench of the sign-off
+V1   No run brings a channel's ``B`` to its saturation value, so an inverted     minor     The saturate run sends 1,106,103 events of channel 0 at one event a tagger  ``test=saturate`` (extra bench of the sign-off
      bit of the value 2^20 - 1 changes no result (sign-off mutant 6).                      cycle, split by two tagger resets into three stretches; ``B`` saturates at  configuration)
                                                                                            the last symbol of one window, and ``WEIGHT`` is read exactly.
-P1   An enabled channel whose photons stop keeps its gate open 88 to 100% of    minor     None in the frozen RTL: every symbol result counts as work for every        power workloads (run record W01)
+P1   An enabled channel whose photons stop keeps its gate open 88 to 100% of     minor     None in the frozen RTL: every symbol result counts as work for every        power workloads (run record W01)
      the time, because every symbol result (one each 4.24 core cycles while                enabled channel. The saving is measured per workload and stated in the
      any channel has seen a tag) counts as work for it; the tagger clock has               integration notes.
      no gate (59.5 mW at typical).
 ===  ==========================================================================  ========  ==========================================================================  ====================================================
+
+Each finding's state on the release layout, which runs r09 and r10 built from clean checkouts (run record R10):
+
+===  ===================================================================================================================
+#    state on the release layout
+===  ===================================================================================================================
+C1   Closed. The flow's final slack is 0.000 ns of setup and +0.020 ns of hold; sign-off reads every setup and hold
+     item met at ss, tt and ff in both modes (+0.038 ns of hold at ff). The correlation itself was measured on r06
+     (run record C02).
+C2   Closed. The trunk stays on met3 and met4; routed, the feed and trunk take about 0.5 ns/mm (run record C03).
+C3   Open in part. The tree cells stand in their fences (plan picture), but the core insertion is 5.63 ns against
+     4.0 ns, and 977 clock pins at ss are over the 0.5 ns slew limit on 32 nets (``make slew-nets``); both are
+     in the pending list with their attempts.
+C4   Closed. The clock report's table of the nine gates' enables: least slack 0.756 ns (channel 7, hold, ff).
+C5   Closed. Shift mode times all 21 hops: least hold 0.324 ns and least setup 13.46 ns at ss and ff
+     (``make scan-hops``), and sign-off's shift-mode slack items all pass.
+C6   Open. 177 tracks of overflow, 161 on horizontal edges (congestion picture); the router then finds no
+     violation. Listed as pending.
+V1   Closed. Sign-off's mutants: 30 of 30 caught, and 19 of 20 in the control logic, where the one survivor is
+     a channel tracker's ``filter_done`` stuck at 0 (run record B03).
+P1   Stays as designed in the frozen RTL; the power of each workload is given in the integration notes.
+===  ===================================================================================================================

@@ -6,7 +6,11 @@ Limmat-CMB sits in a strip between the time-tagger (south) and the PPM decoder (
 Placement in the chip
 ---------------------
 
-The block's long edges face its neighbours. The tagger's events and forwarded clock enter on the south edge, in the tagger's channel order with channel 0 at the west end, each channel's 33 inputs under that channel's column. ``tag_clk`` and ``tag_rst_n`` are in the middle of the south edge. The decoder link leaves on the north edge over the middle of the block. The core clock, the core reset, the APB port and the scan ports are on the west end. Signals are routed on met1 to met4 inside the block. The power grid uses met4 and met5, and the chip connects to the block's met5 straps.
+The block is a strip of 5405.92 by 1368.16 um, its long edges facing its neighbours. The tagger's events and forwarded clock enter on the south edge, in the tagger's channel order with channel 0 at the west end, each channel's 32 data inputs under that channel's column and its valid bit beside them. ``tag_clk`` and ``tag_rst_n`` are in the middle of the south edge. The decoder link leaves on the north edge over the middle of the block. The core clock, the core reset, the APB port and the scan ports are on the west end. The table is generated from the final layout.
+
+.. include:: pins.rst
+
+Signals are routed on met1 to met4 inside the block, and the power grid uses met4 and met5. The abstract obstructs every layer from li1 to met5 over the whole outline, so the chip's cells and wires stay outside it, and the chip meets the block only at its pins and on the met5 straps. The block's rows end 10 um inside the die edge, so no halo is needed beyond the outline. The pins are on the die edge, on met3 at the west end and met2 on the long edges, and want a short straight approach from outside.
 
 Clocks and resets
 -----------------
@@ -14,12 +18,30 @@ Clocks and resets
 ==============  ===========  ===========================================================================
 clock           frequency    notes
 ==============  ===========  ===========================================================================
-``core_clk``    106 MHz      from the chip PLL; the block budgets up to 4.0 ns of insertion delay
+``core_clk``    106 MHz      from the chip PLL
 ``tag_clk``     100 MHz      forwarded with the events; the tagger inputs are timed against it at the pin
 ``apb_pclk``    40 MHz       host bus clock
 ==============  ===========  ===========================================================================
 
-The three clocks are asynchronous to each other. Each reset is active low and may be asserted and released at any time; it is synchronized inside the block. The minimum low times are 200 ns for ``core_rst_n`` and ``apb_presetn`` and 80 ns for ``tag_rst_n``. The resets can be applied together or alone.
+The three clocks are asynchronous to each other. For the chip's clock balancing, the insertion delay from each clock port to the block's registers is given by corner. The figures come from the clock report of the final layout (release run r09; run r10 rebuilt the same layout, run record R10), on the final extraction of each corner, without the variation derates.
+
+============  ======  =========  ========  ========  ========  ========
+clock         corner  registers  min (ns)  max (ns)  mean      skew
+============  ======  =========  ========  ========  ========  ========
+``core_clk``  ss          17040     5.029     5.630     5.268     0.601
+``core_clk``  tt          17040     2.850     3.312     3.021     0.462
+``core_clk``  ff          17040     1.970     2.329     2.103     0.360
+``tag_clk``   ss           7311     2.557     3.029     2.788     0.471
+``tag_clk``   tt           7311     1.430     1.692     1.559     0.263
+``tag_clk``   ff           7311     0.965     1.144     1.057     0.179
+``apb_pclk``  ss             53     1.164     1.181     1.174     0.018
+``apb_pclk``  tt             53     0.645     0.656     0.652     0.011
+``apb_pclk``  ff             53     0.433     0.441     0.438     0.008
+============  ======  =========  ========  ========  ========  ========
+
+The corners are ss_100C_1v60 on maximum-RC extraction, tt_025C_1v80 on nominal and ff_n40C_1v95 on minimum. The SRAMs' clock pins and the lockup latches are loads of the same networks and are not counted as registers. Of the 17,040 flops on the core clock, 15,159 (89.0%) stand behind the nine regional gates. The clock report of the hand-off views also gives each gate's own insertion and skew.
+
+Each reset is active low and may be asserted and released at any time; it is synchronized inside the block and used as a synchronous reset. The minimum low times are 200 ns for ``core_rst_n`` and ``apb_presetn`` and 80 ns for ``tag_rst_n``. The resets can be applied together or alone, in any order. After power-up all three are applied together; a core reset alone disables every channel, a tagger reset alone clears the channels' data paths with every gate open, and an APB reset alone drops an access in flight. No port accepts a transfer while the logic behind it is in reset.
 
 Programming sequence
 --------------------
@@ -31,7 +53,7 @@ The tagger must deliver each channel's events in time order, and no event later 
 Scan
 ----
 
-In scan shift, ``scan_en`` is held at 1 and one 25 MHz scan clock is driven into ``core_clk``, ``tag_clk`` and ``apb_pclk`` together. Ten chains run from ``scan_in[9:0]`` to ``scan_out[9:0]``. Every regional clock gate is held open by ``scan_en``. The functional mode must start from a core, tagger and APB reset after shift. In functional mode ``scan_en`` must be 0 and ``scan_in`` may be left at any level.
+In scan shift, ``scan_en`` is held at 1 and one 25 MHz scan clock is driven into ``core_clk``, ``tag_clk`` and ``apb_pclk`` together, in phase. Ten chains run from ``scan_in[9:0]`` to ``scan_out[9:0]``, each of 2440 or 2441 flops; every chain begins and ends on the core clock's tree. A lockup latch (``sky130_fd_sc_hd__dlxtn``, 21 in all) stands wherever a chain passes from one clock tree to another, on the tree of the flop that launches into it, and gives that hop about half a scan period of hold. ``scan_en`` also holds every regional clock gate open through its test enable. The scan description of the hand-off views lists every chain in shift order. The functional mode must start from a core, tagger and APB reset after shift. In functional mode ``scan_en`` must be 0 and ``scan_in`` may be left at any level.
 
 Timing budgets at the ports
 ---------------------------
@@ -47,9 +69,78 @@ scan shift           10 ns in and out against the port's own scan clock
 
 Every input is assumed driven by a ``sky130_fd_sc_hd__buf_2`` and every output loaded with 10 fF.
 
+The SDC views carry these budgets: each input and output delay is set against a register clock pin of mean insertion delay (``-reference_pin``), so they are read with the flat netlist and the SPEF of the same corner. The timing models hold the block's own timing at its pins instead (see Hand-off views).
+
+Power
+-----
+
+The supply pins are ``VPWR`` and ``VGND``, each on the met5 straps of the block's grid (1.6 um wide, 27.2 um apart, met4 below at 27.6 um). The chip connects its ``vccd1`` and ``vssd1`` to them. Each SRAM's supply rails are strapped from met5. The static IR drop in sign-off is 0.047% on VGND and 0.040% on VPWR (release run r09; run r10 rebuilt the same layout, run record R10) with ideal supplies on the met5 straps, against the limit of 3% per rail, counting 5 mW for each SRAM.
+
+Each channel region and the merge and output region have their own gate on the core clock. A channel's gate closes when the channel is disabled, or when it holds no work and no symbol result reaches it. The tagger clock and the core clock's feed, trunk and ungated taps are never gated. The table gives the power of the final layout at tt_025C_1v80 on the nominal extraction, over 50 us of each workload (release run r09, ``make power``; run record R10). The SRAMs are taken by their Liberty, which charges a fixed energy for every clock edge. The last column adds the flat 5 mW per SRAM that the requirements take, as sign-off does. Both SRAM figures are estimates.
+
+=========  =====================================  =======  =========  ======  =====  ======  =======  ==================
+workload   what runs                              total    held open  saving  clock  SRAMs   with     channel gates
+                                                  (mW)     (mW)       (mW)    tree           stated   open (share)
+=========  =====================================  =======  =========  ======  =====  ======  =======  ==================
+full       eight channels at the sustained load   274.63   274.75     0.12    77.05  58.69   324.63   0.994 to 1.000
+half       four channels disabled, four at the    222.42   271.46     49.04   65.98  35.32   272.42   0 (1, 3, 5, 7),
+           same aggregate load                                                                        0.999 to 1.000
+idle       every channel enabled, photons stop    257.55   261.25     3.71    76.24  56.96   307.55   0.885 to 1.000
+           at 15 us
+unmarked   as idle, with the frame markers off    229.89   254.10     24.22   71.83  47.02   279.89   0 (4, 6), 1.000
+dark       every channel enabled, no events       153.00   251.15     98.15   54.79  11.89   203.00   0
+off        every channel disabled at 15 us        75.56    254.10     178.55  29.15  0.18    125.56   0
+=========  =====================================  =======  =========  ======  =====  ======  =======  ==================
+
+"Held open" is the same workload with every regional gate's enable tied high in a copy of the netlist; the saving is measured, not estimated. "Clock tree" and "SRAMs" are those of the working gates; the merge and output region's gate is open in every workload but off. In the off workload 12.1 mW of the core clock's tree and 8.0 mW of its registers remain, beside the ungated tagger clock's tree (16.9 mW) and registers (35.8 mW).
+
+To idle a channel, disable it: an enabled channel whose photons stop keeps its gate open most of the time, because every symbol result opens the gate of every enabled channel once any channel has seen a tag.
+
 Hand-off views
 --------------
 
-``make gds views`` writes the views of the routed block into ``build/flow``: the GDS (``final.gds``, pin shapes on datatype 16 and 20), the LEF abstract, the netlist with and without power pins, the SPEF of the final extraction, the SDC of both modes, and a Liberty timing model for the slow (ss_100C_1v60) and the fast (ff_n40C_1v95) corner, each written in a session with only that corner loaded. The timing model covers the functional mode only. Timing that involves the SRAMs rests on their typical view with a 10% derate, so those figures are estimates.
+``make gds views`` writes the views of the routed block from its final layout database into ``build/flow`` and ``build/flow/views``. Each timing model and each parasitics file is written in a session with only its own corner loaded. ``make views-check`` holds the views to the layout and to each other (run record V01).
 
-The block is not signed off; its open items stand in the README and in the sign-off configuration's pending list. The largest for integration is the core clock's insertion delay of about 5.4 ns at the slow corner against the planned 4.0 ns, which moves the decoder link's output timing by the same amount.
+=============================  ==================================================================
+view                           content
+=============================  ==================================================================
+``final.gds``                  layout, pin shapes on datatype 16 and 20, labels on datatype 5
+``limmat_cmb.lef``             abstract: signal pins on the die edge (met3 west, met2 south and
+                               north), supply pins ``VPWR`` and ``VGND`` on the met5 straps of
+                               the grid, obstruction over the whole outline on li1 to met5
+``limmat_cmb.v``               netlist without fill, tap, decap and antenna diode cells
+``limmat_cmb_pg.v``            netlist of every cell, with the supply connections
+``limmat_cmb_<corner>.lib``    timing model of the functional mode at ss_100C_1v60, tt_025C_1v80
+                               and ff_n40C_1v95
+``limmat_cmb_<corner>.spef``   parasitics of the corner, extracted with the kit's max, nom or min
+                               rules, named in ``limmat_cmb_<corner>.spef.rules`` beside it
+``limmat_cmb_func.sdc``,       constraints of both modes, with the port budgets
+``limmat_cmb_shift.sdc``
+``limmat_cmb_scan.json``       scan chains, traced from the layout database
+clock report                   each gate's insertion delay and skew, the insertion at each clock
+                               port by corner, and the gate enable slack table
+                               (``build/flow/reports/clock_final``)
+=============================  ==================================================================
+
+A timing model holds the block's own timing at its pins: setup and hold at each input against its clock port, and clock to output at each output from the clock port, with the clock tree inside the block. Its setup and hold arcs include the block's derate of 5%, and its clock-to-output arcs include none, so the top applies its own derate (0.95 early, 1.05 late) to them. The models contain no clock uncertainty and no driving cell. They time the resets as ordinary inputs of their own clock, so the top must keep the bound of one core period on each reset input itself. The models cover the functional mode only; in shift the block is timed flat from the shift SDC with the netlist and the SPEF of the corner. Timing that involves the SRAMs rests on their typical view with a 10% derate, so those figures are estimates.
+
+Known misses
+------------
+
+The block is not signed off. Every open item stands in the sign-off configuration's pending list and in the README, with its figure.
+
+================================  ===================================================================================
+item                              figure and effect on integration
+================================  ===================================================================================
+core clock insertion              5.63 ns at ss against the planned 4.0 ns. The chip's clock balancing takes the
+                                  insertion by corner from the table above; the decoder link's outputs and the APB
+                                  port move with it, since their budgets are set against a register's clock.
+core clock skew                   0.601 ns at ss against 0.6 ns, inside the block; the block's own timing meets
+                                  setup and hold with it.
+slew on the clock trees           977 pins over the 0.5 ns limit at ss in both modes, worst 0.745 ns, none at tt
+                                  or ff: the inputs of the leaf drivers on 32 nets of the merge region's, the
+                                  tagger's and the channels' trees, each driven by one ``clkinv_16`` over 16 to 44
+                                  leaf drivers, and the first inputs of the trunk. Timing in sign-off is met with
+                                  these slews.
+global route overflow             177 tracks before detailed routing; the router ends with no violation.
+================================  ===================================================================================

@@ -1,0 +1,110 @@
+Limmat-CMB release notes
+========================
+
+Release 1.0
+-----------
+
+Release 1.0 is the first hand-off of the routed block ``limmat_cmb`` to chip integration. It is **not signed off**: the whole sign-off run on its layout ended in SIGNOFF OPEN, with 27 checks passed and the electrical check failed only on its listed slew item, and the project's clock report misses its core insertion and skew targets. Every item that stays open is listed below with its figure and its reason. The figures come from run r10, ``make signoff`` from a clean checkout of commit cbf08e5 with an empty build folder, and the whole sign-off run with ``--record`` on its layout (run record R10); run r09, from commit 7b9d852, built the same final DEF.
+
+Deliverables
+~~~~~~~~~~~~
+
+================================  ===========================================================================
+deliverable                       where
+================================  ===========================================================================
+RTL and its testbench             ``rtl/``, ``tb/``, ``model/``, ``tests/cases/``
+constraints by mode               ``constraints/func.sdc``, ``constraints/shift.sdc`` and their common files
+flow scripts                      synthesis, floorplan, power grid, scan, placement, stitch, clock tree,
+                                  global and detailed route, routed repair, fill and extraction (``flow/``,
+                                  ``tools/``), driven by the Makefile
+routed layout                     ``build/flow/final.gds``, ``final.def``, ``final.odb``
+hand-off views                    LEF abstract, Liberty at ss, tt and ff, netlists with and without
+                                  physical cells, SPEF at each corner with its rules, SDC of both modes,
+                                  scan description (``make views``, checked by ``make views-check``)
+clock report                      each gate's insertion and skew, insertion at each clock port by corner,
+                                  gate enable slack table (``make clock-report``)
+power by workload                 six workloads with the gates working and held open (``make power``)
+documents                         specification, interface, integration notes, design review,
+                                  verification plan, clock report, these notes (``doc/``)
+run records                       ``runs/runs.csv``, ``runs/records/``
+================================  ===========================================================================
+
+Figures
+~~~~~~~
+
+==========================================  ==============================================  ===============================
+figure                                      release layout                                  source (run r10)
+==========================================  ==============================================  ===============================
+outline                                     die 5405.92 x 1368.16 um, 7.396 mm2, aspect     sign-off goals
+                                            3.951
+cells                                       76,302 logic cells after synthesis (buffers     sign-off size, placement
+                                            and ties aside); 1.58 mm2 of cells placed
+setup at ss, tt, ff (functional mode)       0.000 ns (a lockup latch's input, borrowing),   sign-off slack
+                                            +1.277 ns, +2.418 ns
+hold at ss, tt, ff (functional mode)        +0.420 ns, +0.129 ns, +0.038 ns                 sign-off slack
+shift mode                                  every setup and hold item met; 21 chain hops    sign-off slack, scan hops
+                                            through their lockup latches, least hold
+                                            0.324 ns
+clock-pin slew at tt                        112.8 ps (limit 150 ps)                         sign-off clocks
+port skew at ss (core, tagger, APB)         0.241, 0.181, 0.010 ns                          sign-off clocks
+core clock insertion and skew at ss         5.63 ns, 0.601 ns                               clock report
+tagger clock insertion and skew at ss       3.03 ns, 0.471 ns                               clock report
+flops behind regional gates                 89.0%                                           clock report
+least gate enable slack                     0.756 ns                                        clock report
+slew over 0.5 ns at ss                      977 pins                                        sign-off electrical
+IR drop                                     0.047% (VGND), 0.040% (VPWR)                    sign-off ir
+power on the bench's workload               322.8 mW at tt (SRAMs estimated)                sign-off power
+power by workload (tt, SRAMs by Liberty)    full 274.6 mW; every channel disabled 75.6 mW   own power workloads
+                                            against 254.1 mW with the gates held open
+DRC, LVS, antennas, routing                 clean (SRAMs as black boxes; density not        sign-off drc, lvs, antenna,
+                                            checked)                                        routing
+bench, coverage, mutants                    12 runs and the saturate run pass; lines        sign-off bench, coverage,
+                                            98.9%, branches 98.1%; mutants 30 of 30 and     mutants
+                                            19 of 20
+gate-level simulation                       24 of 24 runs                                   sign-off gatesim
+equivalence                                 routed netlist equivalent to the RTL            sign-off equiv, own check
+global route overflow, router violations    177 tracks, 0                                   flow check
+==========================================  ==============================================  ===============================
+
+Open items
+~~~~~~~~~~
+
+Each item stands in ``signoff/pending`` under the key given.
+
+================================  ================================================================================
+item                              figure and reason
+================================  ================================================================================
+``limmat_cmb:electrical:slew/*``  977 pins over the 0.5 ns slew limit at ss in both modes, worst 0.745 ns, on 32
+                                  clock nets: each of 29 leaf-level nets is driven by one clkinv_16 over 16 to 44
+                                  leaf drivers that the clock stage moved to their registers, and the feed's
+                                  three stage outputs reach the trunk's inputs at 1.4 mm a stage. Attempts in run
+                                  record C03 (r07j, r07o and r08, r07u, r08b)
+``core_clock_insertion``          5.63 ns at ss against 4.0 ns: feed and trunk at 0.5 ns/mm routed, leaf trees of
+                                  four to six levels (1.5 to 2.2 ns), balancing cells up to 1.2 ns (run record
+                                  C03, eleven attempts)
+``core_clock_skew``               0.601 ns at ss against 0.6 ns, between the merge region's earliest registers
+                                  and channel 4's tap
+``groute_overflow``               177 tracks over the adjusted capacity before detailed routing, in the north
+                                  band beside the output SRAMs and in the south band by the tagger region; the
+                                  router ends with 0 violations
+``groute_setup_slack``            -0.013 ns of setup on the global routes, which the routed repair closes on
+                                  maximum-RC extraction
+================================  ================================================================================
+
+Changes since the first full routed layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Each corner is extracted with the kit's rules for it, in the final stage, the routed repair and every report; the flow's slacks agree with sign-off's to within 0.05 ns (run record C02).
+- The core clock's trunk is held to met3 and met4 and routed first, built of paired clkinv_16 stages, and the tree builder's cells are moved out of the channels into their fences (run record C03).
+- The clock report reads insertion and skew without derates, at every corner, with the gate enable table (run record C04).
+- The shift mode times every chain hop between clock trees through its lockup latch; the clock-to-clock hold exceptions are gone (run record X01).
+- A run drives a channel's background count to saturation, which the mutant of its saturation value now fails (run record B03).
+- The regional gates' saving is measured by workload (run record W01), and the hand-off views are checked against the layout (run record V01).
+- The equivalence check reads each group of the trunk's paired inverters as one cell, and refuses any group that is not an exact copy (``make fold-fault``).
+- ``make slew-nets`` groups the pins over the slew limit at ss by the net that feeds them, on the flow's maximum-RC extraction.
+- ``make signoff SIGNOFF_ARGS=--release`` runs the whole sign-off under the release bars.
+
+Building the release
+~~~~~~~~~~~~~~~~~~~~
+
+From a clean checkout, ``make signoff`` builds the layout and runs the whole sign-off and every project check; it exits with an error while the clock report misses its two targets, and with SIGNOFF_ARGS=--release also while any sign-off item is open. ``make views`` writes the hand-off views into ``build/flow/views``. The tools that the project needs are listed in the README.
