@@ -118,7 +118,7 @@ P1   An enabled channel whose photons stop keeps its gate open 88 to 100% of    
      no gate (59.5 mW at typical).
 ===  ==========================================================================  ========  ==========================================================================  ====================================================
 
-Each finding's state on the release layout, which runs r09 and r10 built from clean checkouts (run record R10):
+Each finding's state on the release layout, which runs r09 to r11 built from clean checkouts (run record R10):
 
 ===  ===================================================================================================================
 #    state on the release layout

@@ -23,7 +23,7 @@ clock           frequency    notes
 ``apb_pclk``    40 MHz       host bus clock
 ==============  ===========  ===========================================================================
 
-The three clocks are asynchronous to each other. For the chip's clock balancing, the insertion delay from each clock port to the block's registers is given by corner. The figures come from the clock report of the final layout (release run r09; run r10 rebuilt the same layout, run record R10), on the final extraction of each corner, without the variation derates.
+The three clocks are asynchronous to each other. For the chip's clock balancing, the insertion delay from each clock port to the block's registers is given by corner. The figures come from the clock report of the final layout (release runs r09 to r11, which built the same layout, run record R10), on the final extraction of each corner, without the variation derates.
 
 ============  ======  =========  ========  ========  ========  ========
 clock         corner  registers  min (ns)  max (ns)  mean      skew
@@ -74,9 +74,9 @@ The SDC views carry these budgets: each input and output delay is set against a 
 Power
 -----
 
-The supply pins are ``VPWR`` and ``VGND``, each on the met5 straps of the block's grid (1.6 um wide, 27.2 um apart, met4 below at 27.6 um). The chip connects its ``vccd1`` and ``vssd1`` to them. Each SRAM's supply rails are strapped from met5. The static IR drop in sign-off is 0.047% on VGND and 0.040% on VPWR (release run r09; run r10 rebuilt the same layout, run record R10) with ideal supplies on the met5 straps, against the limit of 3% per rail, counting 5 mW for each SRAM.
+The supply pins are ``VPWR`` and ``VGND``, each on the met5 straps of the block's grid (1.6 um wide, 27.2 um apart, met4 below at 27.6 um). The chip connects its ``vccd1`` and ``vssd1`` to them. Each SRAM's supply rails are strapped from met5. The static IR drop in sign-off is 0.047% on VGND and 0.040% on VPWR (release runs r09 to r11, which built the same layout, run record R10) with ideal supplies on the met5 straps, against the limit of 3% per rail, counting 5 mW for each SRAM.
 
-Each channel region and the merge and output region have their own gate on the core clock. A channel's gate closes when the channel is disabled, or when it holds no work and no symbol result reaches it. The tagger clock and the core clock's feed, trunk and ungated taps are never gated. The table gives the power of the final layout at tt_025C_1v80 on the nominal extraction, over 50 us of each workload (release run r09, ``make power``; run record R10). The SRAMs are taken by their Liberty, which charges a fixed energy for every clock edge. The last column adds the flat 5 mW per SRAM that the requirements take, as sign-off does. Both SRAM figures are estimates.
+Each channel region and the merge and output region have their own gate on the core clock. A channel's gate closes when the channel is disabled, or when it holds no work and no symbol result reaches it. The tagger clock and the core clock's feed, trunk and ungated taps are never gated. The table gives the power of the final layout at tt_025C_1v80 on the nominal extraction, over 50 us of each workload (release runs r09 and r11, ``make power``; run record R10). The SRAMs are taken by their Liberty, which charges a fixed energy for every clock edge. The last column adds the flat 5 mW per SRAM that the requirements take, as sign-off does. Both SRAM figures are estimates.
 
 =========  =====================================  =======  =========  ======  =====  ======  =======  ==================
 workload   what runs                              total    held open  saving  clock  SRAMs   with     channel gates

@@ -4,7 +4,7 @@ Limmat-CMB release notes
 Release 1.0
 -----------
 
-Release 1.0 is the first hand-off of the routed block ``limmat_cmb`` to chip integration. It is **not signed off**: the whole sign-off run on its layout ended in SIGNOFF OPEN, with 27 checks passed and the electrical check failed only on its listed slew item, and the project's clock report misses its core insertion and skew targets. Every item that stays open is listed below with its figure and its reason. The figures come from run r10, ``make signoff`` from a clean checkout of commit cbf08e5 with an empty build folder, and the whole sign-off run with ``--record`` on its layout (run record R10); run r09, from commit 7b9d852, built the same final DEF.
+Release 1.0 is the first hand-off of the routed block ``limmat_cmb`` to chip integration. It is **not signed off**. The release run r11, ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of commit e7fbc26 with an empty build folder, ran the whole sign-off under the release bars and ended in SIGNOFF FAIL: 28 checks passed, and the electrical check failed on its one listed item, since the release bars fail every open item. Without the release bars the same layout ends in SIGNOFF OPEN (run r10). The project's clock report misses its core insertion and skew targets. Every item that stays open is listed below with its figure and its reason. Runs r09, r10 and r11 built the same final DEF from clean checkouts, and their figures are the same (run record R10). The release commit differs from commit e7fbc26 in documents and run records only.
 
 Deliverables
 ~~~~~~~~~~~~

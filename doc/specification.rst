@@ -275,7 +275,7 @@ Every stage of the feed and trunk but the one at the pin is two sky130_fd_sc_hd_
 
 The tree builder makes the leaf trees below the gates and taps, of clkinv_16 and clkbuf_16 in clusters of at most 24 registers within 150 um, aiming at 0.25 ns edges. Its cells join no fence, so the clock stage then moves each leaf driver to the centre of its registers, each cell between the root and the leaves halfway from its driver to the centre of its loads, and each tree's first cell beside its gate or tap, and every cell joins the fence of most of its loads. Registers of one leaf that spread over 300 um get two buffers at the centres of their halves. Delay cells at the roots of the earlier trees then bring every tree's mean arrival to that of the latest, on placement parasitics and again on the global routes.
 
-The budget below is that of the slow corner with maximum-RC wires, from the Liberty tables and the measured wire capacitance, and without the variation derates. The measured columns come from run r07j, at the clock tree on placement parasitics and routed on the flow's maximum-RC extraction (run record C03); the release runs r09 and r10 rebuilt the same layout and measure the same figures (run record R10).
+The budget below is that of the slow corner with maximum-RC wires, from the Liberty tables and the measured wire capacitance, and without the variation derates. The measured columns come from run r07j, at the clock tree on placement parasitics and routed on the flow's maximum-RC extraction (run record C03); the release runs r09 to r11 rebuilt the same layout and measure the same figures (run record R10).
 
 =================================================  ========  ===================  ===================
 stage (ss, maximum RC)                             budget    at the clock tree    routed

@@ -24,3 +24,4 @@ r08,a7d2dbe,final (filled and extracted),-0.002,-0.002,0.053,216,0,,c03_core_clo
 r08b,trial on a7d2dbe,final (filled and extracted),-0.112,-1.640,0.002,201,0,,c03_core_clock_budget,"one more trunk stage a side and three cells at the root; core insertion 6.61 ns; 104 pins over the slew limit in sign-off"
 r09,7b9d852,sign-off (whole run),0.000,,0.038,177,0,,r10_release,"release layout from a clean checkout; SIGNOFF FAIL on the record of r06 (27 passed, electrical open); equivalence step refused the paired trunk inverters until they were folded"
 r10,cbf08e5,sign-off (whole run with --record),0.000,,0.038,177,0,,r10_release,"the same final DEF from a clean checkout; whole sign-off run with --record: SIGNOFF OPEN, 27 passed, electrical open on its listed slew item; figures written to runs/signoff.csv"
+r11,e7fbc26,sign-off (whole run with --release),0.000,,0.038,177,0,,r10_release,"the same final DEF from a clean checkout of the release candidate; release bars: SIGNOFF FAIL, 28 passed, electrical failed on its listed slew item, record matched r10"

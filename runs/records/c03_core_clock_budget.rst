@@ -85,4 +85,4 @@ Result
 
 The flow keeps r07j's distribution: 5.63 ns of insertion (limit 4.0 ns) and 0.601 ns of skew (limit 0.6 ns) at ss on maximum RC, and in sign-off every slack and clock item met, with 977 pins over the slew limit at ss. The insertion, the skew and the slew stay in the pending list with this record. What limits the insertion is, stage by stage, the feed and trunk at 0.5 ns/mm routed where the tables promise 0.29, leaf trees of four to six levels where the budget allows four of 0.3 ns, and the balancing cells that wait for the deepest tree. The next steps that the figures point to are leaf trees built by the project's own script with a fixed depth, the sites of their drivers kept free in the fences, and the drivers sized for the nets that moving their loads makes; none of these was tried.
 
-The release runs r09 and r10 rebuilt r07j's layout to the same final DEF and the same figures (run record R10). On it, ``make slew-nets`` groups the pins over the slew limit by the net that feeds them, on the flow's maximum-RC extraction: 952 pins (sign-off counts 977) on 32 nets. Twenty-nine are leaf-level nets of the tree builder, each driven by one clkinv_16, the largest clock inverter, over 16 to 44 leaf drivers spread through their region (merge region 552 pins, tagger 308, channels 80); the other three are the feed's stage outputs (10 pins), whose loads are the next paired stage and the trunk's first stages 1.4 mm away. A larger driver is not in the library, so each of these nets would need its loads split between two drivers, which is what r07u tried before routing.
+The release runs r09 to r11 rebuilt r07j's layout to the same final DEF and the same figures (run record R10). On it, ``make slew-nets`` groups the pins over the slew limit by the net that feeds them, on the flow's maximum-RC extraction: 952 pins (sign-off counts 977) on 32 nets. Twenty-nine are leaf-level nets of the tree builder, each driven by one clkinv_16, the largest clock inverter, over 16 to 44 leaf drivers spread through their region (merge region 552 pins, tagger 308, channels 80); the other three are the feed's stage outputs (10 pins), whose loads are the next paired stage and the trunk's first stages 1.4 mm away. A larger driver is not in the library, so each of these nets would need its loads split between two drivers, which is what r07u tried before routing.

@@ -1,7 +1,7 @@
 R10: the release layout from clean checkouts
 ============================================
 
-Release 1.0 is the layout that the flow of commit 7b9d852 builds, the distribution of run r07j (run record C03). It was built from a clean checkout with an empty build folder and an empty home folder, with eight threads, in runs r09 and r10, and by continuous integration's script on a clean clone of commit cbf08e5 (16 minutes, passed). Each rebuilt the same final DEF (MD5 215cfb66c43bdf7990c9f56b9725f829), so every figure below holds for both runs; the flow itself took about six minutes to GDS.
+Release 1.0 is the layout that the flow of commit 7b9d852 builds, the distribution of run r07j (run record C03). It was built from a clean checkout with an empty build folder and an empty home folder, with eight threads, in runs r09, r10 and r11, and by continuous integration's script on clean clones of commits cbf08e5 and e7fbc26 (16 minutes each, passed). Each rebuilt the same final DEF (MD5 215cfb66c43bdf7990c9f56b9725f829), so every figure below holds for all three runs; the flow itself took about six minutes to GDS.
 
 =====  =======================  ===================================================================================
 run    commit                   what ran
@@ -11,6 +11,8 @@ r09    7b9d852                  ``make signoff THREADS=8 SIGNOFF_CORES=13``: the
 r10    cbf08e5                  ``make signoff THREADS=8 SIGNOFF_CORES=12 SIGNOFF_ARGS="--release --record"``, whose
                                 sign-off run stopped at once (see below) while every project check ran; then a
                                 whole ``signoff run signoff/limmat_cmb.toml --record -j 12`` on its layout
+r11    e7fbc26                  ``make signoff THREADS=8 SIGNOFF_CORES=12 SIGNOFF_ARGS=--release``: the flow, the
+                                whole sign-off run under the release bars, and every project check
 =====  =======================  ===================================================================================
 
 Run r09
@@ -24,6 +26,11 @@ Run r10
 -------
 
 Sign-off refuses ``--release`` together with ``--record`` ("CI and releases compare figures with the record; write it in a run of your own"), so the sign-off run of r10's ``make signoff`` ended with SIGNOFF ERROR before it judged anything; every project check after it ran, and all passed but the clock reports' two targets. The equivalence check, with the folding, ended EQUIVALENT. The whole run with ``--record`` on r10's layout then took 64 minutes at twelve jobs and ended in SIGNOFF OPEN: the block is not signed off, and the one check that failed, electrical, failed only on its listed item (977 pins over the slew limit at ss in each mode). The 27 checks that passed are design, size, bench, coverage, structure, antenna, equiv, grid, mutants, macros, gatesim, crossings, rtl, parasitics, slack, corners, placement, power, ir, routing, exceptions, clocks, constrained, sdc, lvs, drc and goals; lock was not applicable, because the locked limits are not beside a clean checkout (``signoff lock`` in the working tree passes), and the record check only wrote the run's fifteen figures to ``runs/signoff.csv``. Its verdict lines are committed beside this record as an excerpt.
+
+Run r11, the release run
+------------------------
+
+The whole sign-off run under the release bars took 58 minutes at twelve jobs and ended in SIGNOFF FAIL: 28 checks passed, and the electrical check failed on its listed slew item, which the release bars fail like any open item. The record check passed all 17 items: the run's figures equal those that r10 wrote. Lock was not applicable, as in r10. Every project check after it ran on the same layout: the flow check (overflow and the global route's setup slack open as listed), the views and their check, the chain hops, power by workload (the same figures as r09's), the plan pictures, the scan shift simulations, the reset X check and the equivalence check (EQUIVALENT) passed, and both clock reports missed their two targets as listed, so ``make signoff`` ended with an error naming the sign-off run and the two clock reports. Its verdict lines are committed beside this record as an excerpt.
 
 Channel 3's deskew read pointer
 -------------------------------
@@ -70,7 +77,7 @@ hand-off views                         every check passes; the 26 wrong copies o
 power by workload                      full 274.6 mW, off 75.6 mW, off with the gates held open 254.1 mW       own power runs
 =====================================  ======================================================================  ==============
 
-The power of the six workloads differs from run record W01, which was made on the layout of r06: the trunk's paired stages and the trees in their fences changed the clock tree's power. The integration notes give the table of r09 and r10, whose figures are the same.
+The power of the six workloads differs from run record W01, which was made on the layout of r06: the trunk's paired stages and the trees in their fences changed the clock tree's power. The integration notes give the table of r09, and r11 gave the same figures.
 
 What stays open
 ---------------

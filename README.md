@@ -2,7 +2,7 @@
 
 Limmat-CMB is the eight-channel SNR-weighted PPM combiner of a ground-station optical downlink receiver. It takes time-tagged photon events from eight telescope channels on the tagger clock, places them on the 16-ary PPM slot grid, removes each channel's tracked path delay, weights every photon by its channel's Poisson signal-to-background weight, merges the channels in time order and sums the weights into sixteen slot metrics per symbol, which it sends to the PPM decoder over a 64-bit valid/ready link. It is one flat block, `limmat_cmb`, in sky130hd at 106 MHz, with ten 512x32 SRAMs in a 4:1 strip.
 
-![Routed layout, signal metals met1 to met4 (release layout, runs r09 and r10)](doc/layout.png)
+![Routed layout, signal metals met1 to met4 (release layout, runs r09 to r11)](doc/layout.png)
 
 The routed release layout: the row of ten turned SRAMs, the channels' write sides in the south band below it, their read sides, trackers and estimators in the north band above it, and the merge and output region in the middle.
 
@@ -10,22 +10,22 @@ The routed release layout: the row of ten turned SRAMs, the channels' write side
 
 ## Status
 
-The block is **not signed off**. Its layout was built from clean checkouts with empty build folders in runs r09 (commit 7b9d852) and r10 (commit cbf08e5), to the same final DEF (run record R10). The whole sign-off run on r10's layout ended in SIGNOFF OPEN: 27 checks passed, DRC and LVS among them, and the electrical check failed only on its listed item, 977 clock-tree pins over the slew limit at ss. The run of r09 had ended in SIGNOFF FAIL only because the figures on record were still those of run r06; r10 wrote the new ones. Of the project's own checks, all pass but the clock report's two targets, core insertion and core skew. The release notes (doc/release_notes.rst) list the deliverables and every open item.
+Release 1.0 is **not signed off**. The release run r11 (`make signoff SIGNOFF_ARGS=--release` from a clean checkout of commit e7fbc26 with an empty build folder, run record R10) rebuilt the same final DEF as runs r09 and r10 and ran the whole sign-off under the release bars, where every open item fails: SIGNOFF FAIL, with 28 checks passed (DRC, LVS and the record of figures among them) and the electrical check failed on its one listed item, 977 clock-tree pins over the slew limit at ss. Without the release bars the whole sign-off run on the same layout ends in SIGNOFF OPEN (run r10, commit cbf08e5: 27 passed, electrical open on its listed item). Of the project's own checks, all pass but the clock report's two targets, core insertion and core skew. Closure ends without a SIGNOFF PASS: each item left in `signoff/pending` has its figure and cause there, and the clock items, the slew and the overflow have three or more recorded attempts in run record C03; the global route's setup slack has none of its own. The release notes (doc/release_notes.rst) list the deliverables and every open item.
 
 What is closed: every timing check of sign-off at every corner in both modes (setup, hold, the regional gate enables, the shift mode's chain hops through their lockup latches without clock-to-clock exceptions), DRC, LVS, antennas, routing, IR drop, the clock-pin slew at typical, equivalence, the bench with coverage and mutants, gate-level simulation, clock-domain crossings, the port budgets, the outline's goals, the tagger clock's insertion and skew, and the hand-off views with their checks.
 
-What is open, each item in `signoff/pending` with its figure, its cause and its attempts (run record C03):
+What is open, each item in `signoff/pending` with its figure and its cause; the attempts on the clock, the slew and the overflow are in run record C03:
 
-- slew on the clock trees: 977 pins over the 0.5 ns limit at ss in both modes (worst 0.745 ns), the inputs of leaf drivers on 32 clock nets, each driven by one `clkinv_16` over 16 to 44 leaf drivers, and the trunk's first inputs;
+- slew on the clock trees: 977 pins over the 0.5 ns limit at ss in both modes (worst 0.745 ns), on 32 clock nets: 29 leaf-level nets, each driven by one `clkinv_16` over 16 to 44 leaf drivers, and the feed's three stage outputs into the trunk;
 - core clock insertion 5.63 ns at ss against the plan's 4.0 ns, and core skew 0.601 ns against 0.6 ns (the project's own clock report; sign-off's clock check passes);
 - 177 tracks of global-route overflow before detailed routing, which the router clears (0 violations);
-- negative setup slack on the global routes (-0.013 ns), before the routed repair closes it on extracted wires.
+- negative setup slack on the global routes (-0.013 ns), a stage figure of the flow that the routed repair closes on extracted wires; no separate attempt was made on it.
 
 The RTL is frozen at commit 749839d (run record F01): a core of 5385.68 x 1346.40 um and a die of 5405.92 x 1368.16 um (7.40 mm2), 1,140,803 um2 of standard cells with the scan flops in and 2,845,385 um2 of SRAMs at 54.97% starting utilization.
 
 ## Targets and results
 
-Figures are from run r10 (commit cbf08e5, `make signoff` from a clean checkout: the flow to GDS and the project's own checks, then the whole sign-off run on that layout), which r09 matches figure for figure, unless the row names another run. "Sign-off" means the machine's sign-off command; "clock report" the project's own clock report on the routed database with the final extraction of each corner (maximum RC at ss, nominal at tt, minimum at ff), without derates. The SRAMs have typical timing only, so every figure on a path through them is an estimate.
+Figures are from the release run r11 (commit e7fbc26, `make signoff` from a clean checkout: the flow to GDS, the whole sign-off run under the release bars and the project's own checks), which runs r09 and r10 match figure for figure, unless the row names another run. "Sign-off" means the machine's sign-off command; "clock report" the project's own clock report on the routed database with the final extraction of each corner (maximum RC at ss, nominal at tt, minimum at ff), without derates. The SRAMs have typical timing only, so every figure on a path through them is an estimate.
 
 | target | limit | measured | source | state |
 |---|---|---|---|---|
