@@ -17,9 +17,11 @@ proc route_globally_on_tracks {args} {
   global_route -keep_to_tracks {*}$args
 }
 
-# timing repair on extracted parasitics of the routed design, rerouting what it changes
+# timing repair on extracted parasitics of the routed design, rerouting what it changes. Six rounds: three had ended
+# with six pins over the slew limit and -0.020 ns of setup, every round spent (run r12f), and runs r12g and r12i
+# closed in their third and fourth rounds
 proc repair_on_extracted {rules setup_margin hold_margin} {
-  repair_routed_timing -extract_args [list -ext_model_file $rules] -setup_margin $setup_margin -hold_margin $hold_margin
+  repair_routed_timing -rounds 6 -extract_args [list -ext_model_file $rules] -setup_margin $setup_margin -hold_margin $hold_margin
 }
 
 # routing layers of single nets, which global and detailed routing and the repairs keep to
