@@ -186,13 +186,14 @@ foreach iterm $core_sinks {
 if {[$source_net getITermCount] != 1} { error "core_clk still drives [expr {[$source_net getITermCount] - 1}] pins besides the feed" }
 puts "clock trunk: [llength $trunk_cells] cells, [llength $trunk_nets] nets, $moved ungated registers on nine taps"
 
-# the trunk is the plan's own: repair keeps it, and it routes at double width and spacing
+# the trunk is the plan's own: repair keeps it, and it routes at double width. Double spacing as well gave the same
+# routes, which step from track to track beside every power stripe, and 0.04 ns more insertion (run r12a)
 global_connect
 detailed_placement
 foreach inst $trunk_cells {
   $inst setPlacementStatus FIRM
 }
-create_ndr -name clock_trunk -width [list $cts(ndr_layers) *2] -spacing [list $cts(ndr_layers) *2]
+create_ndr -name clock_trunk -width [list $cts(ndr_layers) *2]
 foreach net [concat [list $source_net] $trunk_nets] {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
@@ -252,34 +253,29 @@ proc nearest_fence {x y} {
   return $name
 }
 
-# a buffer at the centre of the given registers' clock pins, in the fence that most of them are in; each pin is
-# {name x y group}
-proc leaf_buffer {pins} {
-  global cts split block
-  set sum_x 0.0
-  set sum_y 0.0
-  set votes {}
+# the given registers' clock pins, each {name x y group iterm}, move from the leaf driver inst, whose output net
+# is out, to a copy of it on the same input; the clock stage below moves both to the centres of their registers.
+# A buffer at each half's centre, as before, put one level more in front of those registers, which were then the
+# latest of the core clock by 0.2 to 0.35 ns (runs r09 to r12g)
+proc leaf_copy {inst out pins} {
+  global split block
+  set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_half]
+  set net [odb::dbNet_create $block [$out getName]_half]
+  $net setSigType CLOCK
+  [$copy findITerm A] connect [[$inst findITerm A] getNet]
+  foreach iterm [$copy getITerms] { if {[$iterm isOutputSignal]} { $iterm connect $net } }
   foreach pin $pins {
-    lassign $pin name x y group
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-    if {$group ne ""} { dict incr votes $group }
+    set iterm [lindex $pin 4]
+    $iterm disconnect
+    $iterm connect $net
   }
-  set x [expr {$sum_x / [llength $pins]}]
-  set y [expr {$sum_y / [llength $pins]}]
-  set cell [insert_buffer -buffer_cell $cts(leaf_split_buffer) -load_pins [get_pins [lmap pin $pins { lindex $pin 0 }]] \
-    -location [list $x $y] -buffer_name clock_leaf_$split -net_name clock_leaf_net_$split]
-  if {[dict size $votes]} {
-    set best [lindex [lsort -integer -decreasing -stride 2 -index 1 [lsort -stride 2 -index 0 $votes]] 0]
-  } else {
-    set best [nearest_fence $x $y]
-  }
-  [$block findGroup $best] addInst [sta::sta_to_db_inst $cell]
+  $copy setLocation {*}[$inst getLocation]
+  $copy setPlacementStatus PLACED
   incr split
 }
 
 # where a leaf driver's registers spread over more than the span, they are halved along the longer side, and
-# each half gets a buffer at its centre
+# the second half gets a copy of the driver
 set split 0
 set halved 0
 foreach root $leaves {
@@ -294,7 +290,7 @@ foreach root $leaves {
       if {!$found} continue
       set group [[$iterm getInst] getGroup]
       lappend pins [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [microns $x] [microns $y] \
-        [expr {$group eq "NULL" ? "" : [$group getName]}]]
+        [expr {$group eq "NULL" ? "" : [$group getName]}] $iterm]
     }
     if {[llength $pins] < 2} continue
     set xs [lmap pin $pins { lindex $pin 1 }]
@@ -304,12 +300,11 @@ foreach root $leaves {
     if {$width + $height <= $cts(leaf_span)} continue
     set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $pins]
     set half [expr {[llength $sorted] / 2}]
-    leaf_buffer [lrange $sorted 0 $half-1]
-    leaf_buffer [lrange $sorted $half end]
+    leaf_copy $inst $out [lrange $sorted $half end]
     incr halved
   }
 }
-puts "clock leaves: $halved leaves over $cts(leaf_span) um halved, $split buffers at the halves' centres"
+puts "clock leaves: $halved leaves over $cts(leaf_span) um halved, the second halves on $split copies of their drivers"
 
 # the tree builder's cells join no fence, so the legalizer had put them in the channels outside the fences, up to
 # 1.1 mm from their loads (run r06). Each leaf driver moves to the centre of its registers and each cell between
@@ -403,6 +398,157 @@ foreach level [lsort -integer [dict keys $levels]] {
 detailed_placement
 puts "clock tree cells: $moved moved towards their loads, in [dict size $levels] levels"
 
+# moved to their registers, the leaf drivers spread their drivers' nets over both bands: 29 of them, each driven by
+# one clkinv_16 over 16 to 44 leaf drivers, carried 0.6 to 0.73 pF and broke the 0.5 ns slew limit at ss (runs r09
+# and r10). A tree cell whose net the placement parasitics put over cts(max_net_cap) drives only part of its loads:
+# they are cut along the longer side of their box into as many parts as the limit asks, and each further part gets
+# a copy of the cell on the same input, every cell halfway from its driver to its part's centre. Levels are taken
+# deepest first, so that the copies count in the net above. A cell that a port, a gate or the trunk drives is not
+# copied, since its driver is no cell of the tree builder's (a copied tagger root overloaded the port, run r07u)
+proc net_capacitance {net} {
+  set scene [sta::find_scene slow]
+  if {$scene eq "NULL" || $scene eq ""} { error "net_capacitance: no slow scene" }
+  set found [get_nets -quiet [$net getName]]
+  if {![llength $found]} { error "net_capacitance: the timer has no net [$net getName]" }
+  expr {[$found capacitance $scene max] * 1e12}
+}
+
+proc cut_parts {pins parts} {
+  if {$parts <= 1 || [llength $pins] < 2} { return [list $pins] }
+  set xs [lmap pin $pins { lindex $pin 1 }]
+  set ys [lmap pin $pins { lindex $pin 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $pins]
+  set first [expr {$parts / 2}]
+  set cut [expr {max(1, min([llength $sorted] - 1, int(round([llength $sorted] * double($first) / $parts))))}]
+  concat [cut_parts [lrange $sorted 0 $cut-1] $first] [cut_parts [lrange $sorted $cut end] [expr {$parts - $first}]]
+}
+
+set copies 0
+set copied 0
+set repeaters 0
+estimate_parasitics -placement
+foreach level [lsort -integer -decreasing [dict keys $levels]] {
+  foreach inst [dict get $levels $level] {
+    set output ""
+    foreach iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { set output [$iterm getNet] } }
+    if {$output eq "" || $output eq "NULL"} continue
+    set capacitance [net_capacitance $output]
+    if {$capacitance <= $cts(max_net_cap)} continue
+    set input [[$inst findITerm A] getNet]
+    set driver [$input getFirstOutput]
+    if {$driver eq "NULL" || ![tree_cell [[[$driver getInst] getMaster] getName]] ||
+        [string match *sdlclkp* [[[$driver getInst] getMaster] getName]] || [[$driver getInst] getPlacementStatus] eq "FIRM"} {
+      puts "clock copies: [$inst getName] drives [format %.3f $capacitance] pF and is not copied, since no tree cell drives it"
+      continue
+    }
+    set pins {}
+    foreach iterm [$output getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [centre [$iterm getInst]] x y
+      lappend pins [list $iterm $x $y]
+    }
+    # a single load is reached by the wire alone, which a copy cannot shorten: a buffer halfway drives the far half
+    # (a scan lockup latch 2.1 mm from the rest of its tree, 0.52 ns of slew at ss in run r12e)
+    if {[llength $pins] < 2} {
+      lassign [lindex $pins 0] iterm x y
+      lassign [centre $inst] x1 y1
+      set group [[$iterm getInst] getGroup]
+      set votes [expr {$group eq "NULL" ? {} : [list [$group getName] 1]}]
+      set repeater [insert_buffer -buffer_cell $cts(repeater) -load_pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] \
+        -location [list [expr {($x + $x1) / 2}] [expr {($y + $y1) / 2}]] -buffer_name clock_repeater_$repeaters -net_name clock_repeater_net_$repeaters]
+      set repeater [sta::sta_to_db_inst $repeater]
+      move_tree_cell $repeater [expr {($x + $x1) / 2}] [expr {($y + $y1) / 2}] $votes
+      incr repeaters
+      puts "clock copies: [$inst getName] drives [format %.3f $capacitance] pF to one load, [format %.0f [expr {abs($x - $x1) + abs($y - $y1)}]] um away, through a buffer halfway"
+      continue
+    }
+    set parts [expr {min([llength $pins], int(ceil($capacitance / $cts(max_net_cap))))}]
+    lassign [centre [$driver getInst]] x0 y0
+    set index 0
+    foreach part [cut_parts $pins $parts] {
+      if {$index == 0} {
+        set cell $inst
+      } else {
+        set cell [odb::dbInst_create $block [$inst getMaster] [$inst getName]_part$index]
+        set net [odb::dbNet_create $block [$output getName]_part$index]
+        $net setSigType CLOCK
+        [$cell findITerm A] connect $input
+        foreach iterm [$cell getITerms] { if {[$iterm isOutputSignal]} { $iterm connect $net } }
+        foreach pin $part {
+          set iterm [lindex $pin 0]
+          $iterm disconnect
+          $iterm connect $net
+        }
+        incr copies
+      }
+      set sum_x 0.0
+      set sum_y 0.0
+      set votes {}
+      foreach pin $part {
+        set sum_x [expr {$sum_x + [lindex $pin 1]}]
+        set sum_y [expr {$sum_y + [lindex $pin 2]}]
+        set group [[[lindex $pin 0] getInst] getGroup]
+        if {$group ne "NULL"} { dict incr votes [$group getName] }
+      }
+      set x [expr {($x0 + $sum_x / [llength $part]) / 2}]
+      set y [expr {($y0 + $sum_y / [llength $part]) / 2}]
+      move_tree_cell $cell $x $y $votes
+      incr index
+    }
+    incr copied
+    puts "clock copies: [$inst getName] drove [format %.3f $capacitance] pF over [llength $pins] loads, now $parts cells"
+  }
+  global_connect
+  estimate_parasitics -placement
+}
+detailed_placement
+set worst 0.0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![tree_cell $master] || [string match *sdlclkp* $master] || [$inst getPlacementStatus] eq "FIRM"} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set worst [expr {max($worst, [net_capacitance [$iterm getNet]])}] }
+  }
+}
+puts "clock copies: $copied cells over [format %.2f $cts(max_net_cap)] pF copied $copies times, $repeaters buffers to far single loads; most on a tree cell's net now [format %.3f $worst] pF"
+
+# a leaf whose registers' mean arrival is earlier than its tree's mean by more than the balance tolerance gets a
+# delay cell in front of its driver, in its fence: the copied parts that now drive light nets, and the leaves of
+# one or a few registers, reached their registers up to 0.35 ns before the rest of their tree (runs r12e to r12g)
+estimate_parasitics -placement
+set delayed 0
+foreach root $leaves {
+  set root_net [$block findNet $root]
+  set sinks [tree_sinks $root_net]
+  if {![llength $sinks]} continue
+  set tree_mean [mean_arrival $sinks]
+  foreach leaf [tree_leaves $root_net] {
+    lassign $leaf driver pins
+    set master [[$driver getMaster] getName]
+    if {![tree_cell $master] || [string match *sdlclkp* $master] || [$driver getPlacementStatus] eq "FIRM"} continue
+    set deficit [expr {$tree_mean - [mean_arrival $pins]}]
+    if {$deficit <= $cts(balance_tolerance)} continue
+    set delay_cell ""
+    foreach {cell delay} $cts(leaf_delay_cells) {
+      if {$delay <= $deficit} {
+        set delay_cell $cell
+        break
+      }
+    }
+    if {$delay_cell eq ""} continue
+    set box [$driver getBBox]
+    set delay_inst [insert_buffer -buffer_cell $delay_cell -load_pins [get_pins [$driver getName]/A] \
+      -location [list [microns [$box xMin]] [microns [$box yMin]]] -buffer_name clock_delay_leaf_$delayed -net_name clock_delay_net_leaf_$delayed]
+    set group [$driver getGroup]
+    if {$group ne "NULL"} { $group addInst [sta::sta_to_db_inst $delay_inst] }
+    incr delayed
+  }
+}
+detailed_placement
+puts "clock leaves: $delayed delay cells in front of leaves earlier than their tree's mean"
+
 # the tree builder balances each leaf tree alone, so the gated trees and the taps are evened out here on
 # placement parasitics, and again on the global routes
 balance_clock_trees -placement cts $cts(balance_passes)
@@ -411,9 +557,12 @@ if {$cts(leaf_balance_passes)} { balance_clock_leaves -placement cts $cts(leaf_b
 estimate_parasitics -placement
 report_timing_summary $::env(FLOW_REPORTS)/cts_tree_timing.txt
 
-# timing repair behind the tree
+# timing repair behind the tree; setup is repaired again after the hold buffers and their legalization, which had
+# left -0.007 ns at an SRAM data input (run r12e)
 repair_timing -setup
 repair_timing -hold -hold_margin $cts(hold_margin)
+detailed_placement
+repair_timing -setup
 detailed_placement
 check_placement
 

@@ -54,6 +54,10 @@ check_placement
 # slew and load are repaired again with the diodes in place, and the nets routed and guarded once more
 estimate_parasitics -global_routing
 repair_slew_and_load $groute(slew_margin) $groute(cap_margin)
+# the diodes and the slew repair change the timing that the first repair left (run r12d: -0.065 ns of setup and
+# -0.034 ns of hold on the global routes), so setup and hold are repaired once more before the last routing
+repair_timing -setup
+repair_timing -hold -hold_margin $cts(hold_margin)
 detailed_placement
 check_placement
 keep_clock_layers

@@ -97,10 +97,11 @@ set place(mode) func
 set place(repair_timing) 1
 
 # clock tree: the core clock's feed and trunk are built by script, the tree builder makes only the leaf trees
-# trunk stages of two clkinv_16 in parallel, at most 1.4 mm apart: by the slow corner's tables on met3 and
-# met4 at maximum RC a pair takes about 0.29 ns/mm from 1.0 to 1.4 mm a stage and a single cell about 0.43
-# (the specification, Clock budget)
-set cts(step) 1400.0
+# trunk stages of two clkinv_16 in parallel, at most 0.7 mm apart. The routed trunk steps between met3 tracks
+# through a via pair beside every power stripe, every 13.8 um, which gives a 1.4 mm stage about 0.5 kohm: at 1.4 mm
+# the feed's outputs reached 0.54 to 0.74 ns of slew at ss (runs r09 to r12b), at 0.7 mm none is over 0.5 ns and
+# the insertion is the same (run r12c; the specification, Clock budget)
+set cts(step) 700.0
 set cts(root_extra) 0
 set cts(buffer) sky130_fd_sc_hd__clkinv_16
 set cts(trunk_parallel) 2
@@ -113,10 +114,11 @@ set cts(tree_cells) {*__clkbuf_* *__clkinv_* *__clkdlybuf* *__sdlclkp_*}
 set cts(upper_layers) met3-met4
 set cts(trunk_names) {core_clk clock_feed_* clock_trunk_*}
 # the leaf trees use the strongest cells only, in clusters of at most 24 registers within 150 um, and registers
-# of one leaf spread over more than the span get two buffers: with the smaller cells and clusters of 40, 10,695
-# clock pins were over 150 ps at typical (run r04)
+# of one leaf spread over more than the span are shared with a copy of their driver: with the smaller cells and
+# clusters of 40, 10,695 clock pins were over 150 ps at typical (run r04)
 set cts(leaf_buffers) {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkbuf_16}
-set cts(leaf_split_buffer) sky130_fd_sc_hd__clkbuf_16
+# the buffer that drives the far half of a tree net with one distant load
+set cts(repeater) sky130_fd_sc_hd__clkbuf_16
 set cts(leaf_span) 300.0
 set cts(cluster_diameter) 150.0
 set cts(max_skew) 0.3
@@ -125,6 +127,10 @@ set cts(max_skew) 0.3
 # their gates, the skew is 0.60 ns for 0.2 ns more insertion than at 0.3 (runs r07h and r07j, run record C03)
 set cts(max_slew) 0.25
 set cts(cluster_size) 24
+# the most a tree cell drives on placement parasitics once the tree cells have moved; above it the cell is copied
+# (flow/cts.tcl). At 0.35 pF one routed net of a tree reached 0.52 ns of slew at ss in sign-off, and at 0.30 pF
+# one of five loads over 1.6 mm 0.516 ns (runs r12e and r12g): the estimate reads long nets low
+set cts(max_net_cap) 0.25
 set cts(hold_margin) 0.05
 set cts(balance_passes) 6
 # rounds of delay cells in front of early leaves (flow/common.tcl, balance_clock_leaves); 0 leaves them out. In
@@ -133,6 +139,8 @@ set cts(balance_passes) 6
 set cts(leaf_balance_passes) 0
 set cts(balance_tolerance) 0.08
 set cts(delay_cells) {sky130_fd_sc_hd__clkdlybuf4s50_1 0.78 sky130_fd_sc_hd__clkdlybuf4s25_1 0.45 sky130_fd_sc_hd__clkdlybuf4s18_1 0.33 sky130_fd_sc_hd__clkbuf_2 0.16}
+# delay cells in front of early leaf drivers, whose clkinv_16 inputs take 0.04 pF: the _1 cells' edges there are 0.6 ns
+set cts(leaf_delay_cells) {sky130_fd_sc_hd__clkdlybuf4s25_2 0.45 sky130_fd_sc_hd__clkdlybuf4s18_2 0.33 sky130_fd_sc_hd__clkbuf_2 0.16}
 
 # global route
 set groute(signal_layers) met1-met4
@@ -150,6 +158,10 @@ set route(end_iteration) 64
 # -0.069 ns and -0.332 ns (a tagger input); with the kit's rules by corner the flow reads slack within 0.05 ns of
 # sign-off (run record C02), which these margins cover
 set eco(setup_margin) 0.1
+# slew kept in hand below the constraints' 0.5 ns limit in the routed repair, in percent: sign-off's extraction gave
+# 0.540 ns where the final stage's gave 0.50 at an SRAM address pin, and 0.528 where it gave 0.483 on a clock net
+# (run r12i)
+set eco(slew_margin) 10
 set eco(hold_margin) 0.02
 # the tagger inputs are repaired for hold against this much less than their minimum input delay
 set eco(tag_input_hold_margin) 0.45
