@@ -271,27 +271,27 @@ Core clock
 
 The core clock enters at the west end at the height of the north band, runs as a repeated feed to the middle of the block, and splits there into a balanced one-dimensional trunk. Each half of the trunk runs to the middle of its four channel gates and then to the middle of each pair, whose stage drives both gates of the pair. The merge and output region's gate takes the clock at the root, through one more stage for its phase. Each gate sits on the trunk at its region, beside an ungated tap (a sky130_fd_sc_hd__clkbuf_4) that drives the region's ungated registers.
 
-Every stage of the feed and trunk but the one at the pin is two sky130_fd_sc_hd__clkinv_16 in parallel, at most 1.4 mm apart. The slow corner's tables give a single clkinv_16 about 0.43 ns/mm on met3 and met4 at maximum RC, for any stage from 0.8 to 2 mm, because its own delay grows with the wire it drives; a pair takes about 0.29 ns/mm from 1.0 to 1.4 mm a stage. The cell at the pin stays single, since the board's driver sees its input. An even number of inverters reaches every gate. The trunk's nets are held to met3 and met4 at double width and spacing, and the clock nets are routed before the signal nets.
+Every stage of the feed and trunk but the one at the pin is two sky130_fd_sc_hd__clkinv_16 in parallel, at most 0.7 mm apart. The slow corner's tables give a single clkinv_16 about 0.43 ns/mm on met3 and met4 at maximum RC, and a pair about 0.29 ns/mm from 1.0 to 1.4 mm a stage; but the routed trunk steps from one met3 track to the next through a via pair beside every power stripe, every 13.8 um, so that a 1.4 mm stage has about 0.5 kohm of wire and its far end saw 0.54 to 0.74 ns edges at ss. At 0.7 mm a stage every input of the feed and trunk is under the 0.5 ns limit, for the same insertion (run record C05). The cell at the pin stays single, since the board's driver sees its input. An even number of inverters reaches every gate. The trunk's nets are held to met3 and met4 at double width, and the clock nets are routed before the signal nets.
 
-The tree builder makes the leaf trees below the gates and taps, of clkinv_16 and clkbuf_16 in clusters of at most 24 registers within 150 um, aiming at 0.25 ns edges. Its cells join no fence, so the clock stage then moves each leaf driver to the centre of its registers, each cell between the root and the leaves halfway from its driver to the centre of its loads, and each tree's first cell beside its gate or tap, and every cell joins the fence of most of its loads. Registers of one leaf that spread over 300 um get two buffers at the centres of their halves. Delay cells at the roots of the earlier trees then bring every tree's mean arrival to that of the latest, on placement parasitics and again on the global routes.
+The tree builder makes the leaf trees below the gates and taps, of clkinv_16 and clkbuf_16 in clusters of at most 24 registers within 150 um, aiming at 0.25 ns edges. Its cells join no fence, so the clock stage then moves each leaf driver to the centre of its registers, each cell between the root and the leaves halfway from its driver to the centre of its loads, and each tree's first cell beside its gate or tap, and every cell joins the fence of most of its loads. Registers of one leaf that spread over 300 um share them with a copy of their driver. Moved so, the leaf drivers spread the nets above them over both bands, so every tree cell whose net the placement parasitics put over 0.25 pF shares its loads with copies of itself on the same input, cut along the longer side of their box, deepest levels first; a far single load gets a buffer halfway. A leaf whose registers' mean arrival is earlier than its tree's mean by more than 0.08 ns gets a delay cell, and delay cells at the roots of the earlier trees then bring every tree's mean arrival to that of the latest, on placement parasitics and again on the global routes.
 
-The budget below is that of the slow corner with maximum-RC wires, from the Liberty tables and the measured wire capacitance, and without the variation derates. The measured columns come from run r07j, at the clock tree on placement parasitics and routed on the flow's maximum-RC extraction (run record C03); the release runs r09 to r11 rebuilt the same layout and measure the same figures (run record R10).
+The budget below is that of the slow corner with maximum-RC wires, from the Liberty tables and the measured wire capacitance, and without the variation derates. The measured columns come from the layout of run r13, at the clock tree on placement parasitics and routed on the flow's maximum-RC extraction, from the arrivals along the distribution (the clock report gives the latest register; run records C03 and C05).
 
 =================================================  ========  ===================  ===================
 stage (ss, maximum RC)                             budget    at the clock tree    routed
 =================================================  ========  ===================  ===================
 port, with the board's driver                      0.25 ns   0.25 ns              0.25 ns
-feed to the root: the pin's cell, one paired       1.00 ns   1.14 ns              1.54 ns
-stage and the root's paired stage, 2.7 mm
-trunk half to the farthest gate: three paired      0.85 ns   0.84 ns              1.10 ns
-stages, 2.4 mm
-delay cells that balance the trees                 0.20 ns   0.4 to 1.0 ns        0.4 to 1.2 ns
-regional gate (sdlclkp_4)                          0.35 ns   0.32 to 0.45 ns      0.31 to 0.45 ns
-leaf tree                                          1.20 ns   1.6 to 2.2 ns        1.5 to 2.2 ns
-insertion, latest register                         4.00 ns   4.83 ns              5.63 ns
+feed to the root: the pin's cell and five paired   1.00 ns   1.31 ns              1.60 ns
+stages, 2.7 mm
+trunk half to the farthest gate: paired stages,    0.85 ns   0.90 ns              1.12 to 1.17 ns
+2.4 mm
+delay cells that balance the trees                 0.20 ns   0 to 0.78 ns         0 to 0.98 ns
+regional gate (sdlclkp_4)                          0.35 ns   0.23 to 0.46 ns      0.31 to 0.48 ns
+leaf tree, to the registers' mean                  1.20 ns   1.3 to 1.7 ns        1.3 to 1.8 ns
+insertion, latest register                         4.00 ns   4.68 ns              5.26 ns
 =================================================  ========  ===================  ===================
 
-The insertion limit is not met. The feed and trunk take about 0.5 ns/mm routed instead of the tables' 0.29, because the routed stages see more wire capacitance and slower edges than the estimate. The leaf trees take four to six levels, 1.5 to 2.2 ns, where the budget allows four levels at 0.3 ns, and the merge region's tree over its 8,847 registers is the deepest. The balance cells then delay the earlier trees by up to 1.2 ns to the latest mean. The skew over all registers is 0.60 ns routed against the limit of 0.6 ns.
+The insertion limit is not met. The feed and trunk take about 0.55 ns/mm routed instead of the tables' 0.29, because of the stepped routes' vias and the slower edges. The leaf trees take four to six levels, 1.3 to 1.8 ns to their registers' mean, where the budget allows four levels at 0.3 ns, and the merge region's tree over its 8,855 clock pins is the deepest. The balance cells then delay the earlier trees by up to 1 ns to the latest mean. The skew over all registers is 0.597 ns routed against the limit of 0.6 ns.
 
 A gate's enable launches from its flop on the region's tap, at full insertion delay, while the gate sees the clock 1.5 to 2.6 ns earlier. The clock report gives the gate enables' slack at every corner in both modes; the least is above 0.6 ns.
 

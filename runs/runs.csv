@@ -25,3 +25,19 @@ r08b,trial on a7d2dbe,final (filled and extracted),-0.112,-1.640,0.002,201,0,,c0
 r09,7b9d852,sign-off (whole run),0.000,,0.038,177,0,,r10_release,"release layout from a clean checkout; SIGNOFF FAIL on the record of r06 (27 passed, electrical open); equivalence step refused the paired trunk inverters until they were folded"
 r10,cbf08e5,sign-off (whole run with --record),0.000,,0.038,177,0,,r10_release,"the same final DEF from a clean checkout; whole sign-off run with --record: SIGNOFF OPEN, 27 passed, electrical open on its listed slew item; figures written to runs/signoff.csv"
 r11,e7fbc26,sign-off (whole run with --release),0.000,,0.038,177,0,,r10_release,"the same final DEF from a clean checkout of the release candidate; release bars: SIGNOFF FAIL, 28 passed, electrical failed on its listed slew item, record matched r10"
+r12a,trial on 4f22620,final (filled and extracted),0.000,0.000,0.014,168,0,,c05_clock_tree_slew,"trunk's rule at double width only; 948 pins over the slew limit in the flow's extraction; core insertion 5.59 ns and skew 0.564 ns"
+r12b,trial on 4f22620,final (filled and extracted),0.000,0.000,0.030,191,0,,c05_clock_tree_slew,"r12a with tree cells over 0.35 pF copied; 12 pins over the slew limit; core skew 0.853 ns"
+r12c,trial on 4f22620,final (filled and extracted),0.000,0.000,0.046,157,0,,c05_clock_tree_slew,"r12a with trunk stages of 0.7 mm; 861 pins over the slew limit, none on the feed or trunk; core skew 0.921 ns"
+r12d,trial on 4f22620,final (filled and extracted),0.000,0.000,0.038,157,0,,c05_clock_tree_slew,"r12b and r12c; 3 pins over the slew limit; core skew 0.956 ns; global-route hold -0.034 ns"
+r12e,trial on 4f22620,final (filled and extracted),0.000,0.000,0.022,148,0,,c05_clock_tree_slew,"r12d with delay cells at early copies; 1 pin over in the flow, 3 in sign-off's timing checks; core skew 0.649 ns"
+r12f,trial on 4f22620,final (filled and extracted),-0.017,-0.017,0.037,155,0,,c05_clock_tree_slew,"r12e with a buffer to a far single load and six rounds of routed repair; 4 data pins over the slew limit; core skew 0.691 ns"
+r12g,trial on 4f22620,final (filled and extracted),0.000,0.000,0.047,131,0,,c05_clock_tree_slew,"r12f with copies above 0.30 pF; no pin over in the flow, 1 in sign-off's timing checks; core skew 0.821 ns"
+r12h,trial on 4f22620,final (filled and extracted),0.000,0.000,0.049,149,0,,c05_clock_tree_slew,"r12g with wide leaves on copies and delay cells at every early leaf; 7 pins over; core skew 0.693 ns"
+r12i,trial on 4f22620,final (filled and extracted),0.000,0.000,0.065,170,0,,c05_clock_tree_slew,"r12h with copies above 0.25 pF and double-drive leaf delay cells; 1 pin over in the flow, 3 in sign-off's timing checks; core insertion 5.26 ns and skew 0.594 ns; the same final DEF with eight threads"
+r12j,trial on 4f22620,final (filled and extracted),-0.926,-32.253,0.022,140,0,,c05_clock_tree_slew,"r12i with loads cut where the larger part's estimate is least; upper levels overloaded; core skew 1.066 ns"
+r12k,trial on 4f22620,final (filled and extracted),0.000,0.000,0.026,265,0,,c05_clock_tree_slew,"r12i with loads far from the median copied alone and routed repair at 0.45 ns; 28 pins over; core skew 0.786 ns"
+r12l,trial on 4f22620,final (filled and extracted),0.000,0.000,0.032,221,0,,c05_clock_tree_slew,"r12k with only isolated leaf drivers copied alone; 18 pins over; core skew 0.794 ns"
+r12m,trial on 4f22620,final (filled and extracted),0.000,0.000,0.065,170,0,,c05_clock_tree_slew,"r12i with routed repair at 0.45 ns; no pin over in the flow, 2 clock pins in sign-off's timing checks (0.528 and 0.511 ns); core insertion 5.26 ns and skew 0.594 ns"
+r12n,trial on 4f22620,final (filled and extracted),0.000,0.000,0.017,133,0,,c05_clock_tree_slew,"r12m with loads cut at any gap over 600 um; 34 pins over; core skew 0.836 ns"
+r12o,trial on 4f22620,final (filled and extracted),0.000,0.000,0.067,176,0,,c05_clock_tree_slew,"r12m with wide parts of leaf drivers cut again; the two far pins cleared, the net two levels up over; core skew 1.190 ns"
+r12p,trial on de1e597,final (filled and extracted),-3.229,-3.229,0.050,186,0,,c05_clock_tree_slew,"r12m with each lockup latch beside its launching flop; no clock pin over the slew limit in the flow, but the flow times a lockup latch's long hop to an APB flop at the functional clocks (-3.2 ns); core skew 0.633 ns"
