@@ -88,7 +88,7 @@ R12    ``test=reset_core`` makes an APB access in the first cycle after the     
 Closure review
 --------------
 
-A review of the routed layout of run r06 and of its sign-off run, made after the RTL freeze, worked the same kind of cases through the flow and the layout: the flow's timing against sign-off's, the clock's stages against its budget, the gate enables, the shift-mode exceptions, the global routes and the verification that sign-off's mutants leave. Each finding below was shown by a failing case on that layout or on the frozen RTL. A finding found by measuring the block's own workloads is added as P1.
+A review of the routed layout of run r06 and of its sign-off run, made after the RTL freeze, worked the same kind of cases through the flow and the layout: the flow's timing against sign-off's, the clock's stages against its budget, the gate enables, the shift-mode exceptions, the global routes and the verification that sign-off's mutants leave. Each finding below was shown by a failing case on that layout or on the frozen RTL. A finding found by measuring the block's own workloads is added as P1, and one found by the sign-off run of the release layout (run r11) as C7.
 
 ===  ==========================================================================  ========  ==========================================================================  ====================================================
 #    failing case                                                                severity  fix                                                                         covered by
@@ -109,6 +109,10 @@ C5   The shift constraints drop hold between the three scan clocks, so 20 of    
      go unseen.                                                                            samples while ``scan_en`` is high.
 C6   Global routing overflows by 441 tracks, mostly horizontal, in the north     minor     The tree cells leave the channels (C3); the rest is listed with its         congestion picture; flow check
      band beside the output SRAMs and in the south band by the tagger region.              picture.
+C7   Sign-off's electrical check finds 977 clock-tree pins over the 0.5 ns     serious   Feed and trunk stages of at most 0.7 mm; every tree cell over 0.25 pF on    run record C05; ``make slew-nets``; sign-off
+     slew limit at ss on the release layout (run r11): the feed's stages step              placement parasitics shares its loads with copies of itself, a wide         electrical
+     between met3 tracks through a via pair at every power stripe, and the                 leaf's second half moves to a copy of its driver, early leaves get delay
+     nets above the moved leaf drivers carry 0.5 to 0.73 pF on one clkinv_16.             cells, and the routed repair aims 10% under the slew limit.
 V1   No run brings a channel's ``B`` to its saturation value, so an inverted     minor     The saturate run sends 1,106,103 events of channel 0 at one event a tagger  ``test=saturate`` (extra bench of the sign-off
      bit of the value 2^20 - 1 changes no result (sign-off mutant 6).                      cycle, split by two tagger resets into three stretches; ``B`` saturates at  configuration)
                                                                                            the last symbol of one window, and ``WEIGHT`` is read exactly.
@@ -118,23 +122,27 @@ P1   An enabled channel whose photons stop keeps its gate open 88 to 100% of    
      no gate (59.5 mW at typical).
 ===  ==========================================================================  ========  ==========================================================================  ====================================================
 
-Each finding's state on the release layout, which runs r09 to r11 built from clean checkouts (run record R10):
+Each finding's state on the layout of run r13 (commit de1e597, run record C05); the release layout of runs r09 to r11 (run record R10) differed in C3, C6 and C7:
 
 ===  ===================================================================================================================
-#    state on the release layout
+#    state on the layout of run r13
 ===  ===================================================================================================================
-C1   Closed. The flow's final slack is 0.000 ns of setup and +0.020 ns of hold; sign-off reads every setup and hold
-     item met at ss, tt and ff in both modes (+0.038 ns of hold at ff). The correlation itself was measured on r06
-     (run record C02).
-C2   Closed. The trunk stays on met3 and met4; routed, the feed and trunk take about 0.5 ns/mm (run record C03).
-C3   Open in part. The tree cells stand in their fences (plan picture), but the core insertion is 5.63 ns against
-     4.0 ns, and 977 clock pins at ss are over the 0.5 ns slew limit on 32 nets (``make slew-nets``); both are
-     in the pending list with their attempts.
-C4   Closed. The clock report's table of the nine gates' enables: least slack 0.756 ns (channel 7, hold, ff).
-C5   Closed. Shift mode times all 21 hops: least hold 0.324 ns and least setup 13.46 ns at ss and ff
+C1   Closed. The flow's final slack is 0.000 ns of setup and +0.065 ns of hold; sign-off reads every setup and hold
+     item met at ss, tt and ff in both modes (+0.073 ns of hold at ff). The correlation itself was measured on r06
+     (run record C02); on slew, sign-off's extraction reads about 8% more than the final stage's on long nets, which
+     the routed repair now keeps in hand (run record C05).
+C2   Closed. The trunk stays on met3 and met4; routed, the feed and trunk take about 0.55 ns/mm (run records C03 and
+     C05).
+C3   Open in part. The tree cells stand in their fences (plan picture) and the core skew is 0.597 ns, but the core
+     insertion is 5.26 ns against 4.0 ns; it is in the pending list with its attempts.
+C4   Closed. The clock report's table of the nine gates' enables: least slack 0.648 ns.
+C5   Closed. Shift mode times all 21 hops: least hold 0.35 ns and least setup 13.14 ns at ss and ff
      (``make scan-hops``), and sign-off's shift-mode slack items all pass.
-C6   Open. 177 tracks of overflow, 161 on horizontal edges (congestion picture); the router then finds no
+C6   Open. 170 tracks of overflow, 162 on horizontal edges (congestion picture); the router then finds no
      violation. Listed as pending.
+C7   Open in part. 2 pins over the slew limit at ss, where the release layout had 977: the two leaf drivers of
+     the merge region's tree that clock the scan lockup latches of two chain hops into channels 1 and 3, 0.8 and
+     1.6 mm from the rest of their net. Listed as pending with its attempts.
 V1   Closed. Sign-off's mutants: 30 of 30 caught, and 19 of 20 in the control logic, where the one survivor is
      a channel tracker's ``filter_done`` stuck at 0 (run record B03).
 P1   Stays as designed in the frozen RTL; the power of each workload is given in the integration notes.

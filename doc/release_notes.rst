@@ -1,6 +1,11 @@
 Limmat-CMB release notes
 ========================
 
+After release 1.0
+-----------------
+
+These changes follow release 1.0 and are not a release of their own. The flow of commit de1e597 builds the clock trees within the slew limit but for two pins: feed and trunk stages of at most 0.7 mm, tree cells over 0.25 pF on placement parasitics copied on the same input, a wide leaf's second half on a copy of its driver, delay cells at early leaves, one more round of setup and hold repair after the clock tree's hold buffers and after the diodes, six rounds of routed repair aiming 10% under the slew limit (run record C05). Its whole sign-off run r13 ended in SIGNOFF OPEN with 28 checks passed; electrical stays open on 2 clock pins over the slew limit at ss (977 in release 1.0). The core skew (0.597 ns) and the global routes' setup slack now meet their targets; the core insertion (5.26 ns against 4.0) and the global route overflow (170 tracks) stay open. The RTL, the constraints, the pins and the outline are unchanged. The README gives r13's figures, and the integration notes its clock insertion by corner, IR drop and power by workload.
+
 Release 1.0
 -----------
 

@@ -1,7 +1,7 @@
 C05: the clock trees' slew, and the core clock's skew again
 ============================================================
 
-The release layout (runs r09 to r11, run record R10) left 977 clock-tree pins over the 0.5 ns slew limit at ss in sign-off, the one check that kept it from SIGNOFF PASS. ``make slew-nets`` put 952 of them on 32 nets of the flow's maximum-RC extraction: 29 leaf-level nets of the tree builder, each one clkinv_16 over 16 to 44 leaf drivers, and the feed's three stage outputs. This record finds the causes, gives the attempts, and ends with the layout that the flow now builds. Every run is a full flow from synthesis with four threads on the commit named plus the change described; the flow's figures are those of the flow check, ``make slew-nets`` and the clock report on the final database (ss, maximum RC, no derates), and the same flow with eight threads built the same final DEF (run r12i).
+The release layout (runs r09 to r11, run record R10) left 977 clock-tree pins over the 0.5 ns slew limit at ss in sign-off, the one check that kept it from SIGNOFF PASS. ``make slew-nets`` put 952 of them on 32 nets of the flow's maximum-RC extraction: 29 leaf-level nets of the tree builder, each one clkinv_16 over 16 to 44 leaf drivers, and the feed's three stage outputs. This record finds the causes, gives the attempts, and ends with the layout that the flow now builds. Every run is a full flow from synthesis with four threads on the commit named plus the change described; the flow's figures are those of the flow check, ``make slew-nets`` and the clock report on the final database (ss, maximum RC, no derates), and the same flow with eight threads built the same final DEFs as r12i and r12m.
 
 Causes found
 ------------
@@ -69,3 +69,29 @@ r12m   2: ``clkbuf_leaf_21_u_merge__1973_/A`` 0.528 ns, ``clkbuf_leaf_22_u_merge
 In each of them ``clkbuf_leaf_21_u_merge__1973_/A`` is one of five leaf drivers on one net: three stand beside the net's driver in the merge region, and two, which clock merge-region registers in the south band of channels 1 and 3, stand 1.6 and 0.8 mm west of them. The cut by count leaves the two far ones with part of the near group, so that one clkinv_16 drives 0.41 pF over 1.6 mm (0.483 ns of slew in the flow's extraction, 0.528 ns in sign-off's). Runs r12j, r12k, r12l, r12n and r12o tried to give such far loads drivers of their own: each copy that stands halfway to the far loads lengthens the net above it, and the levels above, whose drivers the gates and ports are, overloaded in turn (0.6 to 0.85 ns of slew on nets of the upper levels, and 0.79 to 1.19 ns of skew). Run r12o cleared the two pins (0.168 ns) but overloaded the net two levels up.
 
 The two far leaf drivers each clock one scan lockup latch: ``scan_lockup_2_0`` and ``scan_lockup_4_0``, where two chains pass from merge-region flops to tagger-clock flops in the channels' south band. The scan stage puts a latch at the receiving flop, while its clock is the launching flop's tree; the far single load that r12e met (2.1 mm, channel 2's tree into channel 7) was such a latch too. Run r12p put each latch beside its launching flop instead: no clock pin is then over the limit in the flow's extraction, but the latch's output now runs the length of the hop to a flop of another clock, and the flow, which leaves the scan enable free so that shift paths get hold repair, times that path at the functional clocks: -3.2 ns from ``scan_lockup_9_1`` to an APB flop's scan input. Sign-off's functional mode holds the scan enable at 0 and its shift mode runs one 40 ns clock, so neither times the path so; the flow would need the lockup hops' functional timing excepted, which no report yet shows to be right. The flow keeps r12m's distribution, and the two pins stay open.
+
+Run r13, the whole sign-off
+---------------------------
+
+Commit de1e597 holds r12m's flow; with eight threads it built the same final DEF as r12m (MD5 03eb347da3791687476870f349727c40). ``make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=12`` on it took 62 minutes. The whole sign-off run ended in SIGNOFF OPEN: 28 checks passed, lock and DRC among them, and electrical failed only on its listed slew item, 2 pins at ss in each mode (``clkbuf_leaf_21_u_merge__1973_/A`` 0.528 ns and ``clkbuf_leaf_22_u_merge__1973_/A`` 0.511 ns); it wrote its fifteen figures to ``runs/signoff.csv``. Its verdict lines are committed beside this record as an excerpt. Every project check after it ran: the flow check (overflow open as listed; setup and hold met at every stage, the global routes' at 0.000 and +0.069 ns), the views and their check, the chain hops, power by workload, the plan pictures, the scan shift simulations, the reset X check and the equivalence check (EQUIVALENT) passed, and both clock reports missed only the core insertion target.
+
+=====================================  =================================================  ==========================
+figure                                 run r13                                            release layout (r09 to r11)
+=====================================  =================================================  ==========================
+pins over the slew limit at ss         2, worst 0.528 ns                                  977, worst 0.745 ns
+setup at ss, tt, ff (functional)       0.000 (a lockup latch, which borrows), +1.172,     0.000, +1.277, +2.418 ns
+                                       +2.367 ns
+hold at ss, tt, ff (functional)        +0.455, +0.170, +0.073 ns                          +0.420, +0.129, +0.038 ns
+clock-pin slew at tt                   108.5 ps                                           112.8 ps
+core insertion, skew (clock report)    5.26 ns, 0.597 ns (4.68, 0.551 at the tree)        5.63 ns, 0.601 ns
+tagger insertion, skew                 2.71 ns, 0.281 ns                                  3.03 ns, 0.471 ns
+least gate enable slack                0.648 ns                                           0.756 ns
+global route overflow                  170 tracks                                         177 tracks
+power, sustained workload (sign-off)   328.0 mW                                           322.8 mW
+IR drop, VGND and VPWR                 0.029%, 0.048%                                     0.047%, 0.040%
+=====================================  =================================================  ==========================
+
+Result
+------
+
+The slew item falls from 977 pins to 2, the core skew meets its limit (0.597 ns against 0.6), the insertion falls from 5.63 to 5.26 ns, and the global routes' setup slack is met; those two rows leave the pending list. What remains open is the two lockup latches' clock pins, the core insertion (stage by stage in the specification's clock budget) and the overflow. For the slew, the figures point to the scan stage's placement of the lockup latches: beside the launching flop, the clock pins meet the limit (r12p), so the flow's functional timing of the lockup hops would need its own treatment before that placement can stay.
