@@ -73,7 +73,7 @@ The two far leaf drivers each clock one scan lockup latch: ``scan_lockup_2_0`` a
 Run r13, the whole sign-off
 ---------------------------
 
-Commit de1e597 holds r12m's flow; with eight threads it built the same final DEF as r12m (MD5 03eb347da3791687476870f349727c40). ``make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=12`` on it took 62 minutes. The whole sign-off run ended in SIGNOFF OPEN: 28 checks passed, lock and DRC among them, and electrical failed only on its listed slew item, 2 pins at ss in each mode (``clkbuf_leaf_21_u_merge__1973_/A`` 0.528 ns and ``clkbuf_leaf_22_u_merge__1973_/A`` 0.511 ns); it wrote its fifteen figures to ``runs/signoff.csv``. Its verdict lines are committed beside this record as an excerpt. Every project check after it ran: the flow check (overflow open as listed; setup and hold met at every stage, the global routes' at 0.000 and +0.069 ns), the views and their check, the chain hops, power by workload, the plan pictures, the scan shift simulations, the reset X check and the equivalence check (EQUIVALENT) passed, and both clock reports missed only the core insertion target.
+Commit de1e597 holds r12m's flow; with eight threads it built the same final DEF as r12m (MD5 03eb347da3791687476870f349727c40). ``make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=12`` on it took 62 minutes. The whole sign-off run ended in SIGNOFF OPEN: 28 checks passed, lock and DRC among them, and electrical failed only on its listed slew item, 2 pins at ss in each mode (``clkbuf_leaf_21_u_merge__1973_/A`` 0.528 ns and ``clkbuf_leaf_22_u_merge__1973_/A`` 0.511 ns); it wrote its fifteen figures to ``runs/signoff.csv``. Its verdict lines are committed beside this record as an excerpt. Continuous integration's script on a clean clone of commit e9994b7, with an empty home folder, passed in 14 minutes and rebuilt the same final DEF. Every project check after the sign-off run ran: the flow check (overflow open as listed; setup and hold met at every stage, the global routes' at 0.000 and +0.069 ns), the views and their check, the chain hops, power by workload, the plan pictures, the scan shift simulations, the reset X check and the equivalence check (EQUIVALENT) passed, and both clock reports missed only the core insertion target.
 
 =====================================  =================================================  ==========================
 figure                                 run r13                                            release layout (r09 to r11)
