@@ -114,14 +114,16 @@ for {set k 0} {$k < $scan(chains)} {incr k} {
     set scd [$inst findITerm SCD]
     $scd disconnect
 
-    # a lockup latch, open while the launching clock is low, where the chain passes to another tree
+    # a lockup latch, open while the launching clock is low, where the chain passes to another tree. It stands
+    # beside the launching flop, on that flop's tree: beside the receiving flop it stretched its leaf net up to
+    # 1.6 mm and broke the slew limit (run r13)
     if {$previous_clock ne "" && $clock ne $previous_clock} {
       set latch [odb::dbInst_create $block [[ord::get_db] findMaster $scan(lockup)] scan_lockup_${k}_$latches]
       [$latch findITerm D] connect $previous
       [$latch findITerm GATE_N] connect [net_of $launcher CLK]
       set previous [odb::dbNet_create $block scan_lockup_${k}_${latches}_q]
       [$latch findITerm Q] connect $previous
-      $latch setLocation {*}[$inst getLocation]
+      $latch setLocation {*}[$launcher getLocation]
       $latch setPlacementStatus PLACED
       incr latches
     }
