@@ -304,6 +304,42 @@ proc assign_fences {} {
   puts "fences: [llength $movable] cells without a path of their own, $named joined by SRAM port, $joined by connection, [expr {[dict size $links] - $joined}] left free"
 }
 
+# left edge, in dbu, of the free span of the given width nearest to x on the row at row_y, both in dbu
+proc row_slot {row_y x width} {
+  set block [ord::get_db_block]
+  set row ""
+  foreach candidate [$block getRows] {
+    if {[[$candidate getBBox] yMin] == $row_y} { set row $candidate }
+  }
+  if {$row eq ""} { error "row_slot: no row at [microns $row_y] um" }
+  set box [$row getBBox]
+  set site [[$row getSite] getWidth]
+  set taken {}
+  foreach inst [$block getInsts] {
+    if {![$inst isPlaced]} continue
+    set inst_box [$inst getBBox]
+    if {[$inst_box yMax] <= $row_y || [$inst_box yMin] >= [$box yMax]} continue
+    lappend taken [list [$inst_box xMin] [$inst_box xMax]]
+  }
+  set start [expr {[$box xMin] + round(($x - $width / 2.0 - [$box xMin]) / double($site)) * $site}]
+  for {set k 0} {$k < 20000} {incr k} {
+    foreach sign {1 -1} {
+      set left [expr {$start + $sign * $k * $site}]
+      set right [expr {$left + $width}]
+      if {$left < [$box xMin] || $right > [$box xMax]} continue
+      set free 1
+      foreach span $taken {
+        if {$left < [lindex $span 1] && $right > [lindex $span 0]} {
+          set free 0
+          break
+        }
+      }
+      if {$free} { return $left }
+    }
+  }
+  error "row_slot: no free span of [microns $width] um near [microns $x] um"
+}
+
 proc master_area {master} {
   expr {[microns [$master getWidth]] * [microns [$master getHeight]]}
 }

@@ -27,6 +27,15 @@ proc centre {inst} {
 }
 
 lassign [centre [dict get $gates merge]] middle trunk_y
+
+# the row that the floorplan kept free takes the trunk's stages
+set trunk_row_y [microns [[[dict get $gates merge] getBBox] yMin]]
+set trunk_orient [[dict get $gates merge] getOrient]
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$blockage isSoft] || abs([microns [$box yMin]] - $trunk_row_y) > 0.01} continue
+  odb::dbBlockage_destroy $blockage
+}
 set clock_port [$block findBTerm core_clk]
 set source_net [$clock_port getNet]
 
@@ -44,13 +53,15 @@ proc trunk_net {name} {
 
 # a trunk stage of one or more cells side by side, driving its net in parallel
 proc trunk_cell {name master_name x input output {count 1}} {
-  global block db trunk_cells trunk_y
+  global block db trunk_cells trunk_row_y trunk_orient
   set master [$db findMaster $master_name]
-  set width [microns [$master getWidth]]
+  set width [$master getWidth]
+  set left [row_slot [dbu $trunk_row_y] [dbu $x] [expr {$count * $width}]]
   for {set copy 0} {$copy < $count} {incr copy} {
     set inst [odb::dbInst_create $block $master [expr {$copy ? "${name}_copy$copy" : $name}]]
-    $inst setLocation [dbu [expr {$x - $count * $width / 2 + $copy * $width}]] [dbu [expr {$trunk_y - 1.36}]]
-    $inst setPlacementStatus PLACED
+    $inst setOrient $trunk_orient
+    $inst setLocation [expr {$left + $copy * $width}] [dbu $trunk_row_y]
+    $inst setPlacementStatus FIRM
     foreach iterm [$inst getITerms] {
       if {[$iterm getSigType] ne "SIGNAL"} continue
       $iterm connect [expr {[$iterm isOutputSignal] ? $output : $input}]

@@ -278,6 +278,26 @@ foreach inst [$block getInsts] {
 }
 if {$gates != 9} { error "expected nine regional gates, found $gates" }
 
+# the gates' row is kept free for the trunk's stages, which stand under the trunk's drawn tracks; the taps, end
+# caps and gates in it stay outside the blockages
+if {$cts(corridor)} {
+  set row_box [$inst getBBox]
+  set taken {}
+  foreach other [$block getInsts] {
+    set box [$other getBBox]
+    if {![$other isPlaced] || [$box yMin] != [$row_box yMin]} continue
+    lappend taken [list [$box xMin] [$box xMax]]
+  }
+  set x [dbu $core_x0]
+  foreach span [concat [lsort -integer -index 0 $taken] [list [list [dbu $core_x1] [dbu $core_x1]]]] {
+    lassign $span left right
+    if {$left > $x} {
+      create_blockage -region [list [microns $x] [microns [$row_box yMin]] [microns $left] [microns [$row_box yMax]]]
+    }
+    set x [expr {max($x, $right)}]
+  }
+}
+
 # fences: a channel keeps to its column, its write side to the south band and the gap at the write port, the
 # rest to the north band and the gap at the read port. The merge tree's edge sinks keep to the ends of the middle
 # column's north band, where the channels' edges arrive, so that the edges do not dip into the SRAM row, and the

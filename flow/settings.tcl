@@ -109,6 +109,15 @@ set cts(tap_buffer) sky130_fd_sc_hd__clkbuf_4
 set cts(tap_offset) 14.0
 set cts(port_reach) 4.0
 set cts(ndr_layers) met3:met4
+# the feed and trunk drawn on straight met3 tracks over the gates' row, which the floorplan keeps free for their
+# stages (flow/groute.tcl). Tracks are offsets from the row's foot in um, in it and the row above, clear by
+# 0.36 um of the grid's met3 pads at the rails; the west half's tree runs back over the feed, so three tracks are
+# too few. Stage pins take via stacks at the points given in a cell's own coordinates
+set cts(corridor) 1
+set cts(corridor_tracks) {0.68 1.36 2.04 3.40 4.08 4.76}
+set cts(stripe_clearance) 1.3
+set cts(corridor_gap) 2.0
+set cts(via_points) {clkinv_16/A {met1 1.84 1.19} clkinv_16/Y {li1 5.53 1.56} sdlclkp_4/CLK {met1 5.325 1.19} clkbuf_4/A {li1 0.6 1.04}}
 # cells of the clock trees, through which the clock networks are traced from the ports
 set cts(tree_cells) {*__clkbuf_* *__clkinv_* *__clkdlybuf* *__sdlclkp_*}
 set cts(upper_layers) met3-met4
