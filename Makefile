@@ -155,3 +155,4 @@ include mk/clock.mk
 include mk/views.mk
 include mk/scan.mk
 include mk/power.mk
+include mk/timing.mk
