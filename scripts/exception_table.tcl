@@ -177,7 +177,7 @@ foreach record $::exceptions::found {
       set kind [string map {set_ "" _ " "} $command]
       if {$value ne ""} { append kind " $value" }
       if {[llength $flags]} { append kind " [join [lmap flag $flags { string range $flag 1 end }] { }]" }
-      set target [join $parts "; "]
+      set target [join $parts " "]
       if {$command eq "set_false_path"} {
         eval [linsert [concat $flags $match] 0 unset_path_exceptions]
       }
