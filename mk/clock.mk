@@ -62,3 +62,15 @@ path-report: $(SRAM_LIB)
 	@PATH_DB=$(PATH_DB) PATH_SPEF_MAX=$(PATH_SPEF_MAX) PATH_SPEF_MIN=$(PATH_SPEF_MIN) PATH_FROM='$(PATH_FROM)' PATH_TO='$(PATH_TO)' \
 	  $(call PNR_RUN,scripts/path_report.tcl,$(PATH_OUT)) || { tail -n 20 $(PATH_OUT); exit 1; }
 	@grep -E '^path_report:|slack \(' $(PATH_OUT)
+
+# the feed's and trunk's stages at ss: delay and delay per mm on the routed extraction beside the placement estimate
+TRUNK_DB ?= $(BUILD)/final.odb
+TRUNK_SPEF ?= $(BUILD)/final_max.spef
+
+.PHONY: trunk-stages
+trunk-stages: $(SRAM_LIB)
+	@for file in $(TRUNK_DB) $(TRUNK_SPEF); do test -f $$file || { echo "trunk-stages: $$file does not exist"; exit 1; }; done
+	@mkdir -p $(LOGS) $(REPORTS)
+	@rm -f $(REPORTS)/trunk_stages.tsv
+	$(call pnr_stage,trunk_stages,scripts/trunk_stages.tcl,FLOW_INPUT=$(TRUNK_DB) FLOW_SPEF=$(TRUNK_SPEF) FLOW_REPORTS=$(REPORTS))
+	@test -s $(REPORTS)/trunk_stages.tsv
