@@ -116,7 +116,7 @@ stitch-check: $(BUILD)/5_stitch.odb
 	python3 scripts/check_floorplan.py --settings flow/settings.tcl --before-place $(BUILD)/4_scan.def $(BUILD)/5_stitch.def
 
 $(STAMPS)/cts: $(BUILD)/5_stitch.odb $(SRAM_LIB) FORCE
-	$(call stamp,$(filter-out FORCE,$^) $(FLOW_SETUP) $(CONSTRAINTS) flow/cts.tcl)
+	$(call stamp,$(filter-out FORCE,$^) $(FLOW_SETUP) $(CONSTRAINTS) flow/cts.tcl flow/leaf_trees.tcl)
 
 $(BUILD)/6_cts.odb: $(STAMPS)/cts
 	$(call pnr_stage,cts,flow/cts.tcl,FLOW_INPUT=$(BUILD)/5_stitch.odb FLOW_OUTPUT=$@ FLOW_DEF=$(BUILD)/6_cts.def FLOW_REPORTS=$(REPORTS))

@@ -516,3 +516,65 @@ proc balance_clock_leaves {parasitics stage passes} {
   }
   puts "clock leaf balance ($stage): $added delay cells in all"
 }
+
+# level table of the core clock's leaf trees on the parasitics in hand: each level's cells, largest net, worst
+# slew at its loads and longest delay from a cell's input to its loads, with the registers' arrivals per tree;
+# the chains to far loads are counted apart. Behind an odd number of inverters the clock's rising edge is a fall
+proc report_leaf_levels {file {note ""}} {
+  set block [ord::get_db_block]
+  set scene [sta::find_scene slow]
+  set out [open $file w]
+  if {$note ne ""} { puts $out $note }
+  puts $out [format "%-11s %5s %6s %9s %9s %10s" tree level cells "net (pF)" "slew (ns)" "delay (ns)"]
+  dict for {name root} [core_clock_roots] {
+    lassign [split [lindex $root 0] /] inst_name pin_name
+    set inst [$block findInst $inst_name]
+    set level 0
+    set cells [list [list $inst [$inst findITerm $pin_name] 0]]
+    set far 0
+    set seen {}
+    while {[llength $cells]} {
+      set next {}
+      set largest 0.0
+      set slew 0.0
+      set delay 0.0
+      foreach cell $cells {
+        lassign $cell inst input inverted
+        set edge [expr {$inverted ? "arrival_max_fall" : "arrival_max_rise"}]
+        set start [get_property [get_pins [$inst getName]/[[$input getMTerm] getName]] $edge]
+        if {[string match *clkinv* [[$inst getMaster] getName]]} { set inverted [expr {!$inverted}] }
+        set edge [expr {$inverted ? "arrival_max_fall" : "arrival_max_rise"}]
+        foreach iterm [$inst getITerms] {
+          if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+          set net [$iterm getNet]
+          set largest [expr {max($largest, [[get_nets [$net getName]] capacitance $scene max] * 1e12)}]
+          if {[dict exists $seen $net]} continue
+          dict set seen $net 1
+          foreach load [$net getITerms] {
+            if {![$load isInputSignal]} continue
+            set pin [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+            set slew [expr {max($slew, [get_property $pin slew_max])}]
+            set delay [expr {max($delay, [get_property $pin $edge] - $start)}]
+            set master [[[$load getInst] getMaster] getName]
+            if {![string match *clkbuf* $master] && ![string match *clkinv* $master] && ![string match *clkdlybuf* $master]} continue
+            if {[string match clock_far_* [[$load getInst] getName]]} {
+              incr far
+            } else {
+              lappend next [list [$load getInst] $load $inverted]
+            }
+          }
+        }
+      }
+      puts $out [format "%-11s %5d %6d %9.3f %9.3f %10.3f" $name $level [llength $cells] $largest $slew $delay]
+      set cells $next
+      incr level
+    }
+    set arrivals [lmap pin [lindex $root 1] { get_property [get_pins $pin] arrival_max_rise }]
+    if {[llength $arrivals]} {
+      set low [tcl::mathfunc::min {*}$arrivals]
+      set high [tcl::mathfunc::max {*}$arrivals]
+      puts $out [format "%-11s registers %d, arrival %.3f to %.3f ns, spread %.3f ns, %d chains to far loads" $name [llength $arrivals] $low $high [expr {$high - $low}] $far]
+    }
+  }
+  close $out
+}

@@ -206,10 +206,14 @@ foreach net [concat [list $source_net] $trunk_nets] {
 }
 set_dont_touch $kept
 
-# leaf trees below the gates and taps, and the tagger and APB trees from their pins
+# leaf trees below the gates and taps, unless the script builds them, and the tagger and APB trees from their pins
 set leaves {}
-dict for {region gate} $gates {
-  lappend leaves [[[$gate findITerm GCLK] getNet] getName] [[lindex [dict get $taps $region] 1] getName]
+if {$cts(leaf_builder) eq "builder"} {
+  dict for {region gate} $gates {
+    lappend leaves [[[$gate findITerm GCLK] getNet] getName] [[lindex [dict get $taps $region] 1] getName]
+  }
+} elseif {$cts(leaf_builder) ne "script"} {
+  error "cts(leaf_builder) is $cts(leaf_builder), not script or builder"
 }
 lappend leaves [[[$block findBTerm tag_clk] getNet] getName] [[[$block findBTerm apb_pclk] getNet] getName]
 clock_tree_synthesis -clk_nets $leaves -buf_list $cts(leaf_buffers) -max_skew $cts(max_skew) -max_slew $cts(max_slew) \
@@ -548,6 +552,8 @@ foreach root $leaves {
 }
 detailed_placement
 puts "clock leaves: $delayed delay cells in front of leaves earlier than their tree's mean"
+
+if {$cts(leaf_builder) eq "script"} { source flow/leaf_trees.tcl }
 
 # the tree builder balances each leaf tree alone, so the gated trees and the taps are evened out here on
 # placement parasitics, and again on the global routes

@@ -112,8 +112,25 @@ set cts(ndr_layers) met3:met4
 # cells of the clock trees, through which the clock networks are traced from the ports
 set cts(tree_cells) {*__clkbuf_* *__clkinv_* *__clkdlybuf* *__sdlclkp_*}
 set cts(upper_layers) met3-met4
-set cts(trunk_names) {core_clk clock_feed_* clock_trunk_*}
-# the leaf trees use the strongest cells only, in clusters of at most 24 registers within 150 um, and registers
+set cts(trunk_names) {core_clk clock_feed_* clock_trunk_* clock_level1_*}
+# the leaf trees below the gates and taps: built by the clock stage's own script (flow/leaf_trees.tcl) or by the
+# tree builder, whose trees the stage then corrects
+set cts(leaf_builder) script
+# the script's levels from the root down, with an even number of inverters, the same in every tree. A gate drives
+# two clkinv_16 at most, and with three levels the channels' root drivers took 0.9 pF (run r14s2), so the
+# trees take one level more than planned
+set cts(leaf_levels) {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkbuf_16}
+# most load of each driver on placement parasitics, which gives about 0.25 ns edges at ss by the tables:
+# clkinv_16 0.255 ns rising at 0.25 pF, clkbuf_16 0.251 ns at 0.15 pF. A gate or tap at 0.08 pF rises in 0.39 ns
+set cts(leaf_load) {sky130_fd_sc_hd__clkinv_16 0.22 sky130_fd_sc_hd__clkbuf_16 0.15}
+set cts(leaf_root_load) 0.08
+set cts(leaf_wire_capacitance) 0.00021
+set cts(leaf_pins) 32
+set cts(leaf_cluster_span) 100.0
+set cts(leaf_fence_least) 10
+set cts(leaf_far_step) 500.0
+set cts(leaf_root_offset) 10.0
+# the tree builder's leaf trees use the strongest cells only, in clusters of at most 24 registers within 150 um, and registers
 # of one leaf spread over more than the span are shared with a copy of their driver: with the smaller cells and
 # clusters of 40, 10,695 clock pins were over 150 ps at typical (run r04)
 set cts(leaf_buffers) {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkbuf_16}
