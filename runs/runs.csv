@@ -41,3 +41,7 @@ r12m,trial on 4f22620,final (filled and extracted),0.000,0.000,0.065,170,0,,c05_
 r12n,trial on 4f22620,final (filled and extracted),0.000,0.000,0.017,133,0,,c05_clock_tree_slew,"r12m with loads cut at any gap over 600 um; 34 pins over; core skew 0.836 ns"
 r12o,trial on 4f22620,final (filled and extracted),0.000,0.000,0.067,176,0,,c05_clock_tree_slew,"r12m with wide parts of leaf drivers cut again; the two far pins cleared, the net two levels up over; core skew 1.190 ns"
 r12p,trial on de1e597,final (filled and extracted),-3.229,-3.229,0.050,186,0,,c05_clock_tree_slew,"r12m with each lockup latch beside its launching flop; no clock pin over the slew limit in the flow, but the flow times a lockup latch's long hop to an APB flop at the functional clocks (-3.2 ns); core skew 0.633 ns"
+r14s1,trial on c1239cc,clock tree,,,,,,,c06_script_leaf_trees,"script leaf trees, three levels with paralleled root drivers; the timer reads four clkbuf_16 in parallel on 0.47 pF at 0.71 ns of slew"
+r14s2,trial on c1239cc,clock tree,,,,,,,c06_script_leaf_trees,"three levels, one cell per net; a channel's root clkinv_16 drove 0.9 pF over 39 region drivers"
+r14s3,9a078a5,final (filled and extracted),0.000,0.000,0.057,157,0,,c06_script_leaf_trees,"script leaf trees, four levels; no clock pin over the slew limit; core insertion 4.92 ns and skew 0.890 ns"
+r14s4,trial on 9a078a5,final (filled and extracted),-0.021,-0.036,0.067,159,0,,c06_script_leaf_trees,"r14s3 with the lockup chains on a root driver and the root at 0.06 pF; core skew 0.800 ns; 9 data pins over the slew limit in channel 3"
