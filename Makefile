@@ -156,3 +156,4 @@ include mk/views.mk
 include mk/scan.mk
 include mk/power.mk
 include mk/timing.mk
+include mk/correlation.mk
