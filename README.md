@@ -73,6 +73,7 @@ which `make bench` runs with coverage and mutants.
 | `make signoff` | the flow, the whole sign-off run, and then every project check on the routed layout: flow check, views and their check, chain hops, power by workload, plan pictures, scan shift and reset simulations, equivalence, and the clock report at the clock tree and on the routed layout. Every step runs; the target fails if any failed, and it fails now because the clock report misses its core insertion target |
 | `make views`, `make views-check`, `make views-faults` | the hand-off views; their check against the layout and the sign-off timing; the check run on 26 wrong copies, each of which it must catch |
 | `make clock-report CLOCK_DB=... CLOCK_REPORTS=...` | the clock report of a layout database (doc/clock_report.rst) |
+| `make correlation CORR_RUN=...` | the flow's extraction against sign-off's on a routed layout, as in run record C02: slacks and clock arrivals at ss, tt and ff on both extractions beside sign-off's own figures, for the final layout and sign-off's run on it unless the `CORR_*` variables name other files; it fails when an input, a session or a figure is missing |
 | `make power` | power of the routed netlist at typical under six workloads, with the gates working and held open |
 | `make scan-hops` | hold and setup of every chain hop between clock trees in shift mode |
 | `make slew-nets`, `make path-report PATH_FROM=... PATH_TO=...` | the pins over the slew limit at ss by the net that feeds them; one path at ss with its clock tree expanded |
