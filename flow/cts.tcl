@@ -56,11 +56,11 @@ proc trunk_cell {name master_name x input output {count 1}} {
   global block db trunk_cells trunk_row_y trunk_orient
   set master [$db findMaster $master_name]
   set width [$master getWidth]
-  set left [row_slot [dbu $trunk_row_y] [dbu $x] [expr {$count * $width}]]
   for {set copy 0} {$copy < $count} {incr copy} {
     set inst [odb::dbInst_create $block $master [expr {$copy ? "${name}_copy$copy" : $name}]]
     $inst setOrient $trunk_orient
-    $inst setLocation [expr {$left + $copy * $width}] [dbu $trunk_row_y]
+    set centre [expr {[dbu $x] + ($copy + 0.5 - $count / 2.0) * $width}]
+    $inst setLocation [row_slot [dbu $trunk_row_y] $centre $width] [dbu $trunk_row_y]
     $inst setPlacementStatus FIRM
     foreach iterm [$inst getITerms] {
       if {[$iterm getSigType] ne "SIGNAL"} continue

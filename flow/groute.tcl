@@ -264,7 +264,7 @@ if {$cts(corridor)} {
 }
 balance_clock_trees -global_routing groute 1
 repair_slew_and_load $groute(slew_margin) $groute(cap_margin)
-repair_timing -setup
+repair_timing -setup -setup_margin $groute(setup_margin)
 repair_timing -hold -hold_margin $cts(hold_margin)
 detailed_placement
 check_placement
@@ -281,7 +281,7 @@ estimate_parasitics -global_routing
 repair_slew_and_load $groute(slew_margin) $groute(cap_margin)
 # the diodes and the slew repair change the timing that the first repair left (run r12d: -0.065 ns of setup and
 # -0.034 ns of hold on the global routes), so setup and hold are repaired once more before the last routing
-repair_timing -setup
+repair_timing -setup -setup_margin $groute(setup_margin)
 repair_timing -hold -hold_margin $cts(hold_margin)
 detailed_placement
 check_placement

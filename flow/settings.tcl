@@ -97,14 +97,17 @@ set place(mode) func
 set place(repair_timing) 1
 
 # clock tree: the core clock's feed and trunk are built by script, the tree builder makes only the leaf trees
-# trunk stages of two clkinv_16 in parallel, at most 0.7 mm apart. The routed trunk steps between met3 tracks
-# through a via pair beside every power stripe, every 13.8 um, which gives a 1.4 mm stage about 0.5 kohm: at 1.4 mm
-# the feed's outputs reached 0.54 to 0.74 ns of slew at ss (runs r09 to r12b), at 0.7 mm none is over 0.5 ns and
-# the insertion is the same (run r12c; the specification, Clock budget)
-set cts(step) 700.0
-set cts(root_extra) 0
+# trunk stages of three clkinv_16 in parallel, at most 1.1 mm apart. Drawn on straight tracks, a stage's delay is
+# mostly its cells': 0.19 ns for 0.55 mm and 0.27 ns for 1.14 mm at ss, where two inverters' edge reached 0.40 ns
+# (run r14c, make trunk-stages), so the stages are longer and one inverter wider. Routed by the router, a 1.4 mm
+# stage had broken the slew limit through its via steps (runs r09 to r12b)
+set cts(step) 1100.0
+# the root drives both halves and the merge region's stage: two more stages on each side keep its net short (runs
+# r14e and r14g: 1.73 mm and 0.70 ns edges at ss with the halves' first stages 0.87 mm out, 1.16 mm and 0.496 ns
+# with one more stage)
+set cts(root_extra) 2
 set cts(buffer) sky130_fd_sc_hd__clkinv_16
-set cts(trunk_parallel) 2
+set cts(trunk_parallel) 3
 set cts(tap_buffer) sky130_fd_sc_hd__clkbuf_4
 set cts(tap_offset) 14.0
 set cts(port_reach) 4.0
@@ -161,8 +164,9 @@ set cts(hold_margin) 0.05
 set cts(balance_passes) 6
 # rounds of delay cells in front of early leaves (flow/common.tcl, balance_clock_leaves); 0 leaves them out. In
 # a run r05 trial two rounds took the routed core skew from 0.96 to 0.80 ns for 990 cells and 0.4 ns more
-# insertion, which is over its limit already
-set cts(leaf_balance_passes) 0
+# insertion. The script's trees end in leaves of equal depth, whose means spread 0.35 to 0.55 ns a tree once
+# routed (run record C06), so they are evened out to the latest
+set cts(leaf_balance_passes) 2
 set cts(balance_tolerance) 0.08
 set cts(delay_cells) {sky130_fd_sc_hd__clkdlybuf4s50_1 0.78 sky130_fd_sc_hd__clkdlybuf4s25_1 0.45 sky130_fd_sc_hd__clkdlybuf4s18_1 0.33 sky130_fd_sc_hd__clkbuf_2 0.16}
 # delay cells in front of early leaf drivers, whose clkinv_16 inputs take 0.04 pF: the _1 cells' edges there are 0.6 ns
@@ -176,6 +180,9 @@ set groute(diode) sky130_fd_sc_hd__diode_2
 set groute(antenna_margin) 30
 set groute(slew_margin) 20
 set groute(cap_margin) 20
+# setup slack kept in hand on the global routes, whose estimate the routes then move by a few ps (run r14g:
+# -0.006 ns after a repair to zero)
+set groute(setup_margin) 0.02
 
 # detailed route and finish
 set route(end_iteration) 64
