@@ -9,12 +9,23 @@ proc read_timing_views {} {
 }
 
 proc read_mode {mode} {
-  global views scan
+  global views
   read_sdc constraints/$mode.sdc
+  source $views(wire_rc)
+  set_dont_use $views(dont_use)
+}
 
-  # the flow leaves the scan enable free, so that the nets behind it are buffered and the shift paths get hold
-  # repair; sign-off holds it in each mode by case analysis
-  unset_case_analysis [get_ports $scan(enable)]
+# both modes, each at the slow and fast corners, as sign-off times them: the scan enable is held in each, and the
+# shift paths get their hold repair in the shift mode's scenes. The shift scenes come first, since the constraints
+# give the ports the clocks' mean arrivals, which a mode without a scene reads as zero
+proc read_modes {} {
+  global views
+  read_sdc -mode func constraints/func.sdc
+  set_mode shift
+  define_scene slow_shift -mode shift -liberty $views(slow)
+  define_scene fast_shift -mode shift -liberty $views(fast)
+  read_sdc -mode shift constraints/shift.sdc
+  set_mode func
   source $views(wire_rc)
   set_dont_use $views(dont_use)
 }
@@ -362,6 +373,9 @@ proc report_timing_summary {file} {
   report_checks -path_delay max -scenes slow -group_path_count 20 -format end > $file
   report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew capacitance fanout} -digits 3 >> $file
   report_checks -path_delay min -scenes fast -group_path_count 5 -digits 3 >> $file
+  if {"fast_shift" in [lmap scene [get_scenes] { $scene name }]} {
+    report_checks -path_delay min -scenes fast_shift -group_path_count 5 -digits 3 >> $file
+  }
   report_worst_slack -max -digits 3 >> $file
   report_tns -max -digits 3 >> $file
   report_worst_slack -min -digits 3 >> $file

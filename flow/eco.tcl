@@ -3,7 +3,7 @@ source flow/common.tcl
 read_db $::env(FLOW_INPUT)
 read_timing_views
 set ::clock_tree_built 1
-read_mode $place(mode)
+read_modes
 placement_rules
 set_routing_layers -signal $groute(signal_layers) -clock $groute(clock_layers)
 
@@ -14,7 +14,10 @@ set_input_delay -clock tag_clk -min [expr {2.5 - $eco(tag_input_hold_margin)}] [
 
 # the repair aims at the constraints' slew limit less the margin, which sign-off's extraction adds to the flow's;
 # the final stage times the constraints' own limit
-set_max_transition [expr {0.5 * (1 - $eco(slew_margin) / 100.0)}] [current_design]
+foreach mode {shift func} {
+  set_mode $mode
+  set_max_transition [expr {0.5 * (1 - $eco(slew_margin) / 100.0)}] [current_design]
+}
 
 # the last setup and hold misses are mended on the routed design, against wires extracted with the maximum-RC
 # rules, which bind setup and slew at the slow corner; the fast corner's hold is timed on the same wires here

@@ -3,7 +3,7 @@ source flow/common.tcl
 read_db $::env(FLOW_INPUT)
 read_timing_views
 set ::clock_tree_built 1
-read_mode $place(mode)
+read_modes
 
 # the gaps of the rows take decoupling cells first and plain fill last
 filler_placement $final(fillers)
@@ -18,7 +18,8 @@ write_verilog $::env(FLOW_NETLIST)
 foreach kind {max nom min} {
   extract_corner $kind $::env(FLOW_SPEF_PREFIX)_$kind.spef
 }
-read_spef -corner slow $::env(FLOW_SPEF_PREFIX)_max.spef
-read_spef -corner fast $::env(FLOW_SPEF_PREFIX)_min.spef
+foreach {scene kind} {slow max fast min slow_shift max fast_shift min} {
+  read_spef -corner $scene $::env(FLOW_SPEF_PREFIX)_$kind.spef
+}
 report_timing_summary $::env(FLOW_REPORTS)/final_timing.txt
 report_design_area

@@ -3,7 +3,7 @@ source flow/common.tcl
 read_db $::env(FLOW_INPUT)
 read_timing_views
 set ::clock_tree_built 1
-read_mode $place(mode)
+read_modes
 placement_rules
 set block [ord::get_db_block]
 

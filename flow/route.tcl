@@ -3,7 +3,7 @@ source flow/common.tcl
 read_db $::env(FLOW_INPUT)
 read_timing_views
 set ::clock_tree_built 1
-read_mode $place(mode)
+read_modes
 set_routing_layers -signal $groute(signal_layers) -clock $groute(clock_layers)
 read_guides $::env(FLOW_GUIDE)
 

@@ -49,8 +49,7 @@ if {$spef ne ""} {
   set parasitics [expr {$estimate eq "-placement" ? "estimated from the placement" : "estimated from the global route"}]
 }
 
-# each mode in a scene of its own, under the case analysis of its own constraints as sign-off times it, where
-# read_mode would free the scan enable for the flow's repair
+# each mode in a scene of its own, under the case analysis of its own constraints as sign-off times it
 set modes {func shift}
 foreach mode $modes {
   set_mode $mode

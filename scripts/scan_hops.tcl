@@ -13,7 +13,7 @@ read_db $::env(FLOW_INPUT)
 foreach lib $views($corner) { read_liberty $lib }
 read_spef $spef
 
-# read here and not by read_mode, which takes the case analysis off the scan enable
+# the shift mode alone
 set ::clock_tree_built 1
 read_sdc $sdc
 
