@@ -76,14 +76,19 @@ proc run_count {x0 x1} {
   expr {max(1, int(ceil(abs($x1 - $x0) / $cts(step))))}
 }
 
-proc trunk_run {name input x0 x1 {count 0}} {
+proc trunk_run {name input x0 x1 {count 0} {last_parallel 0} {first 0}} {
   global cts
   if {!$count} { set count [run_count $x0 $x1] }
   set net $input
   for {set k 1} {$k <= $count} {incr k} {
     set x [expr {$x0 + ($x1 - $x0) * $k / double($count)}]
+    # a first stage held near the start, the rest evenly beyond it
+    if {$first > 0 && $count > 1} {
+      set start [expr {$x0 + ($x1 > $x0 ? $first : -$first)}]
+      set x [expr {$k == 1 ? $start : $start + ($x1 - $start) * ($k - 1) / double($count - 1)}]
+    }
     set next [trunk_net ${name}_$k]
-    trunk_cell ${name}_$k $cts(buffer) $x $net $next $cts(trunk_parallel)
+    trunk_cell ${name}_$k $cts(buffer) $x $net $next [expr {$k == $count && $last_parallel ? $last_parallel : $cts(trunk_parallel)}]
     set net $next
   }
   return $net
@@ -104,7 +109,7 @@ if {[string match *inv* $cts(buffer)]} {
   set trunk_count [expr {[run_count $middle $half] + $cts(root_extra) + [run_count $half $pair]}]
   if {(1 + $feed_count + $trunk_count) % 2} { incr feed_count }
 }
-set root_net [trunk_run clock_feed $feed $port_x $middle $feed_count]
+set root_net [trunk_run clock_feed $feed $port_x $middle $feed_count $cts(root_parallel)]
 
 # balanced one-dimensional tree: each half splits at the middle of its gates, then at the middle of each pair,
 # whose buffer drives both gates of the pair
@@ -117,7 +122,7 @@ for {set i 0} {$i < 8} {incr i} {
 if {[llength $west] != 4 || [llength $east] != 4} { error "expected four channel gates a side" }
 
 set leaf_nets {}
-proc trunk_split {name input x0 leaves {extra 0}} {
+proc trunk_split {name input x0 leaves {extra 0} {first 0}} {
   global leaf_nets
   set xs [lmap leaf $leaves { lindex $leaf 1 }]
   set x1 [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
@@ -125,7 +130,7 @@ proc trunk_split {name input x0 leaves {extra 0}} {
     dict set leaf_nets [lindex $leaves 0 0] $input
     return {}
   }
-  set node [trunk_run $name $input $x0 $x1 [expr {[run_count $x0 $x1] + $extra}]]
+  set node [trunk_run $name $input $x0 $x1 [expr {[run_count $x0 $x1] + $extra}] 0 $first]
   set half [expr {[llength $leaves] / 2}]
   set sorted [lsort -real -index 1 $leaves]
   set lengths [trunk_split ${name}_a $node $x1 [lrange $sorted 0 $half-1]]
@@ -134,8 +139,8 @@ proc trunk_split {name input x0 leaves {extra 0}} {
 }
 # the root drives both halves and the merge region's gate: its first run on each side may take cts(root_extra)
 # more stages, to keep the root net short where one driver meets its slew limit there (run r05 trial, on met1)
-set lengths [trunk_split clock_trunk_west $root_net $middle $west $cts(root_extra)]
-trunk_split clock_trunk_east $root_net $middle $east $cts(root_extra)
+set lengths [trunk_split clock_trunk_west $root_net $middle $west $cts(root_extra) $cts(root_reach)]
+trunk_split clock_trunk_east $root_net $middle $east $cts(root_extra) $cts(root_reach)
 
 # the merge region's tree is the largest and deepest, so its gate takes the clock from the root itself, through
 # one more inverter where the root is out of phase, and the channels' leaf trees are evened out to it afterwards
@@ -231,7 +236,7 @@ clock_tree_synthesis -clk_nets $leaves -buf_list $cts(leaf_buffers) -max_skew $c
   -sink_clustering_size $cts(cluster_size) -sink_clustering_max_diameter $cts(cluster_diameter)
 
 set ::clock_tree_built 1
-read_mode $place(mode)
+read_modes
 
 # the tree builder puts its cells where rows are empty, which left half of the leaf drivers over 100 um from
 # their registers (run r04); a leaf driver that stands further than the reach from the centre of its registers

@@ -102,10 +102,13 @@ set place(repair_timing) 1
 # (run r14c, make trunk-stages), so the stages are longer and one inverter wider. Routed by the router, a 1.4 mm
 # stage had broken the slew limit through its via steps (runs r09 to r12b)
 set cts(step) 1100.0
-# the root drives both halves and the merge region's stage: two more stages on each side keep its net short (runs
-# r14e and r14g: 1.73 mm and 0.70 ns edges at ss with the halves' first stages 0.87 mm out, 1.16 mm and 0.496 ns
-# with one more stage)
-set cts(root_extra) 2
+# the root drives both halves and the merge region's gate: each half's first stage stands this near the root, the
+# others evenly beyond it, which keeps the root's net short. With the halves' first stages 0.87 mm out its edge
+# reached 0.70 ns at ss (run r14e); with one more stage a side, 1.16 mm and 0.496 ns (r14g), and five inverters at
+# the root then slowed the stage before it (0.504 ns, r14k)
+set cts(root_extra) 1
+set cts(root_reach) 150.0
+set cts(root_parallel) 3
 set cts(buffer) sky130_fd_sc_hd__clkinv_16
 set cts(trunk_parallel) 3
 set cts(tap_buffer) sky130_fd_sc_hd__clkbuf_4
