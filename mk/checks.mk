@@ -43,8 +43,10 @@ fold-fault: final
 
 # the whole sign-off on the routed layout and the project's own scripts; every one runs, and the target fails
 # if any of them failed. Outside continuous integration. SIGNOFF_ARGS=--release applies the release bars, under
-# which an item listed as open fails
-SIGNOFF_STEPS = flow-check views-check scan-hops power plan-pictures scan-sim xcheck \
+# which an item listed as open fails; SIGNOFF_RUN names the run in the exception table and the correlation
+SIGNOFF_RUN ?= latest
+SIGNOFF_STEPS = flow-check views-check scan-hops power plan-pictures scan-sim xcheck trunk-stages \
+  "exception-table EXCEPTION_RUN=$(SIGNOFF_RUN)" "correlation CORR_RUN=$(SIGNOFF_RUN)" \
   "equiv EQUIV_NETLIST=$(BUILD)/final.v" "scan-sim SCAN_NETLIST=$(BUILD)/final.v" \
   "clock-report CLOCK_DB=$(BUILD)/6_cts.odb CLOCK_REPORTS=$(REPORTS)/clock_cts" \
   "clock-report CLOCK_DB=$(BUILD)/final.odb CLOCK_REPORTS=$(REPORTS)/clock_final"
