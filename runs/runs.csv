@@ -45,3 +45,15 @@ r14s1,trial on c1239cc,clock tree,,,,,,,c06_script_leaf_trees,"script leaf trees
 r14s2,trial on c1239cc,clock tree,,,,,,,c06_script_leaf_trees,"three levels, one cell per net; a channel's root clkinv_16 drove 0.9 pF over 39 region drivers"
 r14s3,9a078a5,final (filled and extracted),0.000,0.000,0.057,157,0,,c06_script_leaf_trees,"script leaf trees, four levels; no clock pin over the slew limit; core insertion 4.92 ns and skew 0.890 ns"
 r14s4,trial on 9a078a5,final (filled and extracted),-0.021,-0.036,0.067,159,0,,c06_script_leaf_trees,"r14s3 with the lockup chains on a root driver and the root at 0.06 pF; core skew 0.800 ns; 9 data pins over the slew limit in channel 3"
+r14a,trial on 7154c31,final (filled and extracted),-0.140,-0.242,0.064,155,0,,c07_clock_distributions,"routed trunk and tree builder's leaves of r13, lockup latches beside their launching flops, both modes in the flow; 64 pins over the slew limit, core insertion 5.232 ns, skew 0.541 ns"
+r14c,7154c31,final (filled and extracted),-0.139,-0.493,0.085,53,0,,c07_clock_distributions,"trunk drawn on met3 tracks, 0.55 mm stages of two inverters, tree builder's leaves; routed repair undid every round, 103 pins over the slew limit; core insertion 4.794 ns, skew 0.606 ns"
+r14d,trial on 7154c31,final (filled and extracted),0.121,0.000,0.084,167,0,,c07_clock_distributions,"r14c with the script's leaf trees; no pin over the slew limit; core insertion 4.828 ns, skew 0.699 ns"
+r14e,trial on 7154c31,final (filled and extracted),0.044,0.000,0.085,156,0,,c07_clock_distributions,"r14d with 1.1 mm stages of three inverters; root net 1.73 mm, 11 pins over the slew limit; core insertion 4.692 ns, skew 0.726 ns"
+r14f,trial on 7154c31,final (filled and extracted),0.127,0.000,0.086,398,0,,c07_clock_distributions,"r14e with the tree builder's leaves; 11 pins over the slew limit on the root net; core insertion 4.709 ns, skew 0.615 ns"
+r14g,trial on 7154c31,final (filled and extracted),0.073,0.000,0.087,135,0,,c07_clock_distributions,"r14e with one more stage a side at the root and two rounds of leaf delay cells; root edge 0.496 ns; core insertion 4.786 ns, skew 0.461 ns; global routes -0.006 ns"
+r14h,trial on 7154c31,final (filled and extracted),-0.260,-2.429,0.085,786,0,,c07_clock_distributions,"r14g's trunk with the tree builder's leaves; 36 pins over the slew limit; core insertion 4.616 ns, skew 0.559 ns"
+r14i,988651b,final (filled and extracted),0.037,0.000,0.085,172,0,,c07_clock_distributions,"two more stages a side at the root; root edge 0.546 ns with the merge region's stage on it, 19 pins over the slew limit; core insertion 5.026 ns, skew 0.452 ns; global routes -0.038 ns"
+r14j,trial on 988651b,final (filled and extracted),0.119,0.000,0.050,90,0,,c07_clock_distributions,"r14i with both modes in the flow; global routes +0.134 ns; 9 pins over the slew limit on the root net; core insertion 5.015 ns, skew 0.467 ns"
+r14k,trial on 988651b,final (filled and extracted),-0.995,-10.914,0.026,110,0,,c07_clock_distributions,"r14j's flow with one more stage a side and five inverters at the root; the stage before the root at 0.445 ns, the routed repair did not close, 103 pins over the slew limit"
+r14l,aeb0780,final (filled and extracted),0.092,0.000,0.055,115,0,,c07_clock_distributions,"first trunk stages 150 um from the root; no pin over the slew limit; core insertion 4.666 ns, skew 0.421 ns; tagger skew 0.521 ns"
+r14m,trial on aeb0780,final (filled and extracted),-2.291,-67.766,0.085,not recorded,0,,c07_clock_distributions,r14l with the scan enable free in the flow; global routes -6.871 ns in channel 0's mapping

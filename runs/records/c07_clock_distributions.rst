@@ -1,0 +1,88 @@
+C07: the core clock on a drawn trunk, three distributions
+=========================================================
+
+Run r13 left the core clock at 5.26 ns of insertion at ss against 4.0 ns. Its feed and trunk took 2.72 to 2.77 ns routed against a budget of 1.85 ns, because the router stepped each stage between met3 tracks through a via pair beside every power stripe (run record C05), and its leaf trees took four to six levels. The attempts of run records C03 and C05 all kept that routed trunk and the tree builder's leaves, so they count as one distribution here. This record adds two more: the trunk drawn on its own tracks with the tree builder's leaves, and the same trunk with leaf trees built by the clock stage's own script (run record C06).
+
+Every run below is a full flow with eight threads or fewer, on the commit named or, for a trial, on that commit with the change described. Figures are the clock report's on the final database (ss, maximum RC, no derates), ``make trunk-stages``, ``make slew-nets`` and ``make flow-check``.
+
+The drawn trunk
+---------------
+
+The floorplan keeps the gates' row free: hard blockages cover it between the taps, end caps and gates. The clock stage puts every stage's cells on free sites of that row, each copy on the site nearest its place, and fixes them. Before each global route the global-route stage draws every feed and trunk net as fixed met3 wire of minimum width, one straight run from its westmost to its eastmost pin on the lowest free of six tracks: three in the gates' row and three in the row above, 0.68, 1.36 and 2.04 um above each row's foot, which clears the grid's met3 pads at the rails by 0.36 um. Each pin takes a via stack (mcon where the pin is on li1, via and via2) and a met2 stub to the track; a stub that crosses the rail to the row above slides along its pin, clear of the via stacks under the met4 stripes. The global router leaves fixed nets alone and the detailed router keeps their wires. The delay cells that balance the trees go into the row too, and the wires are drawn again after the global routes' balance, which must cut a trunk net to put one in. The grid's via stacks stay where they are: the tracks lie between them.
+
+Three tracks were too few: each half of the trunk runs back over the feed from its split point to the nearer pair of gates, so four nets overlap west of the middle. The wire is of minimum width, since a drawn 0.7 mm stage has about 110 ohm at maximum RC and its wire adds under 10 ps. The stages' delay is now mostly that of their cells, and the routed delay per mm is within 5% of the estimate at 0.55 mm a stage (run r14c) and within 12% at 1.1 mm (r14g):
+
+==========================  ===========  =========  ==========  ==========  ================  ========
+stage (ss, maximum RC)      run          length     estimate    routed      routed per mm     edge
+==========================  ===========  =========  ==========  ==========  ================  ========
+pin cell                    r14c         0.55 mm    0.250 ns    0.245 ns    0.446 ns/mm       0.222 ns
+feed, two inverters         r14c         0.54 mm    0.184 ns    0.181 ns    0.334 ns/mm       0.193 ns
+feed, two inverters         r14c         0.56 mm    0.185 ns    0.194 ns    0.345 ns/mm       0.233 ns
+root net, two inverters     r14c         1.14 mm    0.259 ns    0.269 ns    0.236 ns/mm       0.401 ns
+pin cell                    r14g         0.91 mm    0.333 ns    0.332 ns    0.366 ns/mm       0.327 ns
+feed, three inverters       r14g         0.93 mm    0.230 ns    0.252 ns    0.269 ns/mm       0.364 ns
+feed, three inverters       r14g         0.95 mm    0.238 ns    0.266 ns    0.280 ns/mm       0.357 ns
+root net, three inverters   r14g         1.16 mm    0.264 ns    0.282 ns    0.243 ns/mm       0.496 ns
+trunk half, three inverters r14g         0.59 mm    0.251 ns    0.262 ns    0.441 ns/mm       0.307 ns
+trunk half, three inverters r14g         0.99 mm    0.236 ns    0.246 ns    0.248 ns/mm       0.449 ns
+==========================  ===========  =========  ==========  ==========  ================  ========
+
+Routed by the router, the same stages had taken about 0.55 ns/mm (run r13). A stage's delay grows little with its length, so the stages became 1.1 mm of three inverters instead of 0.7 mm of two. The root net, which drives both halves and the merge region's stage, then reached 1.73 mm and 0.70 ns edges at ss (run r14e) and 1.16 mm and 0.496 ns with one more stage on each side of the root (r14g); the kept flow puts two more there.
+
+Distributions
+-------------
+
+=================================================  ======  ======  =====  ================  ========
+distribution and run                               core    core    slew   final setup,      overflow
+                                                   insert. skew    pins   hold (ns)         (tracks)
+=================================================  ======  ======  =====  ================  ========
+1. routed trunk, tree builder's leaves, r13        5.26    0.597   0      0.000, +0.065     170
+2. drawn trunk 0.55 mm, tree builder, r14c         4.794   0.606   103    -0.139, +0.085    53
+2. drawn trunk 1.1 mm, tree builder, r14f          4.709   0.615   11     +0.127, +0.086    398
+2. as r14f, one more stage at the root, r14h       4.616   0.559   36     -0.260, +0.085    786
+3. drawn trunk 0.55 mm, script's leaves, r14d      4.828   0.699   0      +0.121, +0.084    167
+3. drawn trunk 1.1 mm, script's leaves, r14e       4.692   0.726   11     +0.044, +0.085    156
+3. as r14e, leaves evened out, r14g                4.786   0.461   0      +0.073, +0.087    135
+3. as r14g, two more stages at the root, r14i      5.026   0.452   19     +0.037, +0.085    172
+3. as r14i, both modes in the flow, r14j           5.015   0.467   9      +0.119, +0.050    90
+3. as r14g, five inverters at the root, r14k       4.768   0.448   103    -0.995, +0.026    110
+3. first stages 150 um from the root, r14l         4.666   0.421   0      +0.092, +0.055    115
+=================================================  ======  ======  =====  ================  ========
+
+Insertion and skew are in ns at ss; slew pins are those over 0.5 ns at ss in the flow's extraction (``make slew-nets``); setup and hold are the final stage's at ss and ff. Runs r14c and r14d are commit 7154c31 with each kind of leaves; r14e to r14k are trials toward commit aeb0780, one change at a time, and r14l is that commit. Runs r14j to r14l time the flow in both modes (below).
+
+The drawn trunk took about 0.5 ns off the insertion in either distribution. With the tree builder's leaves the routed repair did not close in two of three runs: in r14c every round was undone for the total slack it cost, which left 103 pins over the slew limit, mostly on hold buffers, and -0.139 ns at ss, and in r14h the global routes overflowed by 786 tracks and the final stage read -0.260 ns. The script's trees have the same depth everywhere, and two rounds of delay cells toward the latest leaf took the skew from 0.726 to 0.461 ns for 0.09 ns more insertion (r14g). The root's net then set the feed's limit: at 1.16 mm its far edge read 0.496 ns in the flow, which sign-off's extraction reads about 8% higher (run record C05); two more stages a side lengthened the path by 0.24 ns and pulled the merge region's own stage onto the root (r14i); five inverters at the root slowed the stage before it to a 0.445 ns edge and the routed repair then failed to close (r14k). With each half's first stage 150 um from the root, the root's net is 0.33 mm and no edge of the feed and trunk is over 0.46 ns (r14l). The flow keeps the third distribution at r14l.
+
+Run r14l, stage by stage
+------------------------
+
+Arrivals of the rising clock edge at ss on the flow's maximum-RC extraction, without derates (``scripts/clock_stages.tcl`` and the clock report):
+
+=================================================  ========  ====================================
+stage                                              budget    run r14l, routed
+=================================================  ========  ====================================
+port, with the board's driver                      0.25 ns   0.243 ns
+feed to the root: the pin's cell and three stages  1.00 ns   1.138 ns (root at 1.381 ns)
+of three inverters, 2.7 mm
+trunk half to the gates: four stages, 2.4 mm       0.85 ns   0.89 to 0.94 ns (gates' trunk arrival
+                                                             2.267 to 2.324 ns)
+delay cells that balance the trees                 0.20 ns   0.23 to 0.25 ns at the channels' gates,
+                                                             0.63 ns at the merge region's gate
+regional gate (sdlclkp_4)                          0.35 ns   0.43 to 0.45 ns
+leaf tree, to the registers' mean                  1.20 ns   1.44 to 1.52 ns, four levels
+insertion, latest register                         4.00 ns   4.666 ns
+=================================================  ========  ====================================
+
+Over the budget, the feed takes 0.14 ns more (its stages' edges of 0.33 to 0.37 ns, against the 0.25 ns that the budget's stage delays assume), the trunk 0.04 to 0.09 ns, the gates 0.08 to 0.10 ns and the leaf trees 0.24 to 0.32 ns with their fourth level; the merge region's deeper tree takes 0.4 ns more than the channels', which the delay cells in front of the channels' gates and the ungated taps balance. The latest register is 0.15 to 0.2 ns after its tree's mean. The leaves' own level table is ``reports/cts_leaf_trees.txt`` (run record C06 gives it at the tree and routed).
+
+Lockup latches and the flow's modes
+-----------------------------------
+
+The scan stage now puts each lockup latch beside its launching flop, on that flop's tree, so that no leaf of a tree reaches across the die for one latch; the two clock pins over the slew limit in run r13 were such leaves, and ``make slew-nets`` finds no clock pin over the limit in any run of the third distribution from r14d on. The chains are not reordered. The latch's output now crosses to the receiving tree. Sign-off's functional mode times that crossing too: the scan flops' Liberty times SCD whatever scan_en holds, and a first build of run r14a, with the latches moved and the flow timing the functional mode with the scan enable held at 0, read -2.525 ns from ``scan_lockup_9_1`` to an APB flop's scan input at the tagger and APB clocks' common edge, 45 ns into a 50 ns frame. The one tagger-to-APB crossing therefore carries the bound of the block's other crossings, one core period with clock latency ignored and hold void; the constraints' exceptions grow from 19 to 21.
+
+From the clock tree on, the flow loads both modes, each at the slow and fast corners, with the scan enable held as sign-off holds it, so that the shift paths get their hold repair in the shift mode. In run r14a, with the tree builder's leaves and the routed trunk of r13 and the crossing bounded, that flow left 64 pins over the slew limit, mostly on hold buffers on long scan hops, and -0.140 ns at ss, where its routed repair undid its later rounds. With the drawn trunk and the script's leaves it closed: +0.119 and +0.050 ns at ss and ff against +0.037 and +0.085 ns for the flow with the scan enable free (r14j against r14i), and r14l closed likewise. A trial of r14l's settings with the scan enable free (r14m) read -6.871 ns on its global routes in channel 0's mapping and ended at -2.291 ns.
+
+What failed or went unchecked
+-----------------------------
+
+The core insertion misses 4.0 ns in all three distributions, by 0.67 ns at best (r14l), and stays in the pending list. The tagger clock's skew, built by the tree builder as before, is 0.521 ns in r14l against 0.5 ns, where it was 0.281 ns in r13 and 0.43 to 0.46 ns in the other trials; its early leaves are channel 1's flop FIFO and its late ones channel 6's. The trunk's drawn wires are priced at the global routes as the estimate prices them, since the global router leaves fixed nets without a route. The runs were judged by the flow's own checks; sign-off ran on r14l alone (run r15).
