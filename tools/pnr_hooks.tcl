@@ -33,3 +33,9 @@ proc keep_nets_on_layers {nets layers} {
 proc route_in_detail {first_nets args} {
   detailed_route -first_nets $first_nets {*}$args
 }
+
+# slew and load repair alone on extracted parasitics of the routed design, rerouting what it changes: setup is
+# given a target far below any slack and hold is left as it stands
+proc repair_limits_on_extracted {rules} {
+  repair_routed_timing -rounds 2 -skip_hold -setup_margin -1.0 -extract_args [list -ext_model_file $rules]
+}
