@@ -18,6 +18,19 @@ proc read_mode {mode} {
 # both modes, each at the slow and fast corners, as sign-off times them: the scan enable is held in each, and the
 # shift paths get their hold repair in the shift mode's scenes. The shift scenes come first, since the constraints
 # give the ports the clocks' mean arrivals, which a mode without a scene reads as zero
+# electrical repair with the scan enable free in the functional mode: held at 0, as sign-off holds it for timing,
+# its nets go untimed and the repair left 956 scan-enable pins over the slew limit (run r15)
+proc with_scan_enable_free {script} {
+  global scan
+  set mode [sta::cmd_mode_name]
+  set_mode func
+  unset_case_analysis [get_ports $scan(enable)]
+  uplevel 1 $script
+  set_mode func
+  set_case_analysis 0 [get_ports $scan(enable)]
+  set_mode $mode
+}
+
 proc read_modes {} {
   global views
   read_sdc -mode func constraints/func.sdc
@@ -627,4 +640,42 @@ proc report_leaf_levels {file {note ""}} {
     }
   }
   close $out
+}
+
+# a delay cell in front of every leaf driver of the given trees whose registers' mean arrival is earlier than
+# their tree's mean by more than the balance tolerance, in the driver's fence
+proc delay_early_leaves {roots parasitics prefix} {
+  global cts
+  set block [ord::get_db_block]
+  estimate_parasitics $parasitics
+  set delayed 0
+  foreach root $roots {
+    set root_net [$block findNet $root]
+    set sinks [tree_sinks $root_net]
+    if {![llength $sinks]} continue
+    set tree_mean [mean_arrival $sinks]
+    foreach leaf [tree_leaves $root_net] {
+      lassign $leaf driver pins
+      set master [[$driver getMaster] getName]
+      if {![tree_cell $master] || [string match *sdlclkp* $master] || [$driver getPlacementStatus] eq "FIRM"} continue
+      set deficit [expr {$tree_mean - [mean_arrival $pins]}]
+      if {$deficit <= $cts(balance_tolerance)} continue
+      set delay_cell ""
+      foreach {cell delay} $cts(leaf_delay_cells) {
+        if {$delay <= $deficit} {
+          set delay_cell $cell
+          break
+        }
+      }
+      if {$delay_cell eq ""} continue
+      set box [$driver getBBox]
+      set delay_inst [insert_buffer -buffer_cell $delay_cell -load_pins [get_pins [$driver getName]/A] \
+        -location [list [microns [$box xMin]] [microns [$box yMin]]] -buffer_name ${prefix}_$delayed -net_name ${prefix}_net_$delayed]
+      set group [$driver getGroup]
+      if {$group ne "NULL"} { $group addInst [sta::sta_to_db_inst $delay_inst] }
+      incr delayed
+    }
+  }
+  detailed_placement
+  puts "clock leaves: $delayed delay cells in front of leaves earlier than their tree's mean ($parasitics)"
 }

@@ -537,37 +537,8 @@ puts "clock copies: $copied cells over [format %.2f $cts(max_net_cap)] pF copied
 # a leaf whose registers' mean arrival is earlier than its tree's mean by more than the balance tolerance gets a
 # delay cell in front of its driver, in its fence: the copied parts that now drive light nets, and the leaves of
 # one or a few registers, reached their registers up to 0.35 ns before the rest of their tree (runs r12e to r12g)
-estimate_parasitics -placement
-set delayed 0
-foreach root $leaves {
-  set root_net [$block findNet $root]
-  set sinks [tree_sinks $root_net]
-  if {![llength $sinks]} continue
-  set tree_mean [mean_arrival $sinks]
-  foreach leaf [tree_leaves $root_net] {
-    lassign $leaf driver pins
-    set master [[$driver getMaster] getName]
-    if {![tree_cell $master] || [string match *sdlclkp* $master] || [$driver getPlacementStatus] eq "FIRM"} continue
-    set deficit [expr {$tree_mean - [mean_arrival $pins]}]
-    if {$deficit <= $cts(balance_tolerance)} continue
-    set delay_cell ""
-    foreach {cell delay} $cts(leaf_delay_cells) {
-      if {$delay <= $deficit} {
-        set delay_cell $cell
-        break
-      }
-    }
-    if {$delay_cell eq ""} continue
-    set box [$driver getBBox]
-    set delay_inst [insert_buffer -buffer_cell $delay_cell -load_pins [get_pins [$driver getName]/A] \
-      -location [list [microns [$box xMin]] [microns [$box yMin]]] -buffer_name clock_delay_leaf_$delayed -net_name clock_delay_net_leaf_$delayed]
-    set group [$driver getGroup]
-    if {$group ne "NULL"} { $group addInst [sta::sta_to_db_inst $delay_inst] }
-    incr delayed
-  }
-}
-detailed_placement
-puts "clock leaves: $delayed delay cells in front of leaves earlier than their tree's mean"
+delay_early_leaves $leaves -placement clock_delay_leaf
+
 
 if {$cts(leaf_builder) eq "script"} { source flow/leaf_trees.tcl }
 

@@ -25,6 +25,10 @@ foreach mode {shift func} {
 foreach {layer ohms} $final(cut_resistance) { [[ord::get_db_tech] findLayer $layer] setResistance $ohms }
 repair_on_extracted [dict get $final(extraction_rules) max] $eco(setup_margin) $eco(hold_margin)
 
+# the scan enable's nets, which the case analysis leaves untimed above, get their slew repaired with it free: the
+# routes left 19 of their pins over the limit at ss after the repair above (run r14q)
+with_scan_enable_free { repair_limits_on_extracted [dict get $final(extraction_rules) max] }
+
 detailed_route -check_only -output_drc $::env(FLOW_REPORTS)/eco_drc.rpt
 set antennas [check_antennas -report_file $::env(FLOW_REPORTS)/eco_antennas.rpt]
 set faults [check_wiring]

@@ -263,7 +263,10 @@ if {$cts(corridor)} {
   }
 }
 balance_clock_trees -global_routing groute 1
-repair_slew_and_load $groute(slew_margin) $groute(cap_margin)
+# the tagger tree's leaves spread 0.5 ns once routed, where they stood within 0.08 ns of its mean on placement
+# parasitics (run r14l), so its early leaves are delayed again on the global routes
+delay_early_leaves [list [[[$block findBTerm tag_clk] getNet] getName]] -global_routing clock_delay_groute_leaf
+with_scan_enable_free { repair_slew_and_load $groute(slew_margin) $groute(cap_margin) }
 repair_timing -setup -setup_margin $groute(setup_margin)
 repair_timing -hold -hold_margin $cts(hold_margin)
 detailed_placement
@@ -278,7 +281,7 @@ check_placement
 # the diodes load the nets they guard, which left 24 diode pins over the slew limit once routed (run r04), so
 # slew and load are repaired again with the diodes in place, and the nets routed and guarded once more
 estimate_parasitics -global_routing
-repair_slew_and_load $groute(slew_margin) $groute(cap_margin)
+with_scan_enable_free { repair_slew_and_load $groute(slew_margin) $groute(cap_margin) }
 # the diodes and the slew repair change the timing that the first repair left (run r12d: -0.065 ns of setup and
 # -0.034 ns of hold on the global routes), so setup and hold are repaired once more before the last routing
 repair_timing -setup -setup_margin $groute(setup_margin)

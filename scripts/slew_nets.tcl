@@ -7,6 +7,8 @@ read_db $::env(SLEW_DB)
 read_timing_views
 set ::clock_tree_built 1
 read_mode func
+# sign-off's electrical check reads the scan enable's nets too, which its case analysis leaves untimed here
+unset_case_analysis [get_ports $scan(enable)]
 read_spef -corner slow $::env(SLEW_SPEF_MAX)
 read_spef -corner fast $::env(SLEW_SPEF_MIN)
 
