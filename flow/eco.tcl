@@ -29,6 +29,108 @@ repair_on_extracted [dict get $final(extraction_rules) max] $eco(setup_margin) $
 # routes left 19 of their pins over the limit at ss after the repair above (run r14q)
 with_scan_enable_free { repair_limits_on_extracted [dict get $final(extraction_rules) max] }
 
+# nets still over the slew limit at ss, with the scan enable free
+proc slew_violators {} {
+  set spef $::env(FLOW_REPORTS)/eco_max.spef
+  extract_corner max $spef
+  foreach scene {slow slow_shift} { read_spef -corner $scene $spef }
+  set report $::env(FLOW_REPORTS)/eco_slew_pins.txt
+  with_scan_enable_free { report_check_types -max_slew -violators > $report }
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set nets {}
+  foreach line [split $text \n] {
+    if {![string match *VIOLATED* $line]} continue
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $line -> pin]} { error "eco: unparsed line of the slew report: $line" }
+    dict set nets [get_full_name [get_nets -of_objects [get_pins $pin]]] 1
+  }
+  dict keys $nets
+}
+
+# the eighth size of a buffer or inverter under it, or nothing
+proc stronger {master} {
+  if {![regexp {^(sky130_fd_sc_hd__(?:buf|clkbuf|inv|clkinv))_(\d+)$} [$master getName] -> family size] || $size >= 8} { return "" }
+  [ord::get_db] findMaster ${family}_8
+}
+
+proc centre_of_loads {net} {
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} continue
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr count
+  }
+  if {!$count} { return {} }
+  list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
+}
+
+# what the routed rounds leave over the limit is mended by hand, the clock trunk's fixed cells aside: a buffer or
+# inverter that drives such a net from another buffer or inverter takes the eighth size, and moves to the centre of its loads if it stands over
+# 100 um from them and its own input gets no longer. The routed repair had put one 240 um south of its loads on the scan enable's tree (run r14r:
+# 16 pins up to 1.51 ns). Only those cells are legalized, and their nets are routed again
+set block [ord::get_db_block]
+set nets [slew_violators]
+for {set pass 1} {$pass <= $eco(mend_passes) && [llength $nets]} {incr pass} {
+  global_route -start_incremental
+  set changed {}
+  foreach name $nets {
+    set net [$block findNet $name]
+    set driver [[$net getFirstOutput] getInst]
+    if {[$net isDoNotTouch] || [$driver isDoNotTouch] || [$driver getPlacementStatus] in {FIRM FIXED LOCKED}} continue
+    if {![regexp {^sky130_fd_sc_hd__(buf|clkbuf|inv|clkinv)_} [[$driver getMaster] getName]]} continue
+    set source [[[$driver findITerm A] getNet] getFirstOutput]
+    if {$source eq "NULL" || ![regexp {^sky130_fd_sc_hd__(buf|clkbuf|inv|clkinv)_} [[[$source getInst] getMaster] getName]]} continue
+    set master [stronger [$driver getMaster]]
+    if {$master ne ""} {
+      $driver swapMaster $master
+      dict set changed [$driver getName] $driver
+    }
+    lassign [$driver getLocation] x y
+    lassign [centre_of_loads $net] centre_x centre_y
+    if {$centre_x eq ""} continue
+    lassign [[$source getInst] getLocation] source_x source_y
+    set closer [expr {abs($centre_x - $source_x) + abs($centre_y - $source_y) <= abs($x - $source_x) + abs($y - $source_y) + [dbu 50.0]}]
+    if {$closer && abs($centre_x - $x) + abs($centre_y - $y) > [dbu 100.0]} {
+      $driver setLocation $centre_x $centre_y
+      $driver setPlacementStatus PLACED
+      dict set changed [$driver getName] $driver
+    }
+  }
+
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+
+  set touched {}
+  dict for {name inst} $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer [lindex [split $groute(signal_layers) -] 0] -top_routing_layer [lindex [split $groute(signal_layers) -] 1] \
+    -droute_end_iter $route(end_iteration) -verbose 0
+  set nets [slew_violators]
+  puts "eco: mend $pass changed [dict size $changed] cells and routed [dict size $touched] nets again; [llength $nets] nets over the slew limit"
+}
+if {[llength $nets]} { puts "eco: [llength $nets] nets stay over the slew limit: $nets" }
+
 detailed_route -check_only -output_drc $::env(FLOW_REPORTS)/eco_drc.rpt
 set antennas [check_antennas -report_file $::env(FLOW_REPORTS)/eco_antennas.rpt]
 set faults [check_wiring]

@@ -199,6 +199,9 @@ set eco(setup_margin) 0.1
 # (run r12i)
 set eco(slew_margin) 10
 set eco(hold_margin) 0.02
+# rounds of the last mend of nets over the slew limit by hand (flow/eco.tcl); a driver made stronger can put the
+# net before it over the limit, which the next round takes
+set eco(mend_passes) 3
 # the tagger inputs are repaired for hold against this much less than their minimum input delay
 set eco(tag_input_hold_margin) 0.45
 
