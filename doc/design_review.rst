@@ -88,7 +88,7 @@ R12    ``test=reset_core`` makes an APB access in the first cycle after the     
 Closure review
 --------------
 
-A review of the routed layout of run r06 and of its sign-off run, made after the RTL freeze, worked the same kind of cases through the flow and the layout: the flow's timing against sign-off's, the clock's stages against its budget, the gate enables, the shift-mode exceptions, the global routes and the verification that sign-off's mutants leave. Each finding below was shown by a failing case on that layout or on the frozen RTL. A finding found by measuring the block's own workloads is added as P1, and one found by the sign-off run of the release layout (run r11) as C7.
+A review of the routed layout of run r06 and of its sign-off run, made after the RTL freeze, worked the same kind of cases through the flow and the layout: the flow's timing against sign-off's, the clock's stages against its budget, the gate enables, the shift-mode exceptions, the global routes and the verification that sign-off's mutants leave. Each finding below was shown by a failing case on that layout or on the frozen RTL. A finding found by measuring the block's own workloads is added as P1, one found by the sign-off run of the release layout (run r11) as C7, and those found on the layout of run r13 as C8 to C13.
 
 ===  ==========================================================================  ========  ==========================================================================  ====================================================
 #    failing case                                                                severity  fix                                                                         covered by
@@ -113,6 +113,25 @@ C7   Sign-off's electrical check finds 977 clock-tree pins over the 0.5 ns     s
      slew limit at ss on the release layout (run r11): the feed's stages step              placement parasitics shares its loads with copies of itself, a wide         electrical
      between met3 tracks through a via pair at every power stripe, and the                 leaf's second half moves to a copy of its driver, early leaves get delay
      nets above the moved leaf drivers carry 0.5 to 0.73 pF on one clkinv_16.             cells, and the routed repair aims 10% under the slew limit.
+C8   Every attempt at the core insertion in run records C03 and C05 is the same  serious   Two more distributions built to the end: the trunk drawn on its own tracks  run record C07 (table of distributions)
+     tree builder under the same routed trunk, with other settings, so the                 with the tree builder's leaves, and with leaf trees built by the clock
+     pending item has one distribution where it claims three.                              stage's own script.
+C9   The trunk loses its time in its route: the router steps each stage between  serious   The gates' row is kept free for the stages, and every feed and trunk net    ``make trunk-stages``; run record C07
+     met3 tracks through a via pair beside every power stripe, 0.55 ns/mm                  is drawn as one straight met3 wire on a track between the grid's via
+     routed where the tables give 0.29 for a pair.                                         stacks; stages of 1.1 mm of three inverters, each half's first 150 um from
+                                                                                           the root.
+C10  The tree builder's leaf trees take four to six levels, 1.3 to 1.8 ns, and   serious   The clock stage builds the eighteen trees below the gates and taps itself,  level table ``cts_leaf_trees.txt`` (run records C06
+     balance cells then delay whole trees by up to 1 ns to the deepest.                    four levels each, clustered by the slew limit, with delay cells evening     and C07)
+                                                                                           out the leaves.
+C11  The two clock pins over the slew limit in r13 are leaves that reach a       serious   Each lockup latch stands beside its launching flop; the tagger-to-APB       ``make scan-hops``; ``make slew-nets``; sign-off
+     lockup latch beside its receiving flop, up to 1.6 mm away; and the scan               crossing is bounded like the others; the flow times both modes from the     electrical
+     flops' Liberty times SCD whatever scan_en holds, so a latch's hop is timed            clock tree on, with hold repaired in shift too.
+     in the functional mode too, where the tagger-to-APB crossing has no bound
+     (-2.525 ns).
+C12  The correlation of the flow's extraction with sign-off's (C1) was measured  minor     ``make correlation`` times a layout on both extractions at every corner     ``make correlation`` on the release layout
+     on r06, whose trunk lay on met1, and not repeated.                                    and tables slacks, register arrivals and the nine gates' clock.
+C13  No document accounts for sign-off's count of timing exceptions and the      minor     ``make exception-table`` counts each exception's endpoints at ss in each    ``make exception-table``; specification, Timing
+     endpoints they cover.                                                                 mode against sign-off's record; the specification lists them.               exceptions
 V1   No run brings a channel's ``B`` to its saturation value, so an inverted     minor     The saturate run sends 1,106,103 events of channel 0 at one event a tagger  ``test=saturate`` (extra bench of the sign-off
      bit of the value 2^20 - 1 changes no result (sign-off mutant 6).                      cycle, split by two tagger resets into three stretches; ``B`` saturates at  configuration)
                                                                                            the last symbol of one window, and ``WEIGHT`` is read exactly.
@@ -122,28 +141,33 @@ P1   An enabled channel whose photons stop keeps its gate open 88 to 100% of    
      no gate (59.5 mW at typical).
 ===  ==========================================================================  ========  ==========================================================================  ====================================================
 
-Each finding's state on the layout of run r13 (commit de1e597, run record C05); the release layout of runs r09 to r11 (run record R10) differed in C3, C6 and C7:
+Each finding's state on the layout of run r17 (commit 6ac22da, run record C07), whose whole sign-off run ended in SIGNOFF PASS:
 
 ===  ===================================================================================================================
-#    state on the layout of run r13
+#    state on the layout of run r17
 ===  ===================================================================================================================
-C1   Closed. The flow's final slack is 0.000 ns of setup and +0.065 ns of hold; sign-off reads every setup and hold
-     item met at ss, tt and ff in both modes (+0.073 ns of hold at ff). The correlation itself was measured on r06
-     (run record C02); on slew, sign-off's extraction reads about 8% more than the final stage's on long nets, which
-     the routed repair now keeps in hand (run record C05).
-C2   Closed. The trunk stays on met3 and met4; routed, the feed and trunk take about 0.55 ns/mm (run records C03 and
-     C05).
-C3   Open in part. The tree cells stand in their fences (plan picture) and the core skew is 0.597 ns, but the core
-     insertion is 5.26 ns against 4.0 ns; it is in the pending list with its attempts.
-C4   Closed. The clock report's table of the nine gates' enables: least slack 0.648 ns.
-C5   Closed. Shift mode times all 21 hops: least hold 0.35 ns and least setup 13.14 ns at ss and ff
-     (``make scan-hops``), and sign-off's shift-mode slack items all pass.
-C6   Open. 170 tracks of overflow, 162 on horizontal edges (congestion picture); the router then finds no
-     violation. Listed as pending.
-C7   Open in part. 2 pins over the slew limit at ss, where the release layout had 977: the two leaf drivers of
-     the merge region's tree that clock the scan lockup latches of two chain hops into channels 1 and 3, 0.8 and
-     1.6 mm from the rest of their net. Listed as pending with its attempts.
-V1   Closed. Sign-off's mutants: 30 of 30 caught, and 19 of 20 in the control logic, where the one survivor is
-     a channel tracker's ``filter_done`` stuck at 0 (run record B03).
+C1   Closed. The flow's final slack is +0.098 ns of setup and +0.067 ns of hold; sign-off reads every setup and hold
+     item met at ss, tt and ff in both modes (+0.191 ns of setup at ss, +0.043 ns of hold in shift at ff). The
+     correlation was repeated on r17 (run record C02): slacks within 0.1 ns, the flow on the safe side for setup.
+C2   Closed. The feed and trunk are drawn on met3 tracks and take 0.25 to 0.38 ns/mm routed (C9).
+C3   Open in part. The tree cells stand in their fences (plan picture) and the core skew is 0.463 ns, but the core
+     insertion is 4.712 ns against 4.0 ns; it is in the pending list with three distributions (run record C07).
+C4   Closed. The clock report's table of the nine gates' enables: least slack 0.776 ns.
+C5   Closed. Shift mode times all 21 hops: least hold 0.208 ns and least setup 10.13 ns at ss and ff (``make scan-
+     hops``), and sign-off's shift-mode slack items all pass.
+C6   Open. 102 tracks of overflow (congestion picture); the router then finds no violation. Listed as pending.
+C7   Closed. Sign-off's electrical check passes every item at every corner in both modes (run r17).
+C8   Closed as a finding. Three distributions built to the end, all missing 4.0 ns by 0.6 to 0.8 ns at best; the best
+     stays in the pending list with its stages (run record C07).
+C9   Closed. Routed stages within 12% of the estimate, 0.25 to 0.38 ns/mm for stages over 0.5 mm (``make trunk-stages``,
+     run r17); DRC and LVS pass with the drawn wires.
+C10  Open in part. Four levels in every tree, equal by construction, and skew 0.463 ns; the leaf trees take 1.43 to 1.49
+     ns to their registers' mean against 1.2 ns (run record C07).
+C11  Closed. No clock pin over the slew limit, the chain hops met in shift, and the flow times both modes from the clock
+     tree on; the scan enable's own nets are repaired with it free, after r15 found 956 of their pins over the limit.
+C12  Closed. ``make correlation`` on r17 (run record C02).
+C13  Closed. 21 exceptions over 15,254 endpoints, equal to sign-off's count (specification, Timing exceptions).
+V1   Closed. Sign-off's mutants: 30 of 30 caught, and 19 of 20 in the control logic, where the one survivor is a channel
+     tracker's ``filter_done`` stuck at 0 (run record B03).
 P1   Stays as designed in the frozen RTL; the power of each workload is given in the integration notes.
 ===  ===================================================================================================================

@@ -23,20 +23,20 @@ clock           frequency    notes
 ``apb_pclk``    40 MHz       host bus clock
 ==============  ===========  ===========================================================================
 
-The three clocks are asynchronous to each other. For the chip's clock balancing, the insertion delay from each clock port to the block's registers is given by corner. The figures come from the clock report of the final layout (run r13, commit de1e597, run record C05), on the final extraction of each corner, without the variation derates.
+The three clocks are asynchronous to each other. For the chip's clock balancing, the insertion delay from each clock port to the block's registers is given by corner. The figures come from the clock report of the final layout (run r17, commit 6ac22da, run record C07), on the final extraction of each corner, without the variation derates.
 
 ============  ======  =========  ========  ========  ========  ========
 clock         corner  registers  min (ns)  max (ns)  mean      skew
 ============  ======  =========  ========  ========  ========  ========
-``core_clk``  ss          17040     4.664     5.261     4.964     0.597
-``core_clk``  tt          17040     2.620     3.048     2.822     0.428
-``core_clk``  ff          17040     1.784     2.120     1.940     0.335
-``tag_clk``   ss           7311     2.432     2.713     2.563     0.281
-``tag_clk``   tt           7311     1.374     1.537     1.451     0.164
-``tag_clk``   ff           7311     0.935     1.045     0.987     0.110
-``apb_pclk``  ss             53     1.151     1.581     1.248     0.430
-``apb_pclk``  tt             53     0.642     0.896     0.700     0.254
-``apb_pclk``  ff             53     0.442     0.606     0.480     0.164
+``core_clk``  ss          17040     4.249     4.712     4.427     0.463
+``core_clk``  tt          17040     2.374     2.644     2.467     0.269
+``core_clk``  ff          17040     1.585     1.759     1.649     0.173
+``tag_clk``   ss           7311     2.285     2.745     2.482     0.461
+``tag_clk``   tt           7311     1.295     1.554     1.404     0.258
+``tag_clk``   ff           7311     0.881     1.055     0.953     0.174
+``apb_pclk``  ss             53     0.791     0.798     0.794     0.008
+``apb_pclk``  tt             53     0.448     0.454     0.451     0.006
+``apb_pclk``  ff             53     0.310     0.315     0.312     0.005
 ============  ======  =========  ========  ========  ========  ========
 
 The corners are ss_100C_1v60 on maximum-RC extraction, tt_025C_1v80 on nominal and ff_n40C_1v95 on minimum. The SRAMs' clock pins and the lockup latches are loads of the same networks and are not counted as registers. Of the 17,040 flops on the core clock, 15,159 (89.0%) stand behind the nine regional gates. The clock report of the hand-off views also gives each gate's own insertion and skew.
@@ -74,25 +74,25 @@ The SDC views carry these budgets: each input and output delay is set against a 
 Power
 -----
 
-The supply pins are ``VPWR`` and ``VGND``, each on the met5 straps of the block's grid (1.6 um wide, 27.2 um apart, met4 below at 27.6 um). The chip connects its ``vccd1`` and ``vssd1`` to them. Each SRAM's supply rails are strapped from met5. The static IR drop in sign-off is 0.029% on VGND and 0.048% on VPWR (run r13) with ideal supplies on the met5 straps, against the limit of 3% per rail, counting 5 mW for each SRAM.
+The supply pins are ``VPWR`` and ``VGND``, each on the met5 straps of the block's grid (1.6 um wide, 27.2 um apart, met4 below at 27.6 um). The chip connects its ``vccd1`` and ``vssd1`` to them. Each SRAM's supply rails are strapped from met5. The static IR drop in sign-off is at most 0.034% (run r17) with ideal supplies on the met5 straps, against the limit of 3% per rail, counting 5 mW for each SRAM.
 
-Each channel region and the merge and output region have their own gate on the core clock. A channel's gate closes when the channel is disabled, or when it holds no work and no symbol result reaches it. The tagger clock and the core clock's feed, trunk and ungated taps are never gated. The table gives the power of the final layout at tt_025C_1v80 on the nominal extraction, over 50 us of each workload (run r13, ``make power``). The SRAMs are taken by their Liberty, which charges a fixed energy for every clock edge. The last column adds the flat 5 mW per SRAM that the requirements take, as sign-off does. Both SRAM figures are estimates.
+Each channel region and the merge and output region have their own gate on the core clock. A channel's gate closes when the channel is disabled, or when it holds no work and no symbol result reaches it. The tagger clock and the core clock's feed, trunk and ungated taps are never gated. The table gives the power of the final layout at tt_025C_1v80 on the nominal extraction, over 50 us of each workload (run r17, ``make power``). The SRAMs are taken by their Liberty, which charges a fixed energy for every clock edge. The last column adds the flat 5 mW per SRAM that the requirements take, as sign-off does. Both SRAM figures are estimates.
 
 =========  =====================================  =======  =========  ======  =====  ======  =======  ==================
 workload   what runs                              total    held open  saving  clock  SRAMs   with     channel gates
                                                   (mW)     (mW)       (mW)    tree           stated   open (share)
 =========  =====================================  =======  =========  ======  =====  ======  =======  ==================
-full       eight channels at the sustained load   280.10   280.22     0.12    82.59  58.69   330.10   0.994 to 1.000
-half       four channels disabled, four at the    227.02   276.95     49.94   70.63  35.32   277.02   0 (1, 3, 5, 7),
+full       eight channels at the sustained load   288.12   288.25     0.13    90.82  58.69   338.12   0.994 to 1.000
+half       four channels disabled, four at the    232.05   285.11     53.06   75.75  35.32   282.05   0 (1, 3, 5, 7),
            same aggregate load                                                                        0.999 to 1.000
-idle       every channel enabled, photons stop    263.03   266.80     3.77    81.72  56.96   313.03   0.885 to 1.000
+idle       every channel enabled, photons stop    270.91   274.95     4.04    89.69  56.96   320.91   0.885 to 1.000
            at 15 us
-unmarked   as idle, with the frame markers off    234.94   259.66     24.73   76.86  47.02   284.94   0 (4, 6), 1.000
-dark       every channel enabled, no events       156.42   256.71     100.29  58.20  11.89   206.42   0
-off        every channel disabled at 15 us        77.36    259.66     182.30  30.95  0.18    127.36   0
+unmarked   as idle, with the frame markers off    240.90   267.78     26.88   82.95  47.02   290.90   0 (4, 6), 1.000
+dark       every channel enabled, no events       158.35   264.97     106.62  60.12  11.89   208.35   0
+off        every channel disabled at 15 us        85.14    267.78     182.64  38.85  0.18    135.14   0
 =========  =====================================  =======  =========  ======  =====  ======  =======  ==================
 
-"Held open" is the same workload with every regional gate's enable tied high in a copy of the netlist; the saving is measured, not estimated. "Clock tree" and "SRAMs" are those of the working gates; the merge and output region's gate is open in every workload but off. In the off workload 12.95 mW of the core clock's tree and 7.97 mW of its registers remain, beside the ungated tagger clock's tree (17.85 mW) and registers (35.78 mW).
+"Held open" is the same workload with every regional gate's enable tied high in a copy of the netlist; the saving is measured, not estimated. "Clock tree" and "SRAMs" are those of the working gates; the merge and output region's gate is open in every workload but off. In the off workload 20.66 mW of the core clock's tree (its feed, trunk and taps, which are never gated) and 7.98 mW of its registers remain, beside the ungated tagger clock's tree (18.11 mW) and registers (35.79 mW).
 
 To idle a channel, disable it: an enabled channel whose photons stop keeps its gate open most of the time, because every symbol result opens the gate of every enabled channel once any channel has seen a tag.
 
@@ -127,17 +127,13 @@ A timing model holds the block's own timing at its pins: setup and hold at each 
 Known misses
 ------------
 
-The block is not signed off. Every open item stands in the sign-off configuration's pending list and in the README, with its figure.
+The block is signed off: the whole sign-off run r17 ended in SIGNOFF PASS. Two targets of the project's own checks stay open, each in the sign-off configuration's pending list and in the README, with its figure.
 
 ================================  ===================================================================================
 item                              figure and effect on integration
 ================================  ===================================================================================
-core clock insertion              5.26 ns at ss against the planned 4.0 ns. The chip's clock balancing takes the
+core clock insertion              4.712 ns at ss against the planned 4.0 ns. The chip's clock balancing takes the
                                   insertion by corner from the table above; the decoder link's outputs and the APB
                                   port move with it, since their budgets are set against a register's clock.
-slew on the clock trees           2 pins over the 0.5 ns limit at ss in both modes, 0.528 and 0.511 ns, none at tt
-                                  or ff: the inputs of two leaf drivers of the merge region's tree that clock two
-                                  scan lockup latches in the south band of channels 1 and 3. Timing in sign-off is
-                                  met with these slews.
-global route overflow             170 tracks before detailed routing; the router ends with no violation.
+global route overflow             102 tracks before detailed routing; the router ends with no violation.
 ================================  ===================================================================================

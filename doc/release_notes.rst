@@ -1,10 +1,85 @@
 Limmat-CMB release notes
 ========================
 
-After release 1.0
------------------
+Release 1.1
+-----------
 
-These changes follow release 1.0 and are not a release of their own. The flow of commit de1e597 builds the clock trees within the slew limit but for two pins: feed and trunk stages of at most 0.7 mm, tree cells over 0.25 pF on placement parasitics copied on the same input, a wide leaf's second half on a copy of its driver, delay cells at early leaves, one more round of setup and hold repair after the clock tree's hold buffers and after the diodes, six rounds of routed repair aiming 10% under the slew limit (run record C05). Its whole sign-off run r13 ended in SIGNOFF OPEN with 28 checks passed; electrical stays open on 2 clock pins over the slew limit at ss (977 in release 1.0). The core skew (0.597 ns) and the global routes' setup slack now meet their targets; the core insertion (5.26 ns against 4.0) and the global route overflow (170 tracks) stay open. The RTL, the constraints, the pins and the outline are unchanged. The README gives r13's figures, and the integration notes its clock insertion by corner, IR drop and power by workload.
+Release 1.1 is the second hand-off of the routed block ``limmat_cmb``, and the first that is **signed off**. The whole sign-off run r17, ``make signoff SIGNOFF_ARGS=--record SIGNOFF_RUN=r17`` from a clean clone of commit 6ac22da with an empty build folder and an empty home folder, ended in SIGNOFF PASS with 28 checks passed. @R18_SENTENCE@ The release commit differs from commit 6ac22da in documents and run records only. The RTL, the pins and the outline are those of release 1.0; the constraints gain one bound, for the scan hop from the tagger's tree to the APB tree.
+
+The project's clock report still misses its core insertion target (4.712 ns against 4.0 ns), and the global routes overflow by 102 tracks before the router clears them; both stand in ``signoff/pending`` and below. The findings behind the changes are in the design review (C8 to C13) and run records C06 and C07.
+
+Figures
+~~~~~~~
+
+==========================================  ==============================================  ===============================
+figure                                      release layout                                  source (run r17)
+==========================================  ==============================================  ===============================
+outline                                     die 5405.92 x 1368.16 um, 7.396 mm2, aspect     sign-off goals
+                                            3.951
+cells                                       76,302 logic cells after synthesis (buffers     sign-off size, placement
+                                            and ties aside); 127,086 cells and 1.57 mm2
+                                            placed
+setup at ss, tt, ff (functional mode)       +0.191 ns, +2.687 ns, +3.341 ns                 sign-off slack
+hold at ss, tt, ff (functional mode)        +0.351 ns, +0.177 ns, +0.076 ns                 sign-off slack
+shift mode                                  every setup and hold item met, least hold       sign-off slack, scan hops
+                                            +0.043 ns at ff; 21 chain hops through their
+                                            lockup latches, least hold 0.208 ns
+slew, capacitance, fanout                   every item met at every corner, both modes      sign-off electrical
+clock-pin slew at tt; port skew at ss       136.2 ps (limit 150 ps); 0.259 ns               sign-off clocks
+core clock insertion and skew at ss         4.712 ns, 0.463 ns                              clock report
+tagger clock insertion and skew at ss       2.745 ns, 0.461 ns                              clock report
+flops behind regional gates                 89.0%                                           clock report
+least gate enable slack                     0.776 ns                                        clock report
+IR drop                                     0.034%                                          sign-off ir
+power on the bench's workload               335.9 mW at tt (SRAMs estimated)                sign-off power
+power by workload (tt, SRAMs by Liberty)    full 288.1 mW; every channel disabled 85.1 mW   own power workloads
+                                            against 267.8 mW with the gates held open
+DRC, LVS, antennas, routing                 clean (SRAMs as black boxes; density not        sign-off drc, lvs, antenna,
+                                            checked)                                        routing
+bench, coverage, mutants                    12 runs and the saturate run pass; lines        sign-off bench, coverage,
+                                            98.9%, branches 98.1%; mutants 30 of 30 and     mutants
+                                            19 of 20
+gate-level simulation                       24 of 24 runs                                   sign-off gatesim
+equivalence                                 routed netlist equivalent to the RTL            sign-off equiv, own check
+timing exceptions                           21, over 15,254 endpoints, each with its        exception table
+                                            reason
+global route overflow, router violations    102 tracks, 0                                   flow check
+==========================================  ==============================================  ===============================
+
+Open items
+~~~~~~~~~~
+
+Each item stands in ``signoff/pending`` under the key given. Neither is a sign-off item.
+
+========================  ========================================================================================
+item                      figure and reason
+========================  ========================================================================================
+``core_clock_insertion``  4.712 ns at ss against 4.0 ns: port and feed to the root 1.39 ns, trunk half 0.88 to
+                          0.94 ns, balance cells 0.23 to 0.63 ns, gates 0.43 to 0.47 ns and four-level leaf trees
+                          1.43 to 1.49 ns to their registers' mean. Three distributions were built to the end and
+                          all miss (run record C07)
+``groute_overflow``       102 tracks over the adjusted capacity before detailed routing; the router ends with 0
+                          violations
+========================  ========================================================================================
+
+Changes since release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The core clock's feed and trunk stand in the gates' row, which the floorplan keeps free, and are drawn as straight met3 wires on six tracks over it; stages of 1.1 mm of three clkinv_16, each half's first stage 150 um from the root (run record C07, ``make trunk-stages``).
+- The leaf trees below the nine gates and taps are built by the clock stage's own script, four levels in every tree, with delay cells that even out the leaves; the tagger tree's early leaves are delayed again on the global routes (run records C06 and C07).
+- Each scan lockup latch stands beside its launching flop; the one scan hop from the tagger's tree to the APB tree carries the bound of the other crossings.
+- The flow times both modes from the clock tree on, with hold repaired in shift; the scan enable's nets are repaired for slew with the enable free, and the ECO stage ends with a mend of any net still over the slew limit.
+- ``make exception-table`` and ``make correlation`` account for the exceptions and correlate the flow's extraction with sign-off's, in ``make signoff`` (specification, Timing exceptions; run record C02).
+
+Building the release
+~~~~~~~~~~~~~~~~~~~~
+
+From a clean checkout, ``make signoff SIGNOFF_RUN=NAME`` builds the layout and runs the whole sign-off and every project check; it exits with an error while the clock report misses its core insertion target. ``make views`` writes the hand-off views into ``build/flow/views``. The tools that the project needs are listed in the README.
+
+Between releases 1.0 and 1.1
+----------------------------
+
+These changes followed release 1.0 and were not a release of their own. The flow of commit de1e597 builds the clock trees within the slew limit but for two pins: feed and trunk stages of at most 0.7 mm, tree cells over 0.25 pF on placement parasitics copied on the same input, a wide leaf's second half on a copy of its driver, delay cells at early leaves, one more round of setup and hold repair after the clock tree's hold buffers and after the diodes, six rounds of routed repair aiming 10% under the slew limit (run record C05). Its whole sign-off run r13 ended in SIGNOFF OPEN with 28 checks passed; electrical stays open on 2 clock pins over the slew limit at ss (977 in release 1.0). The core skew (0.597 ns) and the global routes' setup slack now meet their targets; the core insertion (5.26 ns against 4.0) and the global route overflow (170 tracks) stay open. The RTL, the constraints, the pins and the outline are unchanged. The README gives r13's figures, and the integration notes its clock insertion by corner, IR drop and power by workload.
 
 Release 1.0
 -----------

@@ -269,31 +269,32 @@ Signals use met1 to met4 and the power grid met4 (vertical) and met5 (horizontal
 Core clock
 ~~~~~~~~~~
 
-The core clock enters at the west end at the height of the north band, runs as a repeated feed to the middle of the block, and splits there into a balanced one-dimensional trunk. Each half of the trunk runs to the middle of its four channel gates and then to the middle of each pair, whose stage drives both gates of the pair. The merge and output region's gate takes the clock at the root, through one more stage for its phase. Each gate sits on the trunk at its region, beside an ungated tap (a sky130_fd_sc_hd__clkbuf_4) that drives the region's ungated registers.
+The core clock enters at the west end at the height of the north band, runs as a repeated feed to the middle of the block, and splits there into a balanced one-dimensional trunk. Each half of the trunk runs to the middle of its four channel gates and then to the middle of each pair, whose stage drives both gates of the pair. The merge and output region's gate takes the clock at the root, through one more stage where the phase asks for it. Each gate sits on the trunk at its region, beside an ungated tap (a sky130_fd_sc_hd__clkbuf_4) that drives the region's ungated registers.
 
-Every stage of the feed and trunk but the one at the pin is two sky130_fd_sc_hd__clkinv_16 in parallel, at most 0.7 mm apart. The slow corner's tables give a single clkinv_16 about 0.43 ns/mm on met3 and met4 at maximum RC, and a pair about 0.29 ns/mm from 1.0 to 1.4 mm a stage; but the routed trunk steps from one met3 track to the next through a via pair beside every power stripe, every 13.8 um, so that a 1.4 mm stage has about 0.5 kohm of wire and its far end saw 0.54 to 0.74 ns edges at ss. At 0.7 mm a stage every input of the feed and trunk is under the 0.5 ns limit, for the same insertion (run record C05). The cell at the pin stays single, since the board's driver sees its input. An even number of inverters reaches every gate. The trunk's nets are held to met3 and met4 at double width, and the clock nets are routed before the signal nets.
+The feed and trunk stand in one row, the gates' row, which the floorplan keeps free of other cells. Every stage but the one at the pin is three sky130_fd_sc_hd__clkinv_16 in parallel, at most 1.1 mm apart, and each half's first stage stands 150 um from the root, so that the root's net, which drives both halves and the merge region's gate, stays short. The cell at the pin stays single, since the board's driver sees its input. An even number of inverters reaches every gate. Each net of the feed and trunk is drawn as one straight met3 wire of minimum width over the gates' row or the row above, on the lowest of six tracks that is free over its span, clear of the power grid's via stacks at the rails, with a via stack and a met2 stub to each pin; the router keeps these wires. A drawn stage's wire adds under 10 ps, so a stage's delay is mostly its cells', 0.27 to 0.45 ns/mm routed, within 12% of the placement estimate. Routed by the router, the same wires had stepped between met3 tracks through a via pair beside every power stripe and taken about 0.55 ns/mm (run records C05 and C07).
 
-The tree builder makes the leaf trees below the gates and taps, of clkinv_16 and clkbuf_16 in clusters of at most 24 registers within 150 um, aiming at 0.25 ns edges. Its cells join no fence, so the clock stage then moves each leaf driver to the centre of its registers, each cell between the root and the leaves halfway from its driver to the centre of its loads, and each tree's first cell beside its gate or tap, and every cell joins the fence of most of its loads. Registers of one leaf that spread over 300 um share them with a copy of their driver. Moved so, the leaf drivers spread the nets above them over both bands, so every tree cell whose net the placement parasitics put over 0.25 pF shares its loads with copies of itself on the same input, cut along the longer side of their box, deepest levels first; a far single load gets a buffer halfway. A leaf whose registers' mean arrival is earlier than its tree's mean by more than 0.08 ns gets a delay cell, and delay cells at the roots of the earlier trees then bring every tree's mean arrival to that of the latest, on placement parasitics and again on the global routes.
+The clock stage builds the leaf trees below the gates and taps itself. Each tree has four levels from its gate or tap, clkbuf_16, clkinv_16, clkinv_16 and clkbuf_16 at the registers, the same in all eighteen trees, so that their delays match by construction. The registers are cut along the longer side of their box into clusters of at most 32 clock pins within 100 um, with a driver at each cluster's centre in the fence of its registers, and each level above is clustered the same way within the load that gives about 0.25 ns edges at ss (0.22 pF for clkinv_16, 0.15 pF for clkbuf_16). A gate drives its root drivers at 0.06 pF. Two rounds of delay cells bring every leaf's mean arrival to within 0.08 ns of the latest leaf's, and delay cells in front of the gates and taps bring every tree's mean to the latest tree's, on placement parasitics and again on the global routes. The tagger and APB trees are the tree builder's (Tagger clock).
 
-The budget below is that of the slow corner with maximum-RC wires, from the Liberty tables and the measured wire capacitance, and without the variation derates. The measured columns come from the layout of run r13, at the clock tree on placement parasitics and routed on the flow's maximum-RC extraction, from the arrivals along the distribution (the clock report gives the latest register; run records C03 and C05).
+The budget below is that of the slow corner with maximum-RC wires, from the Liberty tables and the measured wire capacitance, and without the variation derates. The measured column comes from the routed layout of run r17, from the arrivals along the distribution (the clock report gives the latest register; run record C07).
 
-=================================================  ========  ===================  ===================
-stage (ss, maximum RC)                             budget    at the clock tree    routed
-=================================================  ========  ===================  ===================
-port, with the board's driver                      0.25 ns   0.25 ns              0.25 ns
-feed to the root: the pin's cell and five paired   1.00 ns   1.31 ns              1.60 ns
+=================================================  ========  ======================================
+stage (ss, maximum RC)                             budget    routed, run r17
+=================================================  ========  ======================================
+port, with the board's driver                      0.25 ns   0.24 ns
+feed to the root: the pin's cell and three         1.00 ns   1.14 ns
 stages, 2.7 mm
-trunk half to the farthest gate: paired stages,    0.85 ns   0.90 ns              1.12 to 1.17 ns
+trunk half to the farthest gate: four stages,      0.85 ns   0.88 to 0.94 ns
 2.4 mm
-delay cells that balance the trees                 0.20 ns   0 to 0.78 ns         0 to 0.98 ns
-regional gate (sdlclkp_4)                          0.35 ns   0.23 to 0.46 ns      0.31 to 0.48 ns
-leaf tree, to the registers' mean                  1.20 ns   1.3 to 1.7 ns        1.3 to 1.8 ns
-insertion, latest register                         4.00 ns   4.68 ns              5.26 ns
-=================================================  ========  ===================  ===================
+delay cells that balance the trees                 0.20 ns   0.23 to 0.25 ns; 0.63 ns at the merge
+                                                             region's gate
+regional gate (sdlclkp_4)                          0.35 ns   0.43 to 0.47 ns
+leaf tree, to the registers' mean                  1.20 ns   1.43 to 1.49 ns in four levels
+insertion, latest register                         4.00 ns   4.71 ns
+=================================================  ========  ======================================
 
-The insertion limit is not met. The feed and trunk take about 0.55 ns/mm routed instead of the tables' 0.29, because of the stepped routes' vias and the slower edges. The leaf trees take four to six levels, 1.3 to 1.8 ns to their registers' mean, where the budget allows four levels at 0.3 ns, and the merge region's tree over its 8,855 clock pins is the deepest. The balance cells then delay the earlier trees by up to 1 ns to the latest mean. The skew over all registers is 0.597 ns routed against the limit of 0.6 ns.
+The insertion limit is not met. The feed's stages switch with 0.33 to 0.37 ns edges where the budget assumed faster ones, the gate is 0.1 ns slower at the load that it can drive, and the leaf trees need a fourth level, since a gate drives only about 0.06 pF within the edge. Three distributions were built to the end and all miss 4.0 ns (run record C07). The skew over all registers is 0.46 ns routed against the limit of 0.6 ns.
 
-A gate's enable launches from its flop on the region's tap, at full insertion delay, while the gate sees the clock 1.5 to 2.6 ns earlier. The clock report gives the gate enables' slack at every corner in both modes; the least is above 0.6 ns.
+A gate's enable launches from its flop on the region's tap, at full insertion delay, while the gate sees the clock 1.9 to 2.6 ns earlier. The clock report gives the gate enables' slack at every corner in both modes; the least is above 0.7 ns.
 
 Tagger clock
 ~~~~~~~~~~~~
@@ -318,14 +319,14 @@ Setup is met at ss_100C_1v60 with 5% on-chip variation and 0.28 ns of uncertaint
 Timing exceptions
 ~~~~~~~~~~~~~~~~~
 
-The constraints of the two sign-off modes hold 19 exceptions. The functional mode has the case analysis on ``scan_en``, a maximum delay and a hold false path for each of the four clock crossings, and the same pair for each of the three resets. The shift mode has its own case analysis on ``scan_en``, one hold false path to the receivers of the crossings into the core, and one pair for the resets. The table below is generated by the project's exception table (``make exception-table``) from the routed layout of run r13 (commit de1e597) at ss_100C_1v60, on sign-off's own extraction.
+The constraints of the two sign-off modes hold 21 exceptions. The functional mode has the case analysis on ``scan_en``, a maximum delay and a hold false path for each of the four clock crossings of the core, the same pair for the one scan hop from the tagger's tree to the APB tree, and the same pair for each of the three resets. The shift mode has its own case analysis on ``scan_en``, one hold false path to the receivers of the crossings into the core, and one pair for the resets. The table below is generated by the project's exception table (``make exception-table``) from the routed layout of run r17 (commit 6ac22da) at ss_100C_1v60, on the flow's maximum-RC extraction, which gave the same endpoints as sign-off's own on run r13.
 
 An exception covers an endpoint when a setup or hold path to that endpoint matches the exception's ``-from``, ``-through`` and ``-to``. A false path is lifted while its paths are found, so that a hold false path counts the endpoints it would otherwise time. An endpoint covered by two exceptions counts once for each, so the rows add up to the total. A case analysis names no path and covers no endpoint. Its row gives the endpoints that its constant takes out of timing instead. The line is that of the exception in the mode's constraints, and the reason is the first line of the comment above it. The grounds say whether the paths come from an asynchronous input, run between asynchronous clocks, or run inside one clock, that is between clocks of one period and phase.
 
 =====  ====  ===============  =================================================  ===============  ============================================================================================================================================  ===================  ================================================================================================
 mode   line  exception        target                                             endpoints at ss  paths                                                                                                                                         grounds              reason in the constraints
 =====  ====  ===============  =================================================  ===============  ============================================================================================================================================  ===================  ================================================================================================
-func   6     case analysis 0  port scan_en                                       0                24,414 endpoints out of timing, 0 timed without it                                                                                            constant             scan enable is low in functional mode, so the regional gates follow their own enables
+func   6     case analysis 0  port scan_en                                       0                24,413 endpoints out of timing, 0 timed without it                                                                                            constant             scan enable is low in functional mode, so the regional gates follow their own enables
 func   44    max delay 9.434  from clock core_clk to clock tag_clk               6,808            core_clk to tag_clk (6,808)                                                                                                                   asynchronous clocks  core to tagger
 func   46    false path hold  from clock core_clk to clock tag_clk               6,808            core_clk to tag_clk (6,808)                                                                                                                   asynchronous clocks  core to tagger, hold void behind the synchroniser
 func   48    max delay 9.434  from clock tag_clk to clock core_clk               466              tag_clk to core_clk (466)                                                                                                                     asynchronous clocks  tagger to core
@@ -334,34 +335,40 @@ func   52    max delay 9.434  from clock core_clk to clock apb_pclk             
 func   54    false path hold  from clock core_clk to clock apb_pclk              35               core_clk to apb_pclk (35)                                                                                                                     asynchronous clocks  core to apb, hold void behind the synchroniser
 func   56    max delay 9.434  from clock apb_pclk to clock core_clk              39               apb_pclk to core_clk (39)                                                                                                                     asynchronous clocks  apb to core
 func   58    false path hold  from clock apb_pclk to clock core_clk              39               apb_pclk to core_clk (39)                                                                                                                     asynchronous clocks  apb to core, hold void behind the synchroniser
-func   63    max delay 9.434  from port core_rst_n                               1                unclocked to core_clk (1)                                                                                                                     asynchronous input   core reset, bounded to one core period
-func   65    false path hold  from port core_rst_n                               1                unclocked to core_clk (1)                                                                                                                     asynchronous input   core reset, no hold at the synchroniser
-func   67    max delay 9.434  from port tag_rst_n                                1                unclocked to tag_clk (1)                                                                                                                      asynchronous input   tagger reset, bounded to one core period
-func   69    false path hold  from port tag_rst_n                                1                unclocked to tag_clk (1)                                                                                                                      asynchronous input   tagger reset, no hold at the synchroniser
-func   71    max delay 9.434  from port apb_presetn                              1                unclocked to apb_pclk (1)                                                                                                                     asynchronous input   apb reset, bounded to one core period
-func   73    false path hold  from port apb_presetn                              1                unclocked to apb_pclk (1)                                                                                                                     asynchronous input   apb reset, no hold at the synchroniser
-shift  7     case analysis 1  port scan_en                                       0                24,414 endpoints out of timing, 24,413 timed without it                                                                                       constant             scan enable is high while shifting, which holds every regional gate open through its test enable
+func   66    max delay 9.434  from clock tag_clk to clock apb_pclk               1                tag_clk to apb_pclk (1)                                                                                                                       asynchronous clocks  tagger to apb, the scan hop
+func   68    false path hold  from clock tag_clk to clock apb_pclk               1                tag_clk to apb_pclk (1)                                                                                                                       asynchronous clocks  tagger to apb, hold void while the hop is idle
+func   73    max delay 9.434  from port core_rst_n                               1                unclocked to core_clk (1)                                                                                                                     asynchronous input   core reset, bounded to one core period
+func   75    false path hold  from port core_rst_n                               1                unclocked to core_clk (1)                                                                                                                     asynchronous input   core reset, no hold at the synchroniser
+func   77    max delay 9.434  from port tag_rst_n                                1                unclocked to tag_clk (1)                                                                                                                      asynchronous input   tagger reset, bounded to one core period
+func   79    false path hold  from port tag_rst_n                                1                unclocked to tag_clk (1)                                                                                                                      asynchronous input   tagger reset, no hold at the synchroniser
+func   81    max delay 9.434  from port apb_presetn                              1                unclocked to apb_pclk (1)                                                                                                                     asynchronous input   apb reset, bounded to one core period
+func   83    false path hold  from port apb_presetn                              1                unclocked to apb_pclk (1)                                                                                                                     asynchronous input   apb reset, no hold at the synchroniser
+shift  7     case analysis 1  port scan_en                                       0                24,413 endpoints out of timing, 24,413 timed without it                                                                                       constant             scan enable is high while shifting, which holds every regional gate open through its test enable
 shift  46    false path hold  from clock scan_tag_clk, scan_apb_clk to 872 pins  544              scan_apb_clk to scan_apb_clk (1), scan_apb_clk to scan_core_clk (38), scan_tag_clk to scan_core_clk (457), scan_tag_clk to scan_tag_clk (48)  inside one clock     tagger and APB to core, hold at the receivers' D inputs only
 shift  51    max delay 40.0   from port core_rst_n, tag_rst_n, apb_presetn       3                unclocked to scan_apb_clk (1), unclocked to scan_core_clk (1), unclocked to scan_tag_clk (1)                                                  asynchronous input   resets, bounded to one scan period
 shift  53    false path hold  from port core_rst_n, tag_rst_n, apb_presetn       3                unclocked to scan_apb_clk (1), unclocked to scan_core_clk (1), unclocked to scan_tag_clk (1)                                                  asynchronous input   resets, no hold at the synchronisers
-all          19 exceptions                                                       15,252
+all          21 exceptions                                                       15,254
 =====  ====  ===============  =================================================  ===============  ============================================================================================================================================  ===================  ================================================================================================
 
+Timed endpoints (setup, ss) by mode: func 63,931 of 64,446, shift 63,931 of 64,446. Endpoints covered by at least one exception: 7,899.
+
+==================  ==========  ===============  =======
+
 ========================================  ===============  ======================
-figure (run r13, ss)                      exception table  sign-off record of r13
+figure (run r17, ss)                      exception table  sign-off record of r17
 ========================================  ===============  ======================
-exceptions                                19               19
-endpoints covered, summed by exception    15,252           15,252
+exceptions                                21               21
+endpoints covered, summed by exception    15,254           15,254
 timed endpoints, summed by mode           127,862          127,862
 ========================================  ===============  ======================
 
-Sign-off's help names what it counts as an exception but does not define its two endpoint figures. The definitions above give the same numbers, which shows agreement in the count only. The flow's maximum-RC extraction of the same layout gives the same endpoints for every exception, so the counts do not depend on the extraction. An endpoint is timed when it has a setup check with a constrained path at ss. Each mode has 63,931 such endpoints out of 64,477. The other 546 are 130 antenna diodes, 320 unused SRAM outputs and 96 unloaded cell outputs, and none of them has a path. The exceptions cover 7,898 distinct endpoints, 7,351 in the functional mode and 547 in shift, since each crossing's maximum delay and hold false path cover the same endpoints.
+Sign-off's help names what it counts as an exception but does not define its two endpoint figures. The definitions above give the same numbers, which shows agreement in the count only. An endpoint is timed when it has a setup check with a constrained path at ss. Each mode has 63,931 such endpoints out of 64,446; the others are antenna diodes, unused SRAM outputs and unloaded cell outputs, none of them with a path. The exceptions cover 7,899 distinct endpoints, since each crossing's maximum delay and hold false path cover the same endpoints.
 
-The case analysis on ``scan_en`` takes 24,414 endpoints out of timing in each mode, the scan enables of 24,404 scan flops and 9 clock gates and one antenna diode. Neither sign-off figure counts them. Without it the shift mode would time all but the diode from the port's input delay, while the functional mode gives ``scan_en`` no input delay and would time none.
+The case analysis on ``scan_en`` takes 24,413 endpoints out of timing in each mode, the scan enables of 24,404 scan flops and 9 clock gates. Neither sign-off figure counts them. Without it the shift mode would time them all from the port's input delay, while the functional mode gives ``scan_en`` no input delay and would time none.
 
-Every path exception of the functional mode comes from an asynchronous input or runs between asynchronous clocks. Each crossing passes through a synchronizer, and sign-off's crossing check passed on run r13. Each reset reaches only the first stage of its own synchronizer. They need no proof beyond that. The shift mode's resets are asynchronous inputs in the same way.
+Every path exception of the functional mode comes from an asynchronous input or runs between asynchronous clocks. Each crossing of the core passes through a synchronizer, and sign-off's crossing check passed on run r17. The tagger-to-APB pair bounds the one scan hop between those trees, from a lockup latch of the tagger's tree to an APB flop's scan input. The scan flops' Liberty times SCD whatever ``scan_en`` holds, while no functional path joins the two clocks and the hop carries nothing in this mode, so it gets the bound of the other crossings. Each reset reaches only the first stage of its own synchronizer. They need no proof beyond that. The shift mode's resets are asynchronous inputs in the same way.
 
-The shift mode's hold false path to the receivers runs inside one clock, because one tester clock drives all three clock ports. It is justified by a proof and not by a testbench assertion. Every scan flop samples SCD while its SCE is high, so no D input is sampled in shift. The case analysis holds ``scan_en`` at 1, and the scan hop check fails when any scan flop's SCE is not held at 1 under the shift constraints (run record X01). The proof covers the 48 receivers reached from the tagger clock's own flops and the one reached from the APB clock's own flops as well, since it does not depend on the launching clock. The scan shift simulation of the routed netlist shifts every chain with ``scan_en`` high but asserts nothing about the D inputs.
+The shift mode's hold false path to the receivers runs inside one clock, because one tester clock drives all three clock ports. It is justified by a proof and not by a testbench assertion. Every scan flop samples SCD while its SCE is high, so no D input is sampled in shift. The case analysis holds ``scan_en`` at 1, and the scan hop check fails when any scan flop's SCE is not held at 1 under the shift constraints (run record X01). The proof covers the receivers reached from the tagger clock's own flops and from the APB clock's own flops as well, since it does not depend on the launching clock. The scan shift simulation of the routed netlist shifts every chain with ``scan_en`` high but asserts nothing about the D inputs.
 
 Implementation structure
 ------------------------

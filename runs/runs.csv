@@ -57,3 +57,11 @@ r14j,trial on 988651b,final (filled and extracted),0.119,0.000,0.050,90,0,,c07_c
 r14k,trial on 988651b,final (filled and extracted),-0.995,-10.914,0.026,110,0,,c07_clock_distributions,"r14j's flow with one more stage a side and five inverters at the root; the stage before the root at 0.445 ns, the routed repair did not close, 103 pins over the slew limit"
 r14l,aeb0780,final (filled and extracted),0.092,0.000,0.055,115,0,,c07_clock_distributions,"first trunk stages 150 um from the root; no pin over the slew limit; core insertion 4.666 ns, skew 0.421 ns; tagger skew 0.521 ns"
 r14m,trial on aeb0780,final (filled and extracted),-2.291,-67.766,0.085,not recorded,0,,c07_clock_distributions,r14l with the scan enable free in the flow; global routes -6.871 ns in channel 0's mapping
+r14n,trial on aeb0780,stopped at placement,,,,,,,c07_clock_distributions,r14l with the tagger tree's early leaves delayed on the global routes; stopped when r15 showed the scan enable's nets over the slew limit
+r14o,trial on aeb0780,final (filled and extracted),-0.288,not recorded,0.085,204,0,,c07_clock_distributions,"scan enable free in placement and in the functional mode's repairs, tagger leaves delayed; global routes -0.634 ns; tagger skew 0.354 ns; 25 pins over the slew limit"
+r14p,trial on aeb0780,final (filled and extracted),0.091,0.000,0.068,102,0,,c07_clock_distributions,scan enable free in the global routes' slew repairs and the routed repair; 64 pins over the slew limit on hold buffers of scan hops
+r14q,trial on aeb0780,final (filled and extracted),0.106,0.000,0.067,102,0,,c07_clock_distributions,r14p with the routed repair on the enable held; 19 pins over the slew limit on four scan-enable nets
+r14r,a0fd3a6,final (filled and extracted),0.131,0.000,0.067,102,0,,c07_clock_distributions,"r14q with a last routed slew round with the enable free; 16 pins over the slew limit on three scan-enable nets; core insertion 4.712 ns, skew 0.463 ns, tagger skew 0.461 ns"
+r15,aeb0780,sign-off,0.379,,0.038,,,,c07_clock_distributions,"whole sign-off run on r14l's layout: SIGNOFF FAIL, 28 passed (DRC, LVS among them), electrical failed on 956 scan-enable pins over the slew limit at ss"
+r16,cb9c880,sign-off (stopped),,,,,,,c07_clock_distributions,"whole sign-off run on r14r's layout, stopped after its IR check: electrical open on 16 pins of three scan-enable nets at ss (5 at tt and ff), the 20 other checks run by then passed"
+r17,6ac22da,sign-off,0.191,,0.043,102,0,,c07_clock_distributions,"make signoff from a clean clone with an empty build folder: SIGNOFF PASS, 28 checks passed; core insertion 4.712 ns, skew 0.463 ns; final DEF MD5 c0a5d7a88faea19b2e6ef333bcbc2fa9"

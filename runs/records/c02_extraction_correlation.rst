@@ -62,7 +62,32 @@ The fit leaves 25 to 33% of scatter per net, because a net's neighbours and its 
 
 A run with these values in the estimates (the capacitance fitted, the resistance of a minimum wire from the kit's maximum-RC rules, signal estimates weighted by the layers' share of routed wire: 2.38e-4 pF/um and 1.08e-3 kohm/um) placed and repaired with 40% more capacitance and twice the met1 resistance: it overflowed the global routes by 555 tracks where the same flow on the platform's values overflowed by 227, and ended at -1.67 ns of setup in the flow's timing against -1.79 ns (runs r07c and r07b, run record C03). The flow therefore keeps the platform's values for its estimates, which read the routed feed and trunk about 30% fast (run record C03), and leaves the correction to the routed repair on maximum-RC extraction.
 
+Repeated on run r17
+-------------------
+
+``make correlation`` repeats the comparison on a routed layout and its sign-off run, and runs in ``make signoff``. On run r17 (the layout of commit 6ac22da, whose feed and trunk are drawn on met3 and whose sign-off run ended in SIGNOFF PASS) it gives, in the functional mode ("sign-off extraction" is the layout tool's timer on sign-off's SPEF files, which reads sign-off's own slacks to within 2 ps but for the fast corner's setup):
+
+=================================
+
+Every figure is from the routed layout of run r17 (final.odb), in the functional mode. "Flow" is the layout tool's timer on the flow's extraction of each corner, "sign-off extraction" the same timer on sign-off's extraction, each corner in a session of its own, and "sign-off" is sign-off's own figure from its report of run r17, whose verdict is PASS. Each difference is the flow's figure less sign-off's own where the report gives one, else less the timer's on sign-off's extraction. Slacks are the worst to registers and macros, with the derates, and once more without the latches, whose borrowing reads zero setup; clock arrivals are those of the rising edge at the register clock pins, without them, in ns. The margin is 0.05 ns of slack and 2.5% on clock figures.
+
+=================================  ======  ===================  ========  ==========  ==================  =============
+figure                             flow    sign-off extraction  sign-off  difference  share               within margin
+=================================  ======  ===================  ========  ==========  ==================  =============
+
+Clock arrival at the regional gates' CLK pins at ss, in ns (run r17):
+
+=================================  ======  ===================  ========  ==========  ==================  =============
+
+Clock arrival at the regional gates' CLK pins at ss, in ns, with the same extractions (run r17):
+
+===================  ======  ======  ======  ======  ======  ======  ======  ======  ======
+gate                 ch0     ch1     ch2     ch3     ch4     ch5     ch6     ch7     merge
+===================  ======  ======  ======  ======  ======  ======  ======  ======  ======
+
+The trunk now reads alike on both extractions: the flow reads the gates' clock 0.02 to 0.06 ns (under 2.5%) early, where on r06, with the trunk on met1, it read them 0.2 to 0.4 ns late. Register arrivals agree within 2% at every corner. The flow reads setup 0.09 ns low at ss and ff, on the safe side. Hold at ff, where it binds, agrees within 4 ps; at ss the flow reads 0.137 ns more hold than sign-off at a different endpoint (a tagger capture register against the APB bridge's), with 0.35 ns in hand there. The tagger clock's latest register reads 3.8% early in the flow, as on r06. The flow's margins therefore stand: 0.1 ns of setup in the routed repair covers the 0.09 ns, 0.02 ns of hold covers the fast corner's 4 ps, and the tagger inputs keep their own 0.45 ns hold margin against the early tagger clock; clock figures are read with 2.5% in hand, which the tagger clock's 3.8% exceeds, so its latest register is 2.86 ns on sign-off's extraction against the 3.5 ns limit.
+
 Not checked
 -----------
 
-The per-corner extraction is correlated on r06 only, a layout whose trunk lies on met1; the correlation is to be repeated on the first layout with the trunk on met3 and met4. The decoder-ready input's hold at ss reads -0.088 ns with the layout tool's timer on sign-off's SPEF and +0.094 ns on the flow's, where sign-off reads it above +0.118 ns; the port budget there follows the mean clock arrival that each extraction gives, and this was not traced further.
+The per-corner extraction was first correlated on r06, a layout whose trunk lay on met1, and again on r17 above. The decoder-ready input's hold at ss reads -0.088 ns with the layout tool's timer on sign-off's SPEF and +0.094 ns on the flow's, where sign-off reads it above +0.118 ns; the port budget there follows the mean clock arrival that each extraction gives, and this was not traced further.

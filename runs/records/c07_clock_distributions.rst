@@ -47,9 +47,15 @@ distribution and run                               core    core    slew   final 
 3. as r14i, both modes in the flow, r14j           5.015   0.467   9      +0.119, +0.050    90
 3. as r14g, five inverters at the root, r14k       4.768   0.448   103    -0.995, +0.026    110
 3. first stages 150 um from the root, r14l         4.666   0.421   0      +0.092, +0.055    115
+3. as r14l, scan enable free in both repairs and   4.739   0.485   25     -0.288, +0.085    204
+   placement, tagger leaves delayed, r14o
+3. as r14l, scan enable free in the slew repairs,  4.652   0.403   64     +0.091, +0.068    102
+   tagger leaves delayed, r14p
+3. as r14p, routed repair with the enable held,    4.712   0.463   16     +0.131, +0.067    102
+   a last slew round with it free, r14r
 =================================================  ======  ======  =====  ================  ========
 
-Insertion and skew are in ns at ss; slew pins are those over 0.5 ns at ss in the flow's extraction (``make slew-nets``); setup and hold are the final stage's at ss and ff. Runs r14c and r14d are commit 7154c31 with each kind of leaves; r14e to r14k are trials toward commit aeb0780, one change at a time, and r14l is that commit. Runs r14j to r14l time the flow in both modes (below).
+Insertion and skew are in ns at ss; slew pins are those over 0.5 ns at ss in the flow's extraction (``make slew-nets``); setup and hold are the final stage's at ss and ff. Runs r14c and r14d are commit 7154c31 with each kind of leaves; r14e to r14k are trials toward commit aeb0780, one change at a time, and r14l is that commit. Runs r14j to r14r time the flow in both modes (below), and the slew pins of r14o to r14r are counted with the scan enable free.
 
 The drawn trunk took about 0.5 ns off the insertion in either distribution. With the tree builder's leaves the routed repair did not close in two of three runs: in r14c every round was undone for the total slack it cost, which left 103 pins over the slew limit, mostly on hold buffers, and -0.139 ns at ss, and in r14h the global routes overflowed by 786 tracks and the final stage read -0.260 ns. The script's trees have the same depth everywhere, and two rounds of delay cells toward the latest leaf took the skew from 0.726 to 0.461 ns for 0.09 ns more insertion (r14g). The root's net then set the feed's limit: at 1.16 mm its far edge read 0.496 ns in the flow, which sign-off's extraction reads about 8% higher (run record C05); two more stages a side lengthened the path by 0.24 ns and pulled the merge region's own stage onto the root (r14i); five inverters at the root slowed the stage before it to a 0.445 ns edge and the routed repair then failed to close (r14k). With each half's first stage 150 um from the root, the root's net is 0.33 mm and no edge of the feed and trunk is over 0.46 ns (r14l). The flow keeps the third distribution at r14l.
 
@@ -82,7 +88,33 @@ The scan stage now puts each lockup latch beside its launching flop, on that flo
 
 From the clock tree on, the flow loads both modes, each at the slow and fast corners, with the scan enable held as sign-off holds it, so that the shift paths get their hold repair in the shift mode. In run r14a, with the tree builder's leaves and the routed trunk of r13 and the crossing bounded, that flow left 64 pins over the slew limit, mostly on hold buffers on long scan hops, and -0.140 ns at ss, where its routed repair undid its later rounds. With the drawn trunk and the script's leaves it closed: +0.119 and +0.050 ns at ss and ff against +0.037 and +0.085 ns for the flow with the scan enable free (r14j against r14i), and r14l closed likewise. A trial of r14l's settings with the scan enable free (r14m) read -6.871 ns on its global routes in channel 0's mapping and ended at -2.291 ns.
 
+The scan enable's nets
+----------------------
+
+Sign-off run r15 on r14l's layout ended in SIGNOFF FAIL on its electrical check alone: 956 pins over the slew limit at ss in each mode, the worst 2.473 ns at ``g_channel[6].u_channel.request_history[1]$_DFF_P_/SCE``, all on the scan enable's buffer tree; every other check passed, DRC and LVS of the drawn trunk among them (``r15_signoff_excerpt.txt``). With the enable held at 0, its nets are not timed, so neither the repairs nor the flow's slew check, which held it too, saw them: on r14l's layout the check with the enable free finds 1142 pins over the limit on 142 nets, the worst an inv_1 that setup repair had put on the tree. The repairs of slew and load at the global routes now run with the enable free in the functional mode, and the slew check frees it. Freed in the timing repairs as well, the flow closed worse (r14o, r14p): hold buffers on long scan hops were left over the limit, and the routed repair undid its rounds. With the routed repair as in r14l and one more routed round of slew repair with the enable free, 16 pins on three nets of the enable's tree in channel 1 stay over the limit (r14r): the routed repair put one of their buffers 240 um south of its loads, and the slew round kept 31 pins and undid its second round. Sign-off run r16 on r14r's layout found exactly those 16 pins at ss and 5 at tt and ff, and the 20 other checks that it ran before it was stopped passed. The ECO stage now ends with a mend of what the routed rounds leave over the limit: a buffer or inverter that drives such a net from another buffer or inverter takes the eighth size, and moves to the centre of its loads where it stands over 100 um from them and its own input gets no longer; only those cells are legalized, and their nets are routed again, in up to three rounds. On r14r's routed database two rounds left no pin over 0.49 ns at ss. Moving the loads of a flop, or upsizing them, had put that flop's output at 0.84 ns in a first version, so neither is done. The tagger tree's early leaves get delay cells again on the global routes, which took its skew from 0.521 to 0.35 to 0.46 ns.
+
+Run r17, the whole sign-off
+---------------------------
+
+Commit 6ac22da holds r14r's flow with the mend. ``make signoff SIGNOFF_ARGS=--record SIGNOFF_RUN=r17 SIGNOFF_CORES=12`` from a clean clone of it, with an empty build folder and an empty home folder, took 81 minutes; the mend rebuilt r14r's layout and left no pin over 0.49 ns at ss after two rounds. Sign-off ended in SIGNOFF PASS with 28 checks passed, electrical, DRC and LVS among them (``r17_signoff_excerpt.txt``), and wrote its figures to ``runs/signoff.csv``. Of the project's steps, every one passed but the two clock reports, which miss the core insertion target, and the clock tree's report also misses the tagger skew (0.513 ns on placement parasitics, 0.461 ns routed).
+
+=====================================  =================================  ==================================
+figure                                 run r13                            run r17
+=====================================  =================================  ==================================
+sign-off verdict                       SIGNOFF OPEN (electrical, 2 pins)  SIGNOFF PASS
+setup at ss, tt, ff (functional)       0.000, +1.172, +2.367 ns           +0.191, +2.687, +3.341 ns
+hold at ss, tt, ff (functional)        +0.455, +0.170, +0.073 ns          +0.351, +0.177, +0.076 ns
+least hold in shift                    met                                +0.043 ns at ff
+clock-pin slew at tt                   108.5 ps                           136.2 ps
+core clock insertion, skew at ss       5.26, 0.597 ns                     4.712, 0.463 ns
+tagger clock insertion, skew at ss     2.71, 0.281 ns                     2.745, 0.461 ns
+feed and trunk to the gates at ss      2.72 to 2.77 ns                    2.27 to 2.33 ns
+global route overflow                  170 tracks                         102 tracks
+power at tt (sign-off's workload)      328.0 mW                           335.9 mW
+timing exceptions, endpoints           19, 15,252                         21, 15,254
+=====================================  =================================  ==================================
+
 What failed or went unchecked
 -----------------------------
 
-The core insertion misses 4.0 ns in all three distributions, by 0.67 ns at best (r14l), and stays in the pending list. The tagger clock's skew, built by the tree builder as before, is 0.521 ns in r14l against 0.5 ns, where it was 0.281 ns in r13 and 0.43 to 0.46 ns in the other trials; its early leaves are channel 1's flop FIFO and its late ones channel 6's. The trunk's drawn wires are priced at the global routes as the estimate prices them, since the global router leaves fixed nets without a route. The runs were judged by the flow's own checks; sign-off ran on r14l alone (run r15).
+The core insertion misses 4.0 ns in all three distributions, by 0.67 ns at best (r14l), and stays in the pending list. The tagger clock's skew, built by the tree builder as before, was 0.521 ns in r14l against 0.5 ns, where it was 0.281 ns in r13; its early leaves were channel 1's flop FIFO and its late ones channel 6's, and r14r's is 0.461 ns. The trunk's drawn wires are priced at the global routes as the estimate prices them, since the global router leaves fixed nets without a route. The trials were judged by the flow's own checks; sign-off ran on r14l (run r15), on r14r (run r16, stopped) and on commit 6ac22da (run r17). The insertion that the clock trees give depends on their balance cells and the routed repair from run to run: the trials of the same distribution range over 0.4 ns.

@@ -2,45 +2,44 @@
 
 Limmat-CMB is the eight-channel SNR-weighted PPM combiner of a ground-station optical downlink receiver. It takes time-tagged photon events from eight telescope channels on the tagger clock, places them on the 16-ary PPM slot grid, removes each channel's tracked path delay, weights every photon by its channel's Poisson signal-to-background weight, merges the channels in time order and sums the weights into sixteen slot metrics per symbol, which it sends to the PPM decoder over a 64-bit valid/ready link. It is one flat block, `limmat_cmb`, in sky130hd at 106 MHz, with ten 512x32 SRAMs in a 4:1 strip.
 
-![Routed layout, signal metals met1 to met4 (run r13, commit de1e597)](doc/layout.png)
+![Routed layout, signal metals met1 to met4 (run r17, commit 6ac22da)](doc/layout.png)
 
-The routed layout of run r13: the row of ten turned SRAMs, the channels' write sides in the south band below it, their read sides, trackers and estimators in the north band above it, and the merge and output region in the middle.
+The routed layout of run r17: the row of ten turned SRAMs, the channels' write sides in the south band below it, their read sides, trackers and estimators in the north band above it, the merge and output region in the middle, and the core clock's feed and trunk drawn on straight met3 tracks along the gates' row in the north band.
 
-![Placement by region and fence, with the core clock's feed and trunk (red), the nine regional gates (black) and the clkbuf_16 and clkinv_16 tree drivers (cyan), run r13](doc/plan.png)
+![Placement by region and fence, with the core clock's feed and trunk (red), the nine regional gates (black) and the clkbuf_16 and clkinv_16 tree drivers (cyan), run r17](doc/plan.png)
 
 ## Status
 
-The block is **not signed off**. The latest whole sign-off run, r13 (`make signoff SIGNOFF_ARGS=--record` on the layout of commit de1e597, run record C05), ended in SIGNOFF OPEN: 28 checks passed, DRC and LVS among them, and the electrical check failed only on its listed item, 2 clock-tree pins over the 0.5 ns slew limit at ss (0.528 and 0.511 ns), down from 977 on the release layout of runs r09 to r11 (run record R10). Of the project's own checks, every one passed but the clock report's core insertion target. Closure ends without a SIGNOFF PASS: each item left in `signoff/pending` has its figure and cause there, and three or more recorded attempts in run records C03 and C05.
+The block is **signed off**. The whole sign-off run r17, `make signoff SIGNOFF_ARGS=--record SIGNOFF_RUN=r17` from a clean clone of commit 6ac22da with an empty build folder and an empty home folder, ended in **SIGNOFF PASS**: 28 checks passed, DRC, LVS, electrical and every timing check among them (run record C07; its verdict lines are in `runs/records/r17_signoff_excerpt.txt`). @RELEASE_RUN@
 
-What is closed: every timing check of sign-off at every corner in both modes (setup, hold, the regional gate enables, the shift mode's chain hops through their lockup latches without clock-to-clock exceptions), DRC, LVS, antennas, routing, IR drop, the clock-pin slew at typical, the port skew, equivalence, the bench with coverage and mutants, gate-level simulation, clock-domain crossings, the port budgets, the outline's goals, the core clock's skew, the tagger clock's insertion and skew, the global route's stage slack, and the hand-off views with their checks.
+Two targets of the project's own checks stay open, each in `signoff/pending` with its figure and its cause:
 
-What is open, each item in `signoff/pending` with its figure and its cause:
+- core clock insertion 4.712 ns at ss against the plan's 4.0 ns (the clock report). Three distributions were built to the end: the router's trunk with the tree builder's leaves (runs r06 to r13), the trunk drawn on its own met3 tracks with the tree builder's leaves, and the drawn trunk with leaf trees built by the clock stage's own script, which the flow keeps; the kept one misses by 0.71 ns, stage by stage in the specification's clock budget (run records C03, C05, C06 and C07);
+- 102 tracks of global-route overflow before detailed routing, which the router clears (0 violations).
 
-- slew on the clock trees: 2 pins over the 0.5 ns limit at ss in both modes, the inputs of two leaf drivers of the merge region's tree that clock the scan lockup latches `scan_lockup_2_0` and `scan_lockup_4_0`, which stand beside their receiving flops in the south band of channels 1 and 3, 1.6 and 0.8 mm from the rest of their net (attempts r12a to r12p in run record C05);
-- core clock insertion 5.26 ns at ss against the plan's 4.0 ns (the project's own clock report; sign-off's clock check passes; attempts in run records C03 and C05);
-- 170 tracks of global-route overflow before detailed routing, which the router clears (0 violations).
+What is closed besides sign-off: the core clock's skew, the tagger clock's insertion and skew, the gate enables' slack in both modes, the stage slacks of the flow including the global routes, the chain hops in shift through their lockup latches, the scan shift and reset simulations, equivalence of the routed netlist with the RTL, the hand-off views and their check, the exception table against sign-off's count, and the correlation of the flow's extraction with sign-off's.
 
 The RTL is frozen at commit 749839d (run record F01): a core of 5385.68 x 1346.40 um and a die of 5405.92 x 1368.16 um (7.40 mm2), 1,140,803 um2 of standard cells with the scan flops in and 2,845,385 um2 of SRAMs at 54.97% starting utilization.
 
 ## Targets and results
 
-Figures are from run r13 (commit de1e597, `make signoff SIGNOFF_ARGS=--record`: the flow to GDS, the whole sign-off run, which wrote its figures to `runs/signoff.csv`, and the project's own checks), unless the row names another run. "Sign-off" means the machine's sign-off command; "clock report" the project's own clock report on the routed database with the final extraction of each corner (maximum RC at ss, nominal at tt, minimum at ff), without derates. The SRAMs have typical timing only, so every figure on a path through them is an estimate.
+Figures are from run r17 (`make signoff SIGNOFF_ARGS=--record SIGNOFF_RUN=r17` from a clean clone of commit 6ac22da with an empty build folder: the flow to GDS, the whole sign-off run, which wrote its figures to `runs/signoff.csv`, and the project's own checks), unless the row names another run. "Sign-off" means the machine's sign-off command; "clock report" the project's own clock report on the routed database with the final extraction of each corner (maximum RC at ss, nominal at tt, minimum at ff), without derates. The SRAMs have typical timing only, so every figure on a path through them is an estimate.
 
 | target | limit | measured | source | state |
 |---|---|---|---|---|
 | sustained events merged per 1000 core cycles | at least 1000 | 1092 | sign-off bench | met |
 | bench runs, coverage, mutants | all pass; 90%; 85% and 70% | 12 of 12 runs and the saturate run; lines 98.9%, branches 98.1%; 30 of 30 and 19 of 20 (survivor: a tracker's `filter_done` stuck at 0, run record B03) | sign-off bench, coverage, mutants | met |
 | bench on the synthesized and final netlists | passes | 24 of 24 runs | sign-off gatesim | met |
-| setup at ss_100C_1v60, 5% OCV, 0.28 ns uncertainty | no negative slack | 0.000 ns in the functional mode (a lockup latch's input, which borrows); +1.172 ns at tt, +2.367 ns at ff; shift mode met | sign-off slack | met |
-| hold at ss, tt and ff, both modes | no negative slack | +0.455 ns at ss, +0.170 ns at tt, +0.073 ns at ff in the functional mode; shift mode met | sign-off slack | met |
-| shift-mode chain hops between clock trees | timed, met | 21 hops through their lockup latches, least hold 0.35 ns, least setup 13.14 ns (ss and ff); no clock-to-clock exception | scan hops | met |
-| regional gate enables, every corner and mode | no negative slack | least 0.648 ns | clock report | met |
-| core clock insertion (ss) | at most 4.0 ns | 5.26 ns (4.68 ns at the clock tree) | clock report | miss |
-| core clock skew, gated and ungated | at most 0.6 ns | 0.597 ns (0.551 ns at the clock tree) | clock report | met |
-| tagger clock insertion, skew (ss) | at most 3.5 ns, 0.5 ns | 2.71 ns, 0.281 ns | clock report | met |
+| setup at ss_100C_1v60, 5% OCV, 0.28 ns uncertainty | no negative slack | +0.191 ns in the functional mode, +2.687 ns at tt, +3.341 ns at ff; shift mode +10.21 ns at ss | sign-off slack | met |
+| hold at ss, tt and ff, both modes | no negative slack | +0.351 ns at ss, +0.177 ns at tt, +0.076 ns at ff in the functional mode; +0.312, +0.122 and +0.043 ns in shift | sign-off slack | met |
+| shift-mode chain hops between clock trees | timed, met | 21 hops through their lockup latches, each beside its launching flop; least hold 0.208 ns, least setup 10.13 ns (ss and ff); no clock-to-clock exception | scan hops | met |
+| regional gate enables, every corner and mode | no negative slack | least 0.776 ns | clock report | met |
+| core clock insertion (ss) | at most 4.0 ns | 4.712 ns (4.455 ns at the clock tree) | clock report | miss |
+| core clock skew, gated and ungated | at most 0.6 ns | 0.463 ns (0.305 ns at the clock tree) | clock report | met |
+| tagger clock insertion, skew (ss) | at most 3.5 ns, 0.5 ns | 2.745 ns, 0.461 ns (0.513 ns at the clock tree, before the global routes' delay cells) | clock report | met |
 | core-clock flops behind regional gates | at least 75% | 89.0% (15,159 of 17,040) | clock report | met |
-| clock-pin slew at typical; port skew | at most 150 ps; 0.5 ns | 108.5 ps, 0 of 24,425 pins over; core 0.170 ns, tagger 0.171 ns at ss | sign-off clocks | met |
-| slew, capacitance, fanout | Liberty and SDC limits | 2 pins at ss over 0.5 ns in both modes, 0.528 and 0.511 ns, on one clock net; none at tt or ff; capacitance and fanout met | sign-off electrical | miss |
+| clock-pin slew at typical; port skew | at most 150 ps; 0.5 ns | 136.2 ps; 0.259 ns at ss | sign-off clocks | met |
+| slew, capacitance, fanout | Liberty and SDC limits | every item met at every corner in both modes | sign-off electrical | met |
 | die area, aspect | 7.39 to 7.40 mm2; 3.95 to 4.05 | 7.396 mm2; 3.951 (die 5405.92 x 1368.16 um) | sign-off goals | met |
 | SRAM row, orientation, keep-outs, pins by edge and order, layers | as planned | every check passes | floorplan check | met |
 | scan chains, balance | ten, within 10% | ten of 2440 to 2441 flops, 21 lockup latches | stitch check, views check | met |
@@ -49,14 +48,16 @@ Figures are from run r13 (commit de1e597, `make signoff SIGNOFF_ARGS=--record`: 
 | equivalence of the routed netlist and the RTL | proved | EQUIVALENT (also sign-off equiv and rtl) | equivalence check, sign-off | met |
 | clock-domain crossings | every one listed and of its scheme | 11 of 11 items | sign-off crossings | met |
 | port budgets in the constraints | as the specification's | 22 of 22 items | sign-off sdc | met |
-| global route overflow | none | 170 tracks over the adjusted capacity, 162 of them on horizontal edges | flow check | miss |
-| setup and hold on the global routes | no negative slack | 0.000 ns, +0.069 ns | flow check | met |
+| timing exceptions accounted for | each with its endpoints and reason | 21 exceptions over 15,254 endpoints, equal to sign-off's count (specification, Timing exceptions) | exception table | met |
+| flow's extraction against sign-off's | slack within 0.05 ns, clocks within 2.5% | within, but setup at ss and ff read 0.09 ns low (safe side), hold at ss 0.14 ns high at another endpoint, the tagger clock 3.8% early (run record C02) | correlation | partly met |
+| global route overflow | none | 102 tracks over the adjusted capacity | flow check | miss |
+| setup and hold on the global routes | no negative slack | +0.067 ns, +0.053 ns | flow check | met |
 | router violations, antennas, opens | none | 0, 0, 0 | flow check, sign-off routing and antenna | met |
-| static IR drop, each rail | at most 3% | 0.029% (VGND), 0.048% (VPWR), ideal supplies on the met5 pins | sign-off ir | met |
-| DRC, LVS | clean | DRC clean (236 rules; SRAMs as black boxes, density not checked); LVS clean, SRAMs as black boxes | sign-off drc and lvs | met |
+| static IR drop, each rail | at most 3% | 0.034%, ideal supplies on the met5 pins | sign-off ir | met |
+| DRC, LVS | clean | DRC clean (SRAMs as black boxes, density not checked); LVS clean, SRAMs as black boxes | sign-off drc and lvs | met |
 | hand-off views | each checked against the layout and sign-off timing | every check passes; the 26 wrong copies were last run on the release layout (run r09) | views check | met |
 
-Power at typical on the sustained workload is 328.0 mW in sign-off (with the stated 5 mW for each SRAM). The project's own power runs on six workloads (doc/integration.rst, Power) give 280.1 mW with all eight channels busy, 156.4 mW with every channel enabled but no events, and 77.4 mW with every channel disabled, against 259.7 mW with the gates held open (run r13). The SRAMs' share comes from their Liberty figures and the stated 5 mW each, so it is an estimate.
+Power at typical on the sustained workload is 335.9 mW in sign-off (with the stated 5 mW for each SRAM). The project's own power runs on six workloads (doc/integration.rst, Power) give 288.1 mW with all eight channels busy, 158.4 mW with every channel enabled but dark, and 85.1 mW with every channel disabled, against 267.8 mW with the gates held open (run r17). The SRAMs' share comes from their Liberty figures and the stated 5 mW each, so it is an estimate.
 
 ## Building and testing
 
@@ -70,9 +71,11 @@ which `make bench` runs with coverage and mutants.
 |---|---|
 | `make` | the flow at full size into `build/flow`: synthesis, floorplan, power grid, scan swap, placement, scan stitch, clock tree, global and detailed route, routed repair on extracted wires, fill, extraction at three corners, GDS |
 | `make ci` | what continuous integration runs (`.ci/run`): the bench with coverage and mutants, the flow to GDS, the floorplan and scan check, the stage slack, overflow and router check against `signoff/pending`, the early sign-off on the placed DEF, the scan shift and reset simulations, the equivalence of the routed netlist with the RTL, the shift-mode chain hops and the hand-off views' check |
-| `make signoff` | the flow, the whole sign-off run, and then every project check on the routed layout: flow check, views and their check, chain hops, power by workload, plan pictures, scan shift and reset simulations, equivalence, and the clock report at the clock tree and on the routed layout. Every step runs; the target fails if any failed, and it fails now because the clock report misses its core insertion target |
+| `make signoff SIGNOFF_RUN=...` | the flow, the whole sign-off run, and then every project check on the routed layout: flow check, views and their check, chain hops, power by workload, plan pictures, scan shift and reset simulations, trunk stages, exception table, correlation, equivalence, and the clock report at the clock tree and on the routed layout. Every step runs; the target fails if any failed, and it fails now because the clock report misses its core insertion target |
 | `make views`, `make views-check`, `make views-faults` | the hand-off views; their check against the layout and the sign-off timing; the check run on 26 wrong copies, each of which it must catch |
 | `make clock-report CLOCK_DB=... CLOCK_REPORTS=...` | the clock report of a layout database (doc/clock_report.rst) |
+| `make trunk-stages` | each stage of the core clock's feed and trunk at ss: length, delay and delay per mm routed beside the placement estimate, and the edge at its far end |
+| `make exception-table EXCEPTION_RUN=...` | the endpoints that each timing exception covers at ss in each mode, against sign-off's record in `runs/signoff.csv`; it fails when a count differs or can't be made |
 | `make correlation CORR_RUN=...` | the flow's extraction against sign-off's on a routed layout, as in run record C02: slacks and clock arrivals at ss, tt and ff on both extractions beside sign-off's own figures, for the final layout and sign-off's run on it unless the `CORR_*` variables name other files; it fails when an input, a session or a figure is missing |
 | `make power` | power of the routed netlist at typical under six workloads, with the gates working and held open |
 | `make scan-hops` | hold and setup of every chain hop between clock trees in shift mode |
@@ -91,10 +94,10 @@ Each stage reruns only when the content of its inputs changes. The project needs
 | doc/design_review.rst | review findings and the tests and runs that cover them |
 | doc/verification.rst | reference model, testbench runs and assertions |
 | doc/clock_report.rst | what the clock report measures and how |
-| doc/release_notes.rst | release 1.0 and the changes since: deliverables, figures and open items |
+| doc/release_notes.rst | releases 1.1 and 1.0: deliverables, figures and open items |
 | runs/runs.csv, runs/records/ | the table of runs and a record of each run that decided something |
 
-![Global-route congestion of run r13: the 163 gcells over capacity (162 tracks on horizontal edges, 8 on vertical), shaded from one track over (light orange) to more than six (dark red)](doc/congestion.png)
+![Global-route congestion of run r17: the gcells over capacity, 102 tracks in all, shaded from one track over (light orange) to more than six (dark red)](doc/congestion.png)
 
 ## Size
 
