@@ -10,9 +10,10 @@ SIGNOFF_CORES ?= 8
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_ONLY) -j $(SIGNOFF_CORES)
 
-# constraints and taps on the placed design, every mode and corner
-early: place place-check
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/5_place.def --out $(BUILD)/signoff_early -j $(SIGNOFF_CORES)
+# constraints and taps on the placed and stitched design, every mode and corner: before stitching no path
+# matches the bound of the scan hop from the tagger's tree to the APB tree
+early: stitch stitch-check
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/5_stitch.def --out $(BUILD)/signoff_early -j $(SIGNOFF_CORES)
 
 # slack at every stage, global route overflow and the router's violations, each either met or listed as open
 flow-check: final

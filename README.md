@@ -70,7 +70,7 @@ which `make bench` runs with coverage and mutants.
 | command | what it does |
 |---|---|
 | `make` | the flow at full size into `build/flow`: synthesis, floorplan, power grid, scan swap, placement, scan stitch, clock tree, global and detailed route, routed repair on extracted wires, fill, extraction at three corners, GDS |
-| `make ci` | what continuous integration runs (`.ci/run`): the bench with coverage and mutants, the flow to GDS, the floorplan and scan check, the stage slack, overflow and router check against `signoff/pending`, the early sign-off on the placed DEF, the scan shift and reset simulations, the equivalence of the routed netlist with the RTL, the shift-mode chain hops and the hand-off views' check |
+| `make ci` | what continuous integration runs (`.ci/run`): the bench with coverage and mutants, the flow to GDS, the floorplan and scan check, the stage slack, overflow and router check against `signoff/pending`, the early sign-off on the placed and stitched DEF, the scan shift and reset simulations, the equivalence of the routed netlist with the RTL, the shift-mode chain hops and the hand-off views' check |
 | `make signoff SIGNOFF_RUN=...` | the flow, the whole sign-off run, and then every project check on the routed layout: flow check, views and their check, chain hops, power by workload, plan pictures, scan shift and reset simulations, trunk stages, exception table, correlation, equivalence, and the clock report at the clock tree and on the routed layout. Every step runs; the target fails if any failed, and it fails now because the clock report misses its core insertion target |
 | `make views`, `make views-check`, `make views-faults` | the hand-off views; their check against the layout and the sign-off timing; the check run on 26 wrong copies, each of which it must catch |
 | `make clock-report CLOCK_DB=... CLOCK_REPORTS=...` | the clock report of a layout database (doc/clock_report.rst) |
