@@ -96,7 +96,7 @@ Sign-off run r15 on r14l's layout ended in SIGNOFF FAIL on its electrical check 
 Run r17, the whole sign-off
 ---------------------------
 
-Commit 6ac22da holds r14r's flow with the mend. ``make signoff SIGNOFF_ARGS=--record SIGNOFF_RUN=r17 SIGNOFF_CORES=12`` from a clean clone of it, with an empty build folder and an empty home folder, took 81 minutes; the mend rebuilt r14r's layout and left no pin over 0.49 ns at ss after two rounds. Sign-off ended in SIGNOFF PASS with 28 checks passed, electrical, DRC and LVS among them (``r17_signoff_excerpt.txt``), and wrote its figures to ``runs/signoff.csv``. Of the project's steps, every one passed but the two clock reports, which miss the core insertion target, and the clock tree's report also misses the tagger skew (0.513 ns on placement parasitics, 0.461 ns routed).
+Commit 6ac22da holds r14r's flow with the mend. ``make signoff SIGNOFF_ARGS=--record SIGNOFF_RUN=r17 SIGNOFF_CORES=12`` from a clean clone of it, with an empty build folder and an empty home folder, took 81 minutes; the mend rebuilt r14r's layout and left no pin over 0.49 ns at ss after two rounds. Sign-off ended in SIGNOFF PASS with 28 checks passed, electrical, DRC and LVS among them (``r17_signoff_excerpt.txt``), and wrote its figures to ``runs/signoff.csv``. Right after it, ``signoff run signoff/limmat_cmb.toml --release`` on the same build folder (run r18) ended in SIGNOFF PASS with 29 checks passed, its record check matching r17's 17 figures (``r18_release_excerpt.txt``). Of the project's steps of r17, every one passed but the two clock reports, which miss the core insertion target, and the clock tree's report also misses the tagger skew (0.513 ns on placement parasitics, 0.461 ns routed).
 
 =====================================  =================================  ==================================
 figure                                 run r13                            run r17
