@@ -57,16 +57,6 @@ set_max_delay $core_period -ignore_clock_latency -from [get_clocks apb_pclk] -to
 # apb to core, hold void behind the synchroniser
 set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks core_clk]
 
-# tagger to apb: no functional path joins them, but a scan chain passes from the tagger's tree to the APB tree
-# through a lockup latch, into a scan input that this mode leaves idle. The hop is bounded like the crossings
-# above, since the scan flops' Liberty times SCD whatever scan_en holds (run r14a: -2.525 ns from
-# scan_lockup_9_1, timed at the clocks' common edge 45 ns into a 50 ns frame)
-
-# tagger to apb, the scan hop
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks tag_clk] -to [get_clocks apb_pclk]
-# tagger to apb, hold void while the hop is idle
-set_false_path -hold -from [get_clocks tag_clk] -to [get_clocks apb_pclk]
-
 # resets are asynchronous inputs, each synchronised in its own domain
 
 # core reset, bounded to one core period

@@ -53,7 +53,7 @@ The tagger must deliver each channel's events in time order, and no event later 
 Scan
 ----
 
-In scan shift, ``scan_en`` is held at 1 and one 25 MHz scan clock is driven into ``core_clk``, ``tag_clk`` and ``apb_pclk`` together, in phase. Ten chains run from ``scan_in[9:0]`` to ``scan_out[9:0]``, each of 2440 or 2441 flops; every chain begins and ends on the core clock's tree. A lockup latch (``sky130_fd_sc_hd__dlxtn``, 21 in all) stands wherever a chain passes from one clock tree to another, on the tree of the flop that launches into it, and gives that hop about half a scan period of hold. ``scan_en`` also holds every regional clock gate open through its test enable. The scan description of the hand-off views lists every chain in shift order. The functional mode must start from a core, tagger and APB reset after shift. In functional mode ``scan_en`` must be 0 and ``scan_in`` may be left at any level.
+In scan shift, ``scan_en`` is held at 1 and one 25 MHz scan clock is driven into ``core_clk``, ``tag_clk`` and ``apb_pclk`` together, in phase. Ten chains run from ``scan_in[9:0]`` to ``scan_out[9:0]``, each of 2440 or 2441 flops; every chain begins and ends on the core clock's tree. Each chain takes one slab of the die, from chain 0 at the west end to chain 9 at the east end. A lockup latch (``sky130_fd_sc_hd__dlxtn``, 22 in all) stands wherever a chain passes from one clock tree to another, beside the flop that launches into it and on that flop's tree, and gives that hop about half a scan period of hold; each such hop runs between flops at most 70 um apart. ``scan_en`` also holds every regional clock gate open through its test enable. The scan description of the hand-off views lists every chain in shift order. The functional mode must start from a core, tagger and APB reset after shift. In functional mode ``scan_en`` must be 0 and ``scan_in`` may be left at any level.
 
 Timing budgets at the ports
 ---------------------------

@@ -85,8 +85,7 @@ set scan(chain_balance) 0.10
 set scan(strip_width) 10.0
 set scan(lockup) sky130_fd_sc_hd__dlxtn_1
 set scan(first_stages) {*.stage1*}
-# the serpentine visits the bands in this order; each chain begins and ends on flops of the port clock's tree
-set scan(order) {{core_clk north} {core_clk south} {tag_clk south} {tag_clk north} {apb_pclk north} {apb_pclk south}}
+# each chain begins and ends on flops of the port clock's tree
 set scan(port_clock) core_clk
 
 # placement

@@ -8,7 +8,7 @@ set block [ord::get_db_block]
 
 # scan flops by clock tree and band
 set domain {}
-set bands {}
+set flops {}
 foreach clock $scan(clocks) {
   foreach cell [all_registers -clock $clock -cells -edge_triggered] {
     set inst [sta::sta_to_db_inst $cell]
@@ -16,50 +16,38 @@ foreach clock $scan(clocks) {
     dict set domain [$inst getName] $clock
     set group [$inst getGroup]
     set side [expr {$group eq "NULL" ? "north" : [lindex [band_sides [$group getName]] 0]}]
-    dict lappend bands "$clock $side" $inst
-  }
-}
-
-# the bands of the trees in the order of the settings, each along a serpentine through strips of the die that
-# starts at the end nearer to where the last one stopped; a chain so crosses the SRAM row rarely, and the
-# trees meet at few places
-set strip [dbu $scan(strip_width)]
-set order {}
-set last_x 0
-foreach {clock side} [join $scan(order)] {
-  if {![dict exists $bands "$clock $side"]} continue
-  set flops [dict get $bands "$clock $side"]
-  set xs [lmap inst $flops { lindex [$inst getLocation] 0 }]
-  set eastward [expr {abs($last_x - [tcl::mathfunc::min {*}$xs]) <= abs($last_x - [tcl::mathfunc::max {*}$xs])}]
-  set keyed {}
-  foreach inst $flops {
     lassign [$inst getLocation] x y
-    set column [expr {$eastward ? $x / $strip : -($x / $strip)}]
-    lappend keyed [list $column [expr {$column % 2 ? -$y : $y}] $inst]
+    lappend flops [list $x $y $inst $clock $side]
   }
-  foreach flop [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lappend order [lindex $flop 2] }
-  set last_x [lindex [[lindex $order end] getLocation] 0]
 }
-set unordered [expr {[dict size $domain] - [llength $order]}]
-if {$unordered} { error "$unordered scan flops lie in no band of scan(order)" }
 
-# ten chains of equal length. The core-clock part of the serpentine and the rest are each cut into ten pieces,
-# and each chain runs through half its core piece, the other trees' piece and the other half, so that every
-# chain begins and ends on core-clock flops and the scan ports are timed against one tree
-set main {}
-set rest {}
-foreach inst $order {
-  if {[dict get $domain [$inst getName]] eq $scan(port_clock)} { lappend main $inst } else { lappend rest $inst }
+# a serpentine through strips of the die, west to east; the first strip runs up (or down), the next the other way
+set strip [dbu $scan(strip_width)]
+proc serpentine {items first_up} {
+  global strip
+  if {![llength $items]} { return {} }
+  set first [expr {[tcl::mathfunc::min {*}[lmap item $items { lindex $item 0 }]] / $strip}]
+  set keyed {}
+  foreach item $items {
+    lassign $item x y
+    set column [expr {$x / $strip - $first}]
+    lappend keyed [list $column [expr {($column % 2 == 0) == $first_up ? $y : -$y}] $item]
+  }
+  lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }
 }
-proc piece {list k count} {
-  set total [llength $list]
-  lrange $list [expr {$k * $total / $count}] [expr {($k + 1) * $total / $count - 1}]
-}
-set chains {}
-for {set k 0} {$k < $scan(chains)} {incr k} {
-  set core [piece $main $k $scan(chains)]
-  set half [expr {[llength $core] / 2}]
-  lappend chains [concat [lrange $core 0 $half-1] [piece $rest $k $scan(chains)] [lrange $core $half end]]
+
+proc distance {a b} { expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])} }
+
+# a loop through a tree's flops, as a list that may begin anywhere: east through the upper half and back west
+# through the lower half, each half a serpentine that turns at the halves' border, so that any two flops next to
+# each other in the list, the last and the first included, stand side by side
+proc loop {items} {
+  set ys [lsort -integer [lmap item $items { lindex $item 1 }]]
+  set middle [lindex $ys [expr {[llength $ys] / 2}]]
+  set upper {}
+  set lower {}
+  foreach item $items { if {[lindex $item 1] >= $middle} { lappend upper $item } else { lappend lower $item } }
+  concat [serpentine $upper 1] [lreverse [serpentine $lower 0]]
 }
 
 proc net_of {inst pin} { [$inst findITerm $pin] getNet }
@@ -71,6 +59,68 @@ proc first_stage {inst} {
   }
   return 0
 }
+
+# ten chains of equal length, each one slab of the die from west to east, so that a chain's trees lie side by
+# side. A chain runs through its core-clock flops east along the north band and back west along the south band,
+# and each other tree's flops in its slab form a loop that the chain leaves and rejoins between the two core-clock
+# flops nearest to the loop's ends: every chain begins and ends on core-clock flops, so the scan ports are timed
+# against one tree, and each hop from one tree to another runs between neighbouring flops. Chains cut from one
+# serpentine a tree, as before, hopped up to 6.3 mm between trees (run r17)
+set sorted [lsort -integer -index 0 $flops]
+set total [llength $sorted]
+set chains {}
+for {set k 0} {$k < $scan(chains)} {incr k} {
+  set slab [lrange $sorted [expr {$k * $total / $scan(chains)}] [expr {($k + 1) * $total / $scan(chains) - 1}]]
+  set trees {}
+  foreach item $slab { dict lappend trees "[lindex $item 3] [lindex $item 4]" $item }
+  foreach key [dict keys $trees] {
+    lassign $key clock side
+    if {$clock ne $scan(port_clock)} { dict lappend trees $clock {*}[dict get $trees $key] }
+  }
+  set north [expr {[dict exists $trees "$scan(port_clock) north"] ? [dict get $trees "$scan(port_clock) north"] : {}}]
+  set south [expr {[dict exists $trees "$scan(port_clock) south"] ? [dict get $trees "$scan(port_clock) south"] : {}}]
+  set path [concat [serpentine $north 1] [lreverse [serpentine $south 1]]]
+  if {[llength $path] < 2} { error "slab $k holds [llength $path] flops of $scan(port_clock)" }
+
+  # a chain must not end on the first stage of a synchronizer, so the last flop of the path that is none moves
+  # to the end
+  if {[first_stage [lindex $path end 2]]} {
+    for {set at [expr {[llength $path] - 2}]} {$at >= 0 && [first_stage [lindex $path $at 2]]} {incr at -1} {}
+    if {$at < 0} { error "slab $k holds only first stages of synchronizers on $scan(port_clock)" }
+    set path [concat [lreplace $path $at $at] [list [lindex $path $at]]]
+  }
+
+  # each loop opens between two of its flops that stand next to each other, and goes in between the two
+  # neighbouring core-clock flops nearest to them; a pair of core-clock flops takes one loop
+  set cuts {}
+  foreach clock $scan(clocks) {
+    if {$clock eq $scan(port_clock) || ![dict exists $trees $clock]} continue
+    set round [loop [dict get $trees $clock]]
+    set best ""
+    for {set i 0} {$i < [llength $path] - 1} {incr i} {
+      if {[dict exists $cuts $i]} continue
+      lassign [lindex $path $i] ax ay
+      lassign [lindex $path $i+1] bx by
+      set previous [lindex $round end]
+      foreach item $round {
+        lassign $item x y
+        lassign $previous px py
+        set cost [expr {abs($ax - $x) + abs($ay - $y) + abs($px - $bx) + abs($py - $by)}]
+        if {$best eq "" || $cost < $best} { set best $cost; set at $i; set opening $item }
+        set previous $item
+      }
+    }
+    set first [lsearch -exact $round $opening]
+    dict set cuts $at [concat [lrange $round $first end] [lrange $round 0 $first-1]]
+  }
+  set chain {}
+  for {set i 0} {$i < [llength $path]} {incr i} {
+    lappend chain [lindex $path $i 2]
+    if {[dict exists $cuts $i]} { foreach item [dict get $cuts $i] { lappend chain [lindex $item 2] } }
+  }
+  lappend chains $chain
+}
+if {[llength [concat {*}$chains]] != [dict size $domain]} { error "the chains hold [llength [concat {*}$chains]] of [dict size $domain] scan flops" }
 
 # the scan output port is tied low in the RTL: follow it back through its port buffer to the tie
 proc scan_output_load {port} {
@@ -90,6 +140,9 @@ set lockups 0
 set lengths {}
 set table [open $::env(FLOW_REPORTS)/scan_chains.tsv w]
 puts $table "chain\tflops\tscan_in tree\tscan_out tree\tlockup latches"
+# each hop from one tree to another, with the distance from the launching flop to the receiving one as placed
+set hops [open $::env(FLOW_REPORTS)/scan_tree_hops.tsv w]
+puts $hops "chain\tlockup latch\tfrom tree\tto tree\tdistance (um)"
 for {set k 0} {$k < $scan(chains)} {incr k} {
   set chain [lindex $chains $k]
 
@@ -125,6 +178,8 @@ for {set k 0} {$k < $scan(chains)} {incr k} {
       [$latch findITerm Q] connect $previous
       $latch setLocation {*}[$launcher getLocation]
       $latch setPlacementStatus PLACED
+      set span [expr {[distance [$launcher getLocation] [$inst getLocation]] / 1000.0}]
+      puts $hops "$k\t[$latch getName]\t$previous_clock\t$clock\t[format %.1f $span]"
       incr latches
     }
     $scd connect $previous
@@ -140,6 +195,7 @@ for {set k 0} {$k < $scan(chains)} {incr k} {
   puts $table "$k\t[llength $chain]\t[dict get $domain [[lindex $chain 0] getName]]\t$clock\t$latches"
 }
 close $table
+close $hops
 
 # ties left driving nothing go
 foreach inst [$block getInsts] {

@@ -10,8 +10,8 @@ SIGNOFF_CORES ?= 8
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_ONLY) -j $(SIGNOFF_CORES)
 
-# constraints and taps on the placed and stitched design, every mode and corner: before stitching no path
-# matches the bound of the scan hop from the tagger's tree to the APB tree
+# constraints and taps on the placed and stitched design, every mode and corner, with the chains' lockup latches
+# and hops in place
 early: stitch stitch-check
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/5_stitch.def --out $(BUILD)/signoff_early -j $(SIGNOFF_CORES)
 
