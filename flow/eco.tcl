@@ -54,6 +54,21 @@ proc stronger {master} {
   [ord::get_db] findMaster ${family}_8
 }
 
+# the next size of any other combinational cell of the kit, or nothing. A flop or latch keeps its size: one made
+# larger in two rounds was legalized 144 um away, and its scan input's net then stood at 0.86 ns (run r20b)
+proc next_size {master} {
+  if {![regexp {^(sky130_fd_sc_hd__\w+)_(\d+)$} [$master getName] -> family size]} { return "" }
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getName] in {CLK CLK_N GATE GATE_N}} { return "" }
+  }
+  foreach step {1 2 4 8 16} {
+    if {$step <= $size} continue
+    set found [[ord::get_db] findMaster ${family}_$step]
+    if {$found ne "NULL"} { return $found }
+  }
+  return ""
+}
+
 proc centre_of_loads {net} {
   set sum_x 0.0
   set sum_y 0.0
@@ -71,11 +86,13 @@ proc centre_of_loads {net} {
 }
 
 # what the routed rounds leave over the limit is mended by hand, the clock trunk's fixed cells aside: a buffer or
-# inverter that drives such a net from another buffer or inverter takes the eighth size, and moves to the centre of its loads if it stands over
-# 100 um from them and its own input gets no longer. The routed repair had put one 240 um south of its loads on the scan enable's tree (run r14r:
+# inverter that drives such a net from another buffer or inverter takes the eighth size, and moves to the centre of
+# its loads if it stands over 100 um from them and its own input gets no longer; a combinational driver takes its
+# next size. The routed repair had put one 240 um south of its loads on the scan enable's tree (run r14r:
 # 16 pins up to 1.51 ns). Only those cells are legalized, and their nets are routed again
 set block [ord::get_db_block]
 set nets [slew_violators]
+set resized {}
 for {set pass 1} {$pass <= $eco(mend_passes) && [llength $nets]} {incr pass} {
   global_route -start_incremental
   set changed {}
@@ -83,7 +100,17 @@ for {set pass 1} {$pass <= $eco(mend_passes) && [llength $nets]} {incr pass} {
     set net [$block findNet $name]
     set driver [[$net getFirstOutput] getInst]
     if {[$net isDoNotTouch] || [$driver isDoNotTouch] || [$driver getPlacementStatus] in {FIRM FIXED LOCKED}} continue
-    if {![regexp {^sky130_fd_sc_hd__(buf|clkbuf|inv|clkinv)_} [[$driver getMaster] getName]]} continue
+    # a combinational cell takes its next size, once: the routed rounds left an o21ai_0 at 0.73 ns into one load
+    # 38 um away, and their repair had not resized it (run r20a)
+    if {![regexp {^sky130_fd_sc_hd__(buf|clkbuf|inv|clkinv)_} [[$driver getMaster] getName]]} {
+      set master [next_size [$driver getMaster]]
+      if {$master ne "" && ![dict exists $resized [$driver getName]]} {
+        dict set resized [$driver getName] 1
+        $driver swapMaster $master
+        dict set changed [$driver getName] $driver
+      }
+      continue
+    }
     set source [[[$driver findITerm A] getNet] getFirstOutput]
     if {$source eq "NULL" || ![regexp {^sky130_fd_sc_hd__(buf|clkbuf|inv|clkinv)_} [[[$source getInst] getMaster] getName]]} continue
     set master [stronger [$driver getMaster]]
@@ -110,8 +137,15 @@ for {set pass 1} {$pass <= $eco(mend_passes) && [llength $nets]} {incr pass} {
       lappend locked $inst
     }
   }
+  set before {}
+  dict for {name inst} $changed { dict set before $name [$inst getLocation] }
   detailed_placement
   foreach inst $locked { $inst setPlacementStatus PLACED }
+  dict for {name inst} $changed {
+    lassign [dict get $before $name] x y
+    lassign [$inst getLocation] new_x new_y
+    puts "eco: mend $pass: $name, [[$inst getMaster] getName], legalized [expr {(abs($new_x - $x) + abs($new_y - $y)) / 1000.0}] um from where the mend put it"
+  }
 
   set touched {}
   dict for {name inst} $changed {
