@@ -4,7 +4,7 @@ Limmat-CMB release notes
 Release 1.1
 -----------
 
-Release 1.1 is the second hand-off of the routed block ``limmat_cmb``, and the first that is **signed off**. The whole sign-off run r17, ``make signoff SIGNOFF_ARGS=--record SIGNOFF_RUN=r17`` from a clean clone of commit 6ac22da with an empty build folder and an empty home folder, ended in SIGNOFF PASS with 28 checks passed. Right after it, the release bars' run r18, ``signoff run signoff/limmat_cmb.toml --release`` on r17's build folder, ended in SIGNOFF PASS with 29 checks passed, its record check matching r17's 17 figures. No second whole run was made from a clean checkout of the release commit itself, which differs from commit 6ac22da in documents, run records, a note of the tools and the continuous integration's early sign-off, which now reads the stitched placement. The RTL, the pins and the outline are those of release 1.0; the constraints gain one bound, for the scan hop from the tagger's tree to the APB tree.
+Release 1.1 is the second hand-off of the routed block ``limmat_cmb``, and the first that is **signed off**. The whole sign-off run r17, ``make signoff SIGNOFF_ARGS=--record SIGNOFF_RUN=r17`` from a clean clone of commit 6ac22da with an empty build folder and an empty home folder, ended in SIGNOFF PASS with 28 checks passed. Right after it, the release bars' run r18, ``signoff run signoff/limmat_cmb.toml --release`` on r17's build folder, ended in SIGNOFF PASS with 29 checks passed, its record check matching r17's 17 figures. The release commit 78ac7a6 itself differs from commit 6ac22da in documents, run records, a note of the tools and the continuous integration's early sign-off, which now reads the stitched placement. Run r19, ``make signoff SIGNOFF_ARGS=--record SIGNOFF_RUN=r19`` from a clean clone of the release commit with an empty build folder and an empty home folder, rebuilt the same layout (final DEF MD5 c0a5d7a88faea19b2e6ef333bcbc2fa9, as in r17) and ended in SIGNOFF PASS with 28 checks passed and r17's figures (run record C07, ``runs/records/r19_signoff_excerpt.txt``). The RTL, the pins and the outline are those of release 1.0; the constraints gain one bound, for the scan hop from the tagger's tree to the APB tree.
 
 The project's clock report still misses its core insertion target (4.712 ns against 4.0 ns), and the global routes overflow by 102 tracks before the router clears them; both stand in ``signoff/pending`` and below. The findings behind the changes are in the design review (C8 to C13) and run records C06 and C07.
 

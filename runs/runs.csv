@@ -66,3 +66,4 @@ r15,aeb0780,sign-off,0.379,,0.038,,,,c07_clock_distributions,"whole sign-off run
 r16,cb9c880,sign-off (stopped),,,,,,,c07_clock_distributions,"whole sign-off run on r14r's layout, stopped after its IR check: electrical open on 16 pins of three scan-enable nets at ss (5 at tt and ff), the 20 other checks run by then passed"
 r17,6ac22da,sign-off,0.191,,0.043,102,0,,c07_clock_distributions,"make signoff from a clean clone with an empty build folder: SIGNOFF PASS, 28 checks passed; core insertion 4.712 ns, skew 0.463 ns; final DEF MD5 c0a5d7a88faea19b2e6ef333bcbc2fa9"
 r18,6ac22da,sign-off (release bars),0.191,,0.043,,0,,c07_clock_distributions,"signoff run --release on r17's build folder: SIGNOFF PASS, 29 checks passed, record check matching r17's figures"
+r19,78ac7a6,sign-off,0.191,,0.043,102,0,,c07_clock_distributions,"make signoff from a clean clone of the release commit 78ac7a6 (Release 1.1) with an empty build folder and an empty home folder (83 min): SIGNOFF PASS, 28 checks passed, every figure equal to r17's; final DEF MD5 c0a5d7a88faea19b2e6ef333bcbc2fa9, equal to r17's; of the project's steps only the two clock reports miss (core insertion 4.712 ns)"

@@ -98,6 +98,8 @@ Run r17, the whole sign-off
 
 Commit 6ac22da holds r14r's flow with the mend. ``make signoff SIGNOFF_ARGS=--record SIGNOFF_RUN=r17 SIGNOFF_CORES=12`` from a clean clone of it, with an empty build folder and an empty home folder, took 81 minutes; the mend rebuilt r14r's layout and left no pin over 0.49 ns at ss after two rounds. Sign-off ended in SIGNOFF PASS with 28 checks passed, electrical, DRC and LVS among them (``r17_signoff_excerpt.txt``), and wrote its figures to ``runs/signoff.csv``. Right after it, ``signoff run signoff/limmat_cmb.toml --release`` on the same build folder (run r18) ended in SIGNOFF PASS with 29 checks passed, its record check matching r17's 17 figures (``r18_release_excerpt.txt``). Of the project's steps of r17, every one passed but the two clock reports, which miss the core insertion target, and the clock tree's report also misses the tagger skew (0.513 ns on placement parasitics, 0.461 ns routed).
 
+The release commit 78ac7a6 ("Release 1.1") differs from commit 6ac22da in documents, run records, a note of the tools and the continuous integration's early sign-off. ``make signoff SIGNOFF_ARGS=--record SIGNOFF_RUN=r19 SIGNOFF_CORES=12 THREADS=8`` from a clean clone of it, with an empty build folder and an empty home folder (run r19), took 83 minutes. It rebuilt the same layout: the final DEF's MD5 sum is c0a5d7a88faea19b2e6ef333bcbc2fa9, as in r17. Sign-off ended in SIGNOFF PASS with 28 checks passed (``r19_signoff_excerpt.txt``), and its 15 recorded figures equal r17's, so ``runs/signoff.csv`` was left unchanged. Of the project's steps, every one passed but the two clock reports, with the figures of r17 (core insertion 4.712 ns). The release bars were not run again on r19's build folder; run r18 applied them to the same layout.
+
 =====================================  =================================  ==================================
 figure                                 run r13                            run r17
 =====================================  =================================  ==================================

@@ -10,7 +10,7 @@ The routed layout of run r17: the row of ten turned SRAMs, the channels' write s
 
 ## Status
 
-The block is **signed off**. The whole sign-off run r17, `make signoff SIGNOFF_ARGS=--record SIGNOFF_RUN=r17` from a clean clone of commit 6ac22da with an empty build folder and an empty home folder, ended in **SIGNOFF PASS**: 28 checks passed, DRC, LVS, electrical and every timing check among them (run record C07; its verdict lines are in `runs/records/r17_signoff_excerpt.txt`). Right after it, the release bars' run r18 (`signoff run signoff/limmat_cmb.toml --release` on r17's build folder) also ended in SIGNOFF PASS, 29 checks passed, its record check matching r17's 17 figures (`runs/records/r18_release_excerpt.txt`). This is release 1.1 (doc/release_notes.rst).
+The block is **signed off**. The whole sign-off run r17, `make signoff SIGNOFF_ARGS=--record SIGNOFF_RUN=r17` from a clean clone of commit 6ac22da with an empty build folder and an empty home folder, ended in **SIGNOFF PASS**: 28 checks passed, DRC, LVS, electrical and every timing check among them (run record C07; its verdict lines are in `runs/records/r17_signoff_excerpt.txt`). Right after it, the release bars' run r18 (`signoff run signoff/limmat_cmb.toml --release` on r17's build folder) also ended in SIGNOFF PASS, 29 checks passed, its record check matching r17's 17 figures (`runs/records/r18_release_excerpt.txt`). This is release 1.1 (doc/release_notes.rst). Run r19, the same `make signoff` from a clean clone of the release commit 78ac7a6 itself, rebuilt the identical layout (the same final DEF MD5 sum) and ended in SIGNOFF PASS with 28 checks passed and r17's figures (`runs/records/r19_signoff_excerpt.txt`).
 
 Two targets of the project's own checks stay open, each in `signoff/pending` with its figure and its cause:
 
