@@ -140,9 +140,9 @@ set lockups 0
 set lengths {}
 set table [open $::env(FLOW_REPORTS)/scan_chains.tsv w]
 puts $table "chain\tflops\tscan_in tree\tscan_out tree\tlockup latches"
-# each hop from one tree to another, with the distance from the launching flop to the receiving one as placed
-set hops [open $::env(FLOW_REPORTS)/scan_tree_hops.tsv w]
-puts $hops "chain\tlockup latch\tfrom tree\tto tree\tdistance (um)"
+# each hop from one tree to another: its latch, launching and receiving flops, and the distance between the two
+# flops as placed
+set hops {}
 for {set k 0} {$k < $scan(chains)} {incr k} {
   set chain [lindex $chains $k]
 
@@ -178,8 +178,7 @@ for {set k 0} {$k < $scan(chains)} {incr k} {
       [$latch findITerm Q] connect $previous
       $latch setLocation {*}[$launcher getLocation]
       $latch setPlacementStatus PLACED
-      set span [expr {[distance [$launcher getLocation] [$inst getLocation]] / 1000.0}]
-      puts $hops "$k\t[$latch getName]\t$previous_clock\t$clock\t[format %.1f $span]"
+      lappend hops [list $k $latch $launcher $inst $previous_clock $clock [distance [$launcher getLocation] [$inst getLocation]]]
       incr latches
     }
     $scd connect $previous
@@ -195,7 +194,6 @@ for {set k 0} {$k < $scan(chains)} {incr k} {
   puts $table "$k\t[llength $chain]\t[dict get $domain [[lindex $chain 0] getName]]\t$clock\t$latches"
 }
 close $table
-close $hops
 
 # ties left driving nothing go
 foreach inst [$block getInsts] {
@@ -221,6 +219,18 @@ if {$place(repair_timing)} {
   detailed_placement
 }
 check_placement
+
+# the hops' table, with the latch's distance from each flop once legalized: where a fence has no free site beside
+# the launching flop, the latch stands at the nearest free one
+set table [open $::env(FLOW_REPORTS)/scan_tree_hops.tsv w]
+puts $table "chain\tlockup latch\tfrom tree\tto tree\tflop to flop (um)\tlatch to launching flop (um)\tlatch to receiving flop (um)"
+foreach hop $hops {
+  lassign $hop k latch launcher receiver from to span
+  set spans [lmap flop [list $launcher $receiver] { distance [$latch getLocation] [$flop getLocation] }]
+  puts $table [join [list $k [$latch getName] $from $to {*}[lmap um [list $span {*}$spans] { format %.1f [expr {$um / 1000.0}] }]] \t]
+}
+close $table
+
 puts "scan: [llength $chains] chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops, $lockups lockup latches"
 
 estimate_parasitics -placement
