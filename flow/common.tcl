@@ -679,3 +679,97 @@ proc delay_early_leaves {roots parasitics prefix} {
   detailed_placement
   puts "clock leaves: $delayed delay cells in front of leaves earlier than their tree's mean ($parasitics)"
 }
+
+# the legalizer can take a cell of a fence to the first row of the fence's box, over 100 um away, where the rows
+# beside it stand nearly free (runs r20 and r21a). Each request {inst x y ...} puts its cell, already in the fence
+# it must keep (or in none), on the free stretch of a row nearest to x y within reach, inside that fence (or outside
+# every fence), with a site to spare on each side. Returns the cells that found no such place, which stay where
+# they were
+proc place_beside {requests reach} {
+  set block [ord::get_db_block]
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  set height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set asked {}
+  set windows {}
+  foreach {inst x y} $requests {
+    dict set asked [$inst getName] 1
+    lappend windows [list [expr {$x - $reach}] [expr {$y - $reach}] [expr {$x + $reach}] [expr {$y + $reach}]]
+  }
+  set taken {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $asked [$inst getName]] || [$inst getPlacementStatus] in {NONE UNPLACED}} continue
+    set box [$inst getBBox]
+    foreach window $windows {
+      lassign $window x0 y0 x1 y1
+      if {[$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} continue
+      for {set y [$box yMin]} {$y < [$box yMax]} {incr y $height} { dict lappend taken $y [list [$box xMin] [$box xMax]] }
+      break
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    foreach row [$block getRows] {
+      set y [lindex [$row getOrigin] 1]
+      if {$y + $height <= [$box yMin] || $y >= [$box yMax]} continue
+      dict lappend taken $y [list [$box xMin] [$box xMax]]
+    }
+  }
+  set unplaced {}
+  foreach {inst near_x near_y} $requests {
+    set group [$inst getGroup]
+    set width [[$inst getMaster] getWidth]
+    set best ""
+    foreach row [$block getRows] {
+      lassign [$row getOrigin] rx ry
+      if {abs($ry - $near_y) > $reach} continue
+      set x_end [expr {$rx + [$row getSiteCount] * $site}]
+      set intervals [lsort -integer -index 0 [expr {[dict exists $taken $ry] ? [dict get $taken $ry] : {}}]]
+      lappend intervals [list $x_end $x_end]
+      # the free stretches of the row between the cells and blockages in it
+      set from $rx
+      foreach interval $intervals {
+        lassign $interval a b
+        set left [expr {$rx + (($from - $rx + $site - 1) / $site + 1) * $site}]
+        set right [expr {min($a, $x_end) - $site - $width}]
+        if {$right >= $left} {
+          set x [expr {$rx + ((min(max($near_x, $left), $right) - $rx) / $site) * $site}]
+          if {$x < $left} { set x [expr {$x + $site}] }
+          set cost [expr {abs($x - $near_x) + abs($ry - $near_y)}]
+          set ok [expr {$x <= $right && abs($x - $near_x) <= $reach && ($best eq "" || $cost < [lindex $best 0])}]
+          if {$ok && $group ne "NULL"} { set ok [inside_region $group $x $ry [expr {$x + $width}] [expr {$ry + $height}]] }
+          if {$ok && $group eq "NULL"} { set ok [expr {![in_any_region $x $ry [expr {$x + $width}] [expr {$ry + $height}]]}] }
+          if {$ok} { set best [list $cost $x $ry [$row getOrient]] }
+        }
+        set from [expr {max($from, $b)}]
+      }
+    }
+    if {$best eq ""} {
+      puts "place_beside: no free site within [expr {$reach / 1000.0}] um of [expr {$near_x / 1000.0}] [expr {$near_y / 1000.0}] for [$inst getName]"
+      lappend unplaced $inst
+      continue
+    }
+    lassign $best cost x y orient
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    dict lappend taken $y [list $x [expr {$x + $width}]]
+  }
+  return $unplaced
+}
+
+proc inside_region {group x0 y0 x1 y1} {
+  foreach box [[$group getRegion] getBoundaries] {
+    if {$x0 >= [$box xMin] && $x1 <= [$box xMax] && $y0 >= [$box yMin] && $y1 <= [$box yMax]} { return 1 }
+  }
+  return 0
+}
+
+proc in_any_region {x0 y0 x1 y1} {
+  foreach group [[ord::get_db_block] getGroups] {
+    foreach box [[$group getRegion] getBoundaries] {
+      if {$x0 < [$box xMax] && $x1 > [$box xMin] && $y0 < [$box yMax] && $y1 > [$box yMin]} { return 1 }
+    }
+  }
+  return 0
+}

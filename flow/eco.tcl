@@ -96,10 +96,14 @@ set resized {}
 for {set pass 1} {$pass <= $eco(mend_passes) && [llength $nets]} {incr pass} {
   global_route -start_incremental
   set changed {}
+  set original {}
   foreach name $nets {
     set net [$block findNet $name]
     set driver [[$net getFirstOutput] getInst]
     if {[$net isDoNotTouch] || [$driver isDoNotTouch] || [$driver getPlacementStatus] in {FIRM FIXED LOCKED}} continue
+    if {![dict exists $original [$driver getName]]} {
+      dict set original [$driver getName] [list [$driver getMaster] [$driver getLocation] [$driver getOrient]]
+    }
     # a combinational cell takes its next size, once: the routed rounds left an o21ai_0 at 0.73 ns into one load
     # 38 um away, and their repair had not resized it (run r20a)
     if {![regexp {^sky130_fd_sc_hd__(buf|clkbuf|inv|clkinv)_} [[$driver getMaster] getName]]} {
@@ -137,8 +141,26 @@ for {set pass 1} {$pass <= $eco(mend_passes) && [llength $nets]} {incr pass} {
       lappend locked $inst
     }
   }
+  # with eco(mend_reach) above 0, each changed cell goes to the free site nearest to where the mend put it, or else
+  # takes back its size and place; the legalizer alone took an xnor2 made larger 231 um away (run r21a)
   set before {}
-  dict for {name inst} $changed { dict set before $name [$inst getLocation] }
+  set requests {}
+  dict for {name inst} $changed {
+    dict set before $name [$inst getLocation]
+    lappend requests $inst {*}[$inst getLocation]
+  }
+  if {$eco(mend_reach) <= 0} { set requests {} }
+  foreach inst [place_beside $requests [dbu $eco(mend_reach)]] {
+    lassign [dict get $original [$inst getName]] master location orient
+    $inst swapMaster $master
+    $inst setOrient $orient
+    $inst setLocation {*}$location
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+    dict unset changed [$inst getName]
+    dict unset before [$inst getName]
+    puts "eco: mend $pass: [$inst getName] keeps its size and place, with no free site within reach"
+  }
   detailed_placement
   foreach inst $locked { $inst setPlacementStatus PLACED }
   dict for {name inst} $changed {

@@ -84,6 +84,11 @@ set scan(chains) 10
 set scan(chain_balance) 0.10
 set scan(strip_width) 10.0
 set scan(lockup) sky130_fd_sc_hd__dlxtn_1
+# a lockup latch legalized further than this from its launching flop is moved back beside it (flow/stitch.tcl); 0
+# leaves every latch where the legalizer put it, up to 163 um away (run r20). The flow's closure varies from trial
+# to trial more than this setting explains: at 20, runs r21a to r21c left 36 nets over the slew limit after the
+# routed repair and run r22b none; at 0, run r20 left none and run r22a 26, with -1.859 ns of final setup
+set scan(lockup_reach) 20.0
 set scan(first_stages) {*.stage1*}
 # each chain begins and ends on flops of the port clock's tree
 set scan(port_clock) core_clk
@@ -201,6 +206,9 @@ set eco(hold_margin) 0.02
 # rounds of the last mend of nets over the slew limit by hand (flow/eco.tcl); a driver made stronger can put the
 # net before it over the limit, which the next round takes
 set eco(mend_passes) 3
+# how far from where the mend puts a cell it may look for a free site (flow/eco.tcl); 0 leaves the cells to the
+# legalizer, which took an xnor2 made larger 231 um away in run r21a
+set eco(mend_reach) 50.0
 # the tagger inputs are repaired for hold against this much less than their minimum input delay
 set eco(tag_input_hold_margin) 0.45
 

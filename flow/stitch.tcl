@@ -91,25 +91,32 @@ for {set k 0} {$k < $scan(chains)} {incr k} {
   }
 
   # each loop opens between two of its flops that stand next to each other, and goes in between the two
-  # neighbouring core-clock flops nearest to them; a pair of core-clock flops takes one loop
+  # neighbouring core-clock flops nearest to them; a pair of core-clock flops takes one loop. The flop that
+  # launches a hop into another tree is never the first stage of a synchronizer, whose output must reach its second
+  # stage alone: sign-off's crossing check failed three such stages that fed a lockup latch (run r20)
   set cuts {}
+  set path_first [lmap item $path { first_stage [lindex $item 2] }]
   foreach clock $scan(clocks) {
     if {$clock eq $scan(port_clock) || ![dict exists $trees $clock]} continue
     set round [loop [dict get $trees $clock]]
+    set round_first [lmap item $round { first_stage [lindex $item 2] }]
     set best ""
     for {set i 0} {$i < [llength $path] - 1} {incr i} {
-      if {[dict exists $cuts $i]} continue
+      if {[dict exists $cuts $i] || [lindex $path_first $i]} continue
       lassign [lindex $path $i] ax ay
       lassign [lindex $path $i+1] bx by
       set previous [lindex $round end]
-      foreach item $round {
+      set previous_first [lindex $round_first end]
+      foreach item $round first $round_first {
         lassign $item x y
         lassign $previous px py
         set cost [expr {abs($ax - $x) + abs($ay - $y) + abs($px - $bx) + abs($py - $by)}]
-        if {$best eq "" || $cost < $best} { set best $cost; set at $i; set opening $item }
+        if {!$previous_first && ($best eq "" || $cost < $best)} { set best $cost; set at $i; set opening $item }
         set previous $item
+        set previous_first $first
       }
     }
+    if {$best eq ""} { error "slab $k: no place for the loop of $clock but next to a synchronizer's first stage" }
     set first [lsearch -exact $round $opening]
     dict set cuts $at [concat [lrange $round $first end] [lrange $round 0 $first-1]]
   }
@@ -210,6 +217,30 @@ estimate_parasitics -placement
 repair_slew_and_load
 assign_fences
 detailed_placement
+
+# the legalizer took 8 of the 22 latches 52 to 163 um from their launching flops, to the first row of their fence's
+# box, where rows beside the flop stood up to 99% free (run r20). With scan(lockup_reach) above 0, each latch so far
+# from its launching flop takes that flop's fence, or none with it, and the free stretch of a row nearest to the
+# flop inside that fence, with a site to spare on each side
+set reach [dbu $scan(lockup_reach)]
+set far {}
+foreach hop $hops {
+  lassign $hop k latch launcher
+  if {$reach > 0 && [distance [$latch getLocation] [$launcher getLocation]] > $reach} { lappend far $latch $launcher }
+}
+if {[llength $far]} {
+  set requests {}
+  foreach {latch launcher} $far {
+    set group [$latch getGroup]
+    if {$group ne "NULL"} { $group removeInst $latch }
+    set group [$launcher getGroup]
+    if {$group ne "NULL"} { $group addInst $latch }
+    lappend requests $latch {*}[$launcher getLocation]
+  }
+  set unplaced [place_beside $requests [expr {4 * $reach}]]
+  puts "scan: [expr {[llength $far] / 2}] latches stood over [expr {$reach / 1000.0}] um from their launching flops, [expr {[llength $far] / 2 - [llength $unplaced]}] moved beside them"
+  detailed_placement
+}
 
 # each Q now also drives the next flop's scan input, which slows some late paths; sizing alone mends that, and
 # new cells would have to be legalized again
