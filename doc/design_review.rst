@@ -88,7 +88,7 @@ R12    ``test=reset_core`` makes an APB access in the first cycle after the     
 Closure review
 --------------
 
-A review of the routed layout of run r06 and of its sign-off run, made after the RTL freeze, worked the same kind of cases through the flow and the layout: the flow's timing against sign-off's, the clock's stages against its budget, the gate enables, the shift-mode exceptions, the global routes and the verification that sign-off's mutants leave. Each finding below was shown by a failing case on that layout or on the frozen RTL. A finding found by measuring the block's own workloads is added as P1, one found by the sign-off run of the release layout (run r11) as C7, and those found on the layout of run r13 as C8 to C13.
+A review of the routed layout of run r06 and of its sign-off run, made after the RTL freeze, worked the same kind of cases through the flow and the layout: the flow's timing against sign-off's, the clock's stages against its budget, the gate enables, the shift-mode exceptions, the global routes and the verification that sign-off's mutants leave. Each finding below was shown by a failing case on that layout or on the frozen RTL. A finding found by measuring the block's own workloads is added as P1, one found by the sign-off run of the release layout (run r11) as C7, those found on the layout of run r13 as C8 to C13, and those found after release 1.1 as C14 to C17.
 
 ===  ==========================================================================  ========  ==========================================================================  ====================================================
 #    failing case                                                                severity  fix                                                                         covered by
@@ -109,10 +109,10 @@ C5   The shift constraints drop hold between the three scan clocks, so 20 of    
      go unseen.                                                                            samples while ``scan_en`` is high.
 C6   Global routing overflows by 441 tracks, mostly horizontal, in the north     minor     The tree cells leave the channels (C3); the rest is listed with its         congestion picture; flow check
      band beside the output SRAMs and in the south band by the tagger region.              picture.
-C7   Sign-off's electrical check finds 977 clock-tree pins over the 0.5 ns     serious   Feed and trunk stages of at most 0.7 mm; every tree cell over 0.25 pF on    run record C05; ``make slew-nets``; sign-off
+C7   Sign-off's electrical check finds 977 clock-tree pins over the 0.5 ns       serious   Feed and trunk stages of at most 0.7 mm; every tree cell over 0.25 pF on    run record C05; ``make slew-nets``; sign-off
      slew limit at ss on the release layout (run r11): the feed's stages step              placement parasitics shares its loads with copies of itself, a wide         electrical
      between met3 tracks through a via pair at every power stripe, and the                 leaf's second half moves to a copy of its driver, early leaves get delay
-     nets above the moved leaf drivers carry 0.5 to 0.73 pF on one clkinv_16.             cells, and the routed repair aims 10% under the slew limit.
+     nets above the moved leaf drivers carry 0.5 to 0.73 pF on one clkinv_16.              cells, and the routed repair aims 10% under the slew limit.
 C8   Every attempt at the core insertion in run records C03 and C05 is the same  serious   Two more distributions built to the end: the trunk drawn on its own tracks  run record C07 (table of distributions)
      tree builder under the same routed trunk, with other settings, so the                 with the tree builder's leaves, and with leaf trees built by the clock
      pending item has one distribution where it claims three.                              stage's own script.
@@ -139,6 +139,20 @@ P1   An enabled channel whose photons stop keeps its gate open 88 to 100% of    
      the time, because every symbol result (one each 4.24 core cycles while                enabled channel. The saving is measured per workload and stated in the
      any channel has seen a tag) counts as work for it; the tagger clock has               integration notes.
      no gate (59.5 mW at typical).
+C14  The chains pass between clock trees wherever the ten pieces of each tree's  minor     Each chain takes one slab of the die; the other trees' flops of the slab    run record X01 (chains after release 1.1);
+     serpentine end: on r17 the hops ran 0.3 to 6.3 mm from latch to receiving             form loops that join the chain between the nearest neighbouring core-clock  ``reports/scan_tree_hops.tsv``; ``make scan-hops``
+     flop, each net with repair buffers, and the latches stood up to 102 um                flops; a latch legalized over 20 um from its launching flop is moved to
+     from their launching flops.                                                           the nearest free site beside it. 22 hops, no tagger-to-APB hop and its
+                                                                                           pair of exceptions gone.
+C15  The new order let a synchronizer's first stage launch a hop into a lockup   serious   No first stage launches a hop between trees.                                sign-off crossings (runs r22b, r22)
+     latch; sign-off's crossing check failed four such stages (run r20).
+C16  The ECO stage's slew mend treated buffers only, and left an o21ai_0 at      serious   A combinational driver takes its next size once, a flop keeps its size,     ``make slew-nets``; sign-off electrical (run r22)
+     0.73 ns into one load (r20a); sizing a flop up or legalizing a resized                and each changed cell takes the nearest free site within 50 um or keeps
+     cell then moved cells 144 to 231 um (r20b, r21a).                                     its size and place.
+C17  Sign-off reads three pins of one net of the tagger clock's tree at up to    serious   None yet; listed in the pending list. A repeater on the long branch, or     sign-off electrical (run r22)
+     0.5135 ns against 0.5 ns, where the flow's check read 0.47 ns (run r22): a            the driver's fence opened for it, would serve; the tagger's skew, 0.491 ns
+     clkbuf_16 drives two loads 1.1 mm and 0.38 mm away, and the mend's move to            against 0.5 ns, leaves little room for a repeater.
+     their centre would leave the driver's fence.
 ===  ==========================================================================  ========  ==========================================================================  ====================================================
 
 Each finding's state on the layout of run r17 (commit 6ac22da, run record C07), whose whole sign-off run ended in SIGNOFF PASS:
@@ -170,4 +184,17 @@ C13  Closed. 21 exceptions over 15,254 endpoints, equal to sign-off's count (spe
 V1   Closed. Sign-off's mutants: 30 of 30 caught, and 19 of 20 in the control logic, where the one survivor is a channel
      tracker's ``filter_done`` stuck at 0 (run record B03).
 P1   Stays as designed in the frozen RTL; the power of each workload is given in the integration notes.
+===  ===================================================================================================================
+
+The states of C14 to C17 on the layout of run r22 (commit 73ea24d), made after release 1.1:
+
+===  ===================================================================================================================
+#    state on the layout of run r22
+===  ===================================================================================================================
+C14  Closed. 22 hops, each latch 2.7 to 19.0 um from its launching flop and 4.1 to 69.4 um from its receiving flop as
+     legalized; least hop hold 0.168 ns and setup 15.007 ns at ss and ff (run record X01).
+C15  Closed. Sign-off's crossing check passes 11 of 11 items on r22.
+C16  Closed for what the mend treats: no pin over the slew limit at ss in the flow's check on r22. Sign-off's electrical
+     check still fails on one net that the mend could not move (C17).
+C17  Open, in the pending list: 3 pins up to 0.5135 ns at ss in both modes (run r22).
 ===  ===================================================================================================================

@@ -12,48 +12,48 @@ The floorplan keeps the gates' row free: hard blockages cover it between the tap
 
 Three tracks were too few: each half of the trunk runs back over the feed from its split point to the nearer pair of gates, so four nets overlap west of the middle. The wire is of minimum width, since a drawn 0.7 mm stage has about 110 ohm at maximum RC and its wire adds under 10 ps. The stages' delay is now mostly that of their cells, and the routed delay per mm is within 5% of the estimate at 0.55 mm a stage (run r14c) and within 12% at 1.1 mm (r14g):
 
-==========================  ===========  =========  ==========  ==========  ================  ========
-stage (ss, maximum RC)      run          length     estimate    routed      routed per mm     edge
-==========================  ===========  =========  ==========  ==========  ================  ========
-pin cell                    r14c         0.55 mm    0.250 ns    0.245 ns    0.446 ns/mm       0.222 ns
-feed, two inverters         r14c         0.54 mm    0.184 ns    0.181 ns    0.334 ns/mm       0.193 ns
-feed, two inverters         r14c         0.56 mm    0.185 ns    0.194 ns    0.345 ns/mm       0.233 ns
-root net, two inverters     r14c         1.14 mm    0.259 ns    0.269 ns    0.236 ns/mm       0.401 ns
-pin cell                    r14g         0.91 mm    0.333 ns    0.332 ns    0.366 ns/mm       0.327 ns
-feed, three inverters       r14g         0.93 mm    0.230 ns    0.252 ns    0.269 ns/mm       0.364 ns
-feed, three inverters       r14g         0.95 mm    0.238 ns    0.266 ns    0.280 ns/mm       0.357 ns
-root net, three inverters   r14g         1.16 mm    0.264 ns    0.282 ns    0.243 ns/mm       0.496 ns
-trunk half, three inverters r14g         0.59 mm    0.251 ns    0.262 ns    0.441 ns/mm       0.307 ns
-trunk half, three inverters r14g         0.99 mm    0.236 ns    0.246 ns    0.248 ns/mm       0.449 ns
-==========================  ===========  =========  ==========  ==========  ================  ========
+===========================  ===========  =========  ==========  ==========  ================  ========
+stage (ss, maximum RC)       run          length     estimate    routed      routed per mm     edge
+===========================  ===========  =========  ==========  ==========  ================  ========
+pin cell                     r14c         0.55 mm    0.250 ns    0.245 ns    0.446 ns/mm       0.222 ns
+feed, two inverters          r14c         0.54 mm    0.184 ns    0.181 ns    0.334 ns/mm       0.193 ns
+feed, two inverters          r14c         0.56 mm    0.185 ns    0.194 ns    0.345 ns/mm       0.233 ns
+root net, two inverters      r14c         1.14 mm    0.259 ns    0.269 ns    0.236 ns/mm       0.401 ns
+pin cell                     r14g         0.91 mm    0.333 ns    0.332 ns    0.366 ns/mm       0.327 ns
+feed, three inverters        r14g         0.93 mm    0.230 ns    0.252 ns    0.269 ns/mm       0.364 ns
+feed, three inverters        r14g         0.95 mm    0.238 ns    0.266 ns    0.280 ns/mm       0.357 ns
+root net, three inverters    r14g         1.16 mm    0.264 ns    0.282 ns    0.243 ns/mm       0.496 ns
+trunk half, three inverters  r14g         0.59 mm    0.251 ns    0.262 ns    0.441 ns/mm       0.307 ns
+trunk half, three inverters  r14g         0.99 mm    0.236 ns    0.246 ns    0.248 ns/mm       0.449 ns
+===========================  ===========  =========  ==========  ==========  ================  ========
 
 Routed by the router, the same stages had taken about 0.55 ns/mm (run r13). A stage's delay grows little with its length, so the stages became 1.1 mm of three inverters instead of 0.7 mm of two. The root net, which drives both halves and the merge region's stage, then reached 1.73 mm and 0.70 ns edges at ss (run r14e) and 1.16 mm and 0.496 ns with one more stage on each side of the root (r14g); the kept flow puts two more there.
 
 Distributions
 -------------
 
-=================================================  ======  ======  =====  ================  ========
-distribution and run                               core    core    slew   final setup,      overflow
-                                                   insert. skew    pins   hold (ns)         (tracks)
-=================================================  ======  ======  =====  ================  ========
-1. routed trunk, tree builder's leaves, r13        5.26    0.597   0      0.000, +0.065     170
-2. drawn trunk 0.55 mm, tree builder, r14c         4.794   0.606   103    -0.139, +0.085    53
-2. drawn trunk 1.1 mm, tree builder, r14f          4.709   0.615   11     +0.127, +0.086    398
-2. as r14f, one more stage at the root, r14h       4.616   0.559   36     -0.260, +0.085    786
-3. drawn trunk 0.55 mm, script's leaves, r14d      4.828   0.699   0      +0.121, +0.084    167
-3. drawn trunk 1.1 mm, script's leaves, r14e       4.692   0.726   11     +0.044, +0.085    156
-3. as r14e, leaves evened out, r14g                4.786   0.461   0      +0.073, +0.087    135
-3. as r14g, two more stages at the root, r14i      5.026   0.452   19     +0.037, +0.085    172
-3. as r14i, both modes in the flow, r14j           5.015   0.467   9      +0.119, +0.050    90
-3. as r14g, five inverters at the root, r14k       4.768   0.448   103    -0.995, +0.026    110
-3. first stages 150 um from the root, r14l         4.666   0.421   0      +0.092, +0.055    115
-3. as r14l, scan enable free in both repairs and   4.739   0.485   25     -0.288, +0.085    204
+=================================================  =======  ======  =====  ================  ========
+distribution and run                               core     core    slew   final setup,      overflow
+                                                   insert.  skew    pins   hold (ns)         (tracks)
+=================================================  =======  ======  =====  ================  ========
+1. routed trunk, tree builder's leaves, r13        5.26     0.597   0      0.000, +0.065     170
+2. drawn trunk 0.55 mm, tree builder, r14c         4.794    0.606   103    -0.139, +0.085    53
+2. drawn trunk 1.1 mm, tree builder, r14f          4.709    0.615   11     +0.127, +0.086    398
+2. as r14f, one more stage at the root, r14h       4.616    0.559   36     -0.260, +0.085    786
+3. drawn trunk 0.55 mm, script's leaves, r14d      4.828    0.699   0      +0.121, +0.084    167
+3. drawn trunk 1.1 mm, script's leaves, r14e       4.692    0.726   11     +0.044, +0.085    156
+3. as r14e, leaves evened out, r14g                4.786    0.461   0      +0.073, +0.087    135
+3. as r14g, two more stages at the root, r14i      5.026    0.452   19     +0.037, +0.085    172
+3. as r14i, both modes in the flow, r14j           5.015    0.467   9      +0.119, +0.050    90
+3. as r14g, five inverters at the root, r14k       4.768    0.448   103    -0.995, +0.026    110
+3. first stages 150 um from the root, r14l         4.666    0.421   0      +0.092, +0.055    115
+3. as r14l, scan enable free in both repairs and   4.739    0.485   25     -0.288, +0.085    204
    placement, tagger leaves delayed, r14o
-3. as r14l, scan enable free in the slew repairs,  4.652   0.403   64     +0.091, +0.068    102
+3. as r14l, scan enable free in the slew repairs,  4.652    0.403   64     +0.091, +0.068    102
    tagger leaves delayed, r14p
-3. as r14p, routed repair with the enable held,    4.712   0.463   16     +0.131, +0.067    102
+3. as r14p, routed repair with the enable held,    4.712    0.463   16     +0.131, +0.067    102
    a last slew round with it free, r14r
-=================================================  ======  ======  =====  ================  ========
+=================================================  =======  ======  =====  ================  ========
 
 Insertion and skew are in ns at ss; slew pins are those over 0.5 ns at ss in the flow's extraction (``make slew-nets``); setup and hold are the final stage's at ss and ff. Runs r14c and r14d are commit 7154c31 with each kind of leaves; r14e to r14k are trials toward commit aeb0780, one change at a time, and r14l is that commit. Runs r14j to r14r time the flow in both modes (below), and the slew pins of r14o to r14r are counted with the scan enable free.
 
@@ -84,7 +84,7 @@ Over the budget, the feed takes 0.14 ns more (its stages' edges of 0.33 to 0.37 
 Lockup latches and the flow's modes
 -----------------------------------
 
-The scan stage now puts each lockup latch beside its launching flop, on that flop's tree, so that no leaf of a tree reaches across the die for one latch; the two clock pins over the slew limit in run r13 were such leaves, and ``make slew-nets`` finds no clock pin over the limit in any run of the third distribution from r14d on. The chains are not reordered. The latch's output now crosses to the receiving tree. Sign-off's functional mode times that crossing too: the scan flops' Liberty times SCD whatever scan_en holds, and a first build of run r14a, with the latches moved and the flow timing the functional mode with the scan enable held at 0, read -2.525 ns from ``scan_lockup_9_1`` to an APB flop's scan input at the tagger and APB clocks' common edge, 45 ns into a 50 ns frame. The one tagger-to-APB crossing therefore carries the bound of the block's other crossings, one core period with clock latency ignored and hold void; the constraints' exceptions grow from 19 to 21.
+The scan stage now puts each lockup latch beside its launching flop, on that flop's tree, so that no leaf of a tree reaches across the die for one latch; the two clock pins over the slew limit in run r13 were such leaves, and ``make slew-nets`` finds no clock pin over the limit in any run of the third distribution from r14d on. The chains are not reordered here; that came after release 1.1 (run record X01, Chains after release 1.1), which also found that the legalizer had left some latches up to 102 um from their launching flops on r17. The latch's output now crosses to the receiving tree. Sign-off's functional mode times that crossing too: the scan flops' Liberty times SCD whatever scan_en holds, and a first build of run r14a, with the latches moved and the flow timing the functional mode with the scan enable held at 0, read -2.525 ns from ``scan_lockup_9_1`` to an APB flop's scan input at the tagger and APB clocks' common edge, 45 ns into a 50 ns frame. The one tagger-to-APB crossing therefore carries the bound of the block's other crossings, one core period with clock latency ignored and hold void; the constraints' exceptions grow from 19 to 21.
 
 From the clock tree on, the flow loads both modes, each at the slow and fast corners, with the scan enable held as sign-off holds it, so that the shift paths get their hold repair in the shift mode. In run r14a, with the tree builder's leaves and the routed trunk of r13 and the crossing bounded, that flow left 64 pins over the slew limit, mostly on hold buffers on long scan hops, and -0.140 ns at ss, where its routed repair undid its later rounds. With the drawn trunk and the script's leaves it closed: +0.119 and +0.050 ns at ss and ff against +0.037 and +0.085 ns for the flow with the scan enable free (r14j against r14i), and r14l closed likewise. A trial of r14l's settings with the scan enable free (r14m) read -6.871 ns on its global routes in channel 0's mapping and ended at -2.291 ns.
 
@@ -120,3 +120,23 @@ What failed or went unchecked
 -----------------------------
 
 The core insertion misses 4.0 ns in all three distributions, by 0.67 ns at best (r14l), and stays in the pending list. The tagger clock's skew, built by the tree builder as before, was 0.521 ns in r14l against 0.5 ns, where it was 0.281 ns in r13; its early leaves were channel 1's flop FIFO and its late ones channel 6's, and r14r's is 0.461 ns. The trunk's drawn wires are priced at the global routes as the estimate prices them, since the global router leaves fixed nets without a route. The trials were judged by the flow's own checks; sign-off ran on r14l (run r15), on r14r (run r16, stopped) and on commit 6ac22da (run r17). The insertion that the clock trees give depends on their balance cells and the routed repair from run to run: the trials of the same distribution range over 0.4 ns.
+
+After release 1.1
+-----------------
+
+The chains were stitched anew after release 1.1 (run record X01, Chains after release 1.1), with the clock distribution unchanged. The clock report on the layouts that followed, at ss on maximum RC:
+
+=================================  ==============  ==============  ==============
+figure                             run r17         run r20         run r22
+=================================  ==============  ==============  ==============
+core insertion, latest register    4.712 ns        4.386 ns        4.435 ns
+core skew                          0.463 ns        0.405 ns        0.469 ns
+channel gates' clock               2.33 to 2.57    2.27 to 2.33    2.28 to 2.32
+                                   ns              ns              ns
+merge gate's clock                 2.023 ns        1.901 ns        1.900 ns
+tagger insertion, skew             2.745, 0.461    2.628, 0.226    3.096, 0.491
+                                   ns              ns              ns
+least gate enable slack            0.776 ns        0.781 ns        0.757 ns
+=================================  ==============  ==============  ==============
+
+On r17 the balance cells held seven of the nine gates' clocks about 0.2 ns back to match channel 1's deeper trees; on r20 and r22 the trees came out even without that delay, and the insertion 0.28 to 0.33 ns lower. From a channel gate to its registers' mean the leaf trees take 1.85 to 1.88 ns on r20 and r22, and took 1.88 to 1.94 ns on r17 save channel 1's 2.13 ns. The core insertion still misses 4.0 ns, by 0.435 ns on r22, and stays in the pending list. The tagger tree, built by the tree builder as before, moved from 2.745 to 3.096 ns with its skew at 0.491 ns against 0.5 ns; both are within their limits.

@@ -126,3 +126,58 @@ Not checked
 -----------
 
 The check times shift only. The capture cycle, with ``scan_en`` low and the trees asynchronous, belongs to the functional mode. The flow was not rerun, because the stitcher needed no change, and the whole sign-off was not run. The lockup latch's tree is taken to be the clock that reaches its enable pin, not read from the net names of the tree. The exception's receivers are found by instance name, so a new crossing into the core will show in shift as a hold miss until its receiver is named.
+
+Chains after release 1.1
+------------------------
+
+Release 1.1 cut each tree's serpentine into ten pieces and ran chain k through half of core piece k, the tagger's piece k (and for chain 9 the APB piece) and the other half. Its hops between trees therefore lay wherever the pieces ended: on run r17's routed layout the 19 hops whose nets could be followed ran 0.3 to 6.3 mm from their lockup latch to the receiving flop, with repair buffers on each, and the latches stood up to 102 um from their launching flops.
+
+From commit 1b82c9e each chain takes one slab of the die: the scan flops sorted from west to east are cut into ten runs of equal length. In its slab a chain runs through the core-clock flops east along the north band and back west along the south band. The tagger's flops of the slab, and in slab 0 the APB flops, each form a loop, east through the upper half of them and back west through the lower half, so that any two flops next to each other in the loop, the last and the first included, stand side by side. The loop opens between the two of its flops, and joins the chain between the two neighbouring core-clock flops, that lie nearest to each other. Every chain begins and ends on the core tree. Chain 0 has four hops (core to APB and back, core to tagger and back) and the others two, 22 in all, and no chain passes from the tagger's tree to the APB tree, so the functional constraints lose the pair of exceptions that bounded that hop (19 exceptions).
+
+Two faults of the new order were found on its first layouts and mended:
+
+- Sign-off run r20 (commit fb26d49) failed its crossing check: in chains 0, 1, 3 and 6 the flop that launched a hop into a lockup latch was the first stage of a synchronizer (a Gray pointer's or the channel enable's), which must feed its second stage alone. From commit 642f431 no first stage launches a hop; ``signoff run --only crossings`` passed on run r22b's layout, and the whole run r22 passed it.
+- The legalizer took 8 of r20's 22 latches 52 to 163 um from their launching flops, to the first row of their fence's box, although the rows beside the flops stood nearly free (scan_lockup_4_1's launching flop at 2538 um, 277 um: 1 to 21% of each row used within 60 um). From commit 642f431 a latch legalized over ``scan(lockup_reach)`` (20 um) from its launching flop takes that flop's fence and the free stretch of a row nearest to it inside the fence, with a site to spare on each side (``place_beside`` in the flow's common procedures). On r22 every latch stands within 19 um of its launching flop.
+
+The stitch writes ``reports/scan_tree_hops.tsv``: for each hop the distance between the two flops as placed, and the latch's distance from each flop once legalized. The table gives it for run r22 beside the shift-mode hop timing of ``make scan-hops`` on r22's routed layout (distances in um, slacks in ns):
+
+=====  ==============  ===============  ============  =======================  =======================  ========  ========  =======  =======
+chain  hop             lockup latch     flop to flop  latch to launching flop  latch to receiving flop  setup ss  setup ff  hold ss  hold ff
+=====  ==============  ===============  ============  =======================  =======================  ========  ========  =======  =======
+0      core to APB     scan_lockup_0_0  10.6          2.7                      13.3                     15.007    18.075    0.851    0.196
+0      APB to core     scan_lockup_0_1  15.1          2.7                      12.4                     18.150    19.298    1.185    0.322
+0      core to tagger  scan_lockup_0_2  9.6           11.0                     10.1                     16.804    18.756    0.719    0.188
+0      tagger to core  scan_lockup_0_3  9.6           6.9                      12.0                     18.730    19.397    0.807    0.225
+1      core to tagger  scan_lockup_1_0  9.1           5.9                      4.1                      17.048    18.824    1.111    0.301
+1      tagger to core  scan_lockup_1_1  9.1           6.0                      15.1                     18.323    19.294    1.147    0.305
+2      core to tagger  scan_lockup_2_0  6.4           19.0                     10.0                     17.123    18.843    0.833    0.222
+2      tagger to core  scan_lockup_2_1  4.1           8.2                      6.8                      18.547    19.382    0.962    0.242
+3      core to tagger  scan_lockup_3_0  6.4           16.0                     22.4                     17.259    18.925    0.811    0.213
+3      tagger to core  scan_lockup_3_1  6.9           10.1                     14.7                     18.797    19.427    0.875    0.250
+4      core to tagger  scan_lockup_4_0  32.7          8.2                      25.9                     16.853    18.781    0.984    0.282
+4      tagger to core  scan_lockup_4_1  6.4           5.9                      10.9                     18.909    19.466    0.787    0.221
+5      core to tagger  scan_lockup_5_0  69.8          5.0                      69.4                     17.308    18.942    1.105    0.287
+5      tagger to core  scan_lockup_5_1  61.7          2.7                      66.2                     18.846    19.437    0.836    0.241
+6      core to tagger  scan_lockup_6_0  15.9          3.2                      12.7                     17.385    18.968    0.901    0.245
+6      tagger to core  scan_lockup_6_1  20.5          2.7                      23.2                     18.709    19.390    0.957    0.282
+7      core to tagger  scan_lockup_7_0  4.6           4.6                      5.9                      17.283    18.903    0.664    0.168
+7      tagger to core  scan_lockup_7_1  16.5          5.0                      16.1                     18.802    19.419    0.859    0.250
+8      core to tagger  scan_lockup_8_0  9.6           2.7                      12.3                     17.039    18.833    0.660    0.170
+8      tagger to core  scan_lockup_8_1  8.7           2.7                      11.4                     18.820    19.428    0.683    0.189
+9      core to tagger  scan_lockup_9_0  10.1          3.6                      11.9                     16.721    18.720    0.762    0.202
+9      tagger to core  scan_lockup_9_1  5.9           3.2                      8.2                      18.227    19.286    1.312    0.343
+=====  ==============  ===============  ============  =======================  =======================  ========  ========  =======  =======
+
+==============================================  ===========================  ==========================
+figure                                          run r17 (release 1.1)        run r22
+==============================================  ===========================  ==========================
+hops between trees, lockup latches              21                           22
+latch to receiving flop                         0.3 to 6.3 mm (19 of 21      4.1 to 69.4 um, as
+                                                followed, routed)            legalized
+latch to launching flop                         up to 102 um                 2.7 to 19.0 um
+least hop setup, ss and ff                      10.13 ns                     15.007 ns
+least hop hold, ss and ff                       0.208 ns                     0.168 ns
+exceptions in the constraints                   21                           19
+==============================================  ===========================  ==========================
+
+The flow's closure varies from trial to trial more than either change explains. Runs r21a to r21c moved the latches before the first-stage rule existed, and their routed repair left 36 nets over the slew limit at ss (92 pins, hold buffers of channel 1's mapping unit above all), where r20, with the latches left to the legalizer, left none. With the first-stage rule, run r22a left the latches to the legalizer and missed the final setup by 1.859 ns with 26 nets over the slew limit, while run r22b moved them and met setup (+0.122 ns), hold (+0.081 ns) and every slew limit in the flow's own check; sign-off run r22 on the same layout still found three pins of one net of the tagger clock's tree at up to 0.5135 ns (design review C17). The flow keeps the latches moved; run r22 rebuilt r22b's layout from a clean checkout. The cause of the spread was not found.
