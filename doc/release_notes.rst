@@ -1,6 +1,37 @@
 Limmat-CMB release notes
 ========================
 
+After release 1.1
+-----------------
+
+Main has moved on from release 1.1 in the scan stitch and the ECO stage only; the RTL, the pins, the outline and the clock distribution are those of release 1.1, and no release has been made of it. Its layout is that of run r22, ``make signoff SIGNOFF_ARGS=--record SIGNOFF_RUN=r22`` from a clean clone of commit 73ea24d with an empty build folder and an empty home folder: SIGNOFF FAIL with 27 checks passed (``runs/records/r22_signoff_excerpt.txt``): the electrical check found three pins of one net of the tagger clock's tree at up to 0.5135 ns against the 0.5 ns slew limit at ss, which stands in the pending list (design review C17). Main is therefore not signed off; release 1.1 is.
+
+- Each scan chain takes one slab of the die, and each hop between clock trees runs between neighbouring flops: 22 hops, each lockup latch within 19 um of its launching flop and at most 70 um from its receiving flop, where release 1.1's 21 hops ran up to 6.3 mm. No chain passes from the tagger's tree to the APB tree, and the constraints lose the pair of exceptions for that hop (19 exceptions).
+- No synchronizer's first stage launches a hop: the first run of the new order, r20 (commit fb26d49), failed sign-off's crossing check on four such stages.
+- A lockup latch that the legalizer takes over 20 um from its launching flop is moved to the nearest free site beside it, and the ECO stage's slew mend sizes combinational drivers too and places what it changes on the nearest free site within 50 um.
+
+The run records behind these are X01 (Chains after release 1.1) and C07; the design review's C14 to C17 give the findings.
+
+==========================================  ============================================  ==============================
+figure                                      run r22                                       source
+==========================================  ============================================  ==============================
+setup at ss, tt, ff (functional mode)       +0.234 ns, +2.864 ns, +3.328 ns               sign-off slack
+hold at ss, tt, ff (functional mode)        +0.383 ns, +0.178 ns, +0.078 ns               sign-off slack
+shift mode                                  least hold +0.078 ns at ff; 22 chain hops,    sign-off slack, scan hops
+                                            least hold 0.168 ns, least setup 15.007 ns
+clock-pin slew at tt; port skew at ss       134.6 ps; 0.423 ns                            sign-off clocks
+core clock insertion and skew at ss         4.435 ns, 0.469 ns                            clock report
+tagger clock insertion and skew at ss       3.096 ns, 0.491 ns                            clock report
+least gate enable slack                     0.757 ns                                      clock report
+power on the bench's workload               334.6 mW at tt (SRAMs estimated)              sign-off power
+IR drop                                     0.042%                                        sign-off ir
+timing exceptions                           19, over 15,256 endpoints                     exception table
+slew at ss, both modes                      3 pins over 0.5 ns on one tagger-tree net,    sign-off electrical
+                                            worst 0.5135 ns; every other item met
+global route overflow, router violations    81 tracks, 0                                  flow check
+setup at the global routes, final           -0.314 ns, +0.122 ns                          flow check
+==========================================  ============================================  ==============================
+
 Release 1.1
 -----------
 

@@ -67,3 +67,13 @@ r16,cb9c880,sign-off (stopped),,,,,,,c07_clock_distributions,"whole sign-off run
 r17,6ac22da,sign-off,0.191,,0.043,102,0,,c07_clock_distributions,"make signoff from a clean clone with an empty build folder: SIGNOFF PASS, 28 checks passed; core insertion 4.712 ns, skew 0.463 ns; final DEF MD5 c0a5d7a88faea19b2e6ef333bcbc2fa9"
 r18,6ac22da,sign-off (release bars),0.191,,0.043,,0,,c07_clock_distributions,"signoff run --release on r17's build folder: SIGNOFF PASS, 29 checks passed, record check matching r17's figures"
 r19,78ac7a6,sign-off,0.191,,0.043,102,0,,c07_clock_distributions,"make signoff from a clean clone of the release commit 78ac7a6 (Release 1.1) with an empty build folder and an empty home folder (83 min): SIGNOFF PASS, 28 checks passed, every figure equal to r17's; final DEF MD5 c0a5d7a88faea19b2e6ef333bcbc2fa9, equal to r17's; of the project's steps only the two clock reports miss (core insertion 4.712 ns)"
+r20a,1b82c9e,final,0.101,,0.069,73,0,,x01_shift_hops,"flow trial: chains by slab, the ECO mend as in release 1.1; 22 hops of 2.7 to 69.8 um flop to flop as placed; one o21ai_0 net left at 0.73 ns (2 pins over the slew limit at ss); core insertion 4.390 ns"
+r20b,(not committed),final,0.101,,0.069,73,0,,x01_shift_hops,"flow trial: r20a with the mend sizing any driver up; a flop made larger in two rounds was legalized 144 um away and its scan input net stood at 0.86 ns"
+r20c,fb26d49,final,0.101,,0.069,73,0,,x01_shift_hops,"flow trial: the mend sizes combinational drivers once; no pin over the slew limit at ss (make slew-nets); final DEF MD5 b43896b66226324e5aaa7010575b50b5"
+r20,fb26d49,sign-off,0.184,,0.053,73,0,,x01_shift_hops,"make signoff from a clean clone with an empty build folder (81 min), the layout of r20c bit for bit: SIGNOFF FAIL, 27 passed; crossings failed on four synchronizer first stages launching hops into lockup latches; 8 latches legalized 52 to 163 um from their launching flops; core insertion 4.386 ns"
+r21a,(not committed),final,0.060,,0.033,96,0,,x01_shift_hops,"flow trial: latches moved beside their launching flops (13 moved), before the first-stage rule; the routed repair left 36 nets (96 pins) over the slew limit at ss, hold buffers of channel 1's mapping unit above all; the mend's legalizer took a resized xnor2 231 um away"
+r21b,(not committed),final,0.060,,0.033,96,0,,x01_shift_hops,"flow trial: r21a with the mend placing its cells on the nearest free site, the search not yet bounded in x: the xnor2 still moved 231 um, 46 nets over the slew limit after the mend"
+r21c,(not committed),final,0.060,,0.033,96,0,,x01_shift_hops,"flow trial: r21b with the search bounded and a cell without a free site kept as it was; 92 pins on 36 nets over the slew limit at ss"
+r22a,(not committed),final,-1.859,,0.081,147,0,,x01_shift_hops,"flow trial: first-stage rule, latches left to the legalizer; final setup -1.859 ns, 26 nets (69 pins) over the slew limit at ss; not kept"
+r22b,642f431,final,0.122,,0.081,81,0,,x01_shift_hops,"flow trial: first-stage rule, latches moved beside their launching flops (within 19 um), mend on free sites; setup at the global routes -0.314 ns; no pin over the slew limit at ss; crossings pass (signoff run --only crossings); core insertion 4.435 ns; final DEF MD5 299ad40533bb6c94c101048e54873a0d"
+r22,73ea24d,sign-off,0.234,,0.078,81,0,,x01_shift_hops,"make signoff from a clean clone with an empty build folder and an empty home folder (81 min), the layout of r22b bit for bit (final DEF MD5 299ad40533bb6c94c101048e54873a0d): SIGNOFF FAIL, 27 passed, crossings among them; electrical failed on 3 pins of one tagger-tree net at up to 0.5135 ns at ss; core insertion 4.435 ns, skew 0.469 ns; tagger 3.096/0.491 ns; views check, scan hops, SCAN PASS, XCHECK, EQUIVALENT, exception table (19 exceptions, 15,256 endpoints) and correlation all passed"
