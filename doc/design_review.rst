@@ -198,3 +198,54 @@ C16  Closed for what the mend treats: no pin over the slew limit at ss in the fl
      check still fails on one net that the mend could not move (C17).
 C17  Open, in the pending list: 3 pins up to 0.5135 ns at ss in both modes (run r22).
 ===  ===================================================================================================================
+
+Four-stage trunk
+----------------
+
+The three distributions of run record C07 all reach the gates in eight stages, with a stage boundary at every branch of the trunk. The fourth distribution (specification, Core clock) reaches them in four, each as long as the slew limit allows, and was reviewed before the kept build by working concrete cases through its budget, apart from its design. The findings, with the fix that went into the plan or the flow:
+
+===  ==========================================================================  ========  ==========================================================================  ====================================================
+#    case                                                                        severity  fix                                                                         covered by
+===  ==========================================================================  ========  ==========================================================================  ====================================================
+T1   The budget rests on the timer giving every parallel driver the whole net's  note      The rule holds for the timer and is stated in the specification as the      ``make trunk-budget``; ``make trunk-stages``
+     load when it computes the edge at the loads. Worked by hand on the root               timer's model. The stages are sized by it.
+     net (0.365 pF, a 0.384 ns input edge): the Liberty tables give 0.378 ns
+     rise and 0.403 ns fall at a driver, the wire about 80 ps more, and the
+     timer 0.410 ns at the loads. On run r22's clock_feed_1_out (three drivers,
+     0.336 pF) the timer gives 0.118 ns at the driver pins and 0.367 ns at the
+     loads.
+T2   The budget's wire capacitance is too low. It took 0.16 fF/um at maximum RC  serious   The budget takes 0.19, 0.17 and 0.15 fF/um at maximum, nominal and minimum  ``make trunk-stages`` (budget beside routed figures)
+     from r22's extraction less the coupling to other trunk nets, but r22's                RC, as trial t1's routed trunk was extracted (0.175 to 0.215 fF/um). The
+     trunk nets without a trunk neighbour read 0.17 to 0.19 fF/um with their               halves' stages are single and the feed stage stands 1.42 mm from the pin,
+     stubs and via stacks. At 0.185 fF/um the root net reaches 0.446 ns at ss,             which holds both feed nets near 0.35 pF and 0.40 ns at ss.
+     and 10% more capacitance takes it past the flow's check.
+T3   A balance cell in front of the merge gate overshoots. The balance chooses   serious   The merge gate takes the root net with no planned delay. The tree balance   clock report (region means); clock stage log
+     cells by listed delays that hold for a sharp edge: behind the root net's              takes out a cell whose tree then ends up later than the latest tree by
+     0.41 ns edge clkbuf_2, listed at 0.16 ns, takes 0.33, 0.17 and 0.10 ns at             more than the tolerance, and the leaf balance evens out the merge region's
+     ss, tt and ff where the merge region lacks 0.19, 0.10 and 0.06 ns. On r22             early leaves with the rest.
+     a clkdlybuf4s18_1 listed at 0.33 ns took 0.507 ns there.
+T4   The track order was checked along the row: nets side by side always have a  note      None needed.                                                                global route stage log (trunk tracks)
+     free track between them but for a few microns at stage ends, and the
+     router's tracks next to a drawn wire are blocked.
+T5   A gate's enable flop is on the region's tap, which shares the gate's net,   note      The specification quotes the enables' hold at ff; the clock report's        clock report (regional gate enables)
+     and the balance brings both trees to the same mean. The enable's offset               enable table is read on the kept layout.
+     from the gate's clock therefore stays the gate's own tree depth, 1.85 to
+     2.14 ns at ss and 0.69 to 0.79 ns at ff on r22, and hold at ff binds
+     (least 0.757 ns on r22), not setup.
+T6   The insertion of 3.68 ns is optimistic: with r22's capacitance the latest   minor     The table was rebuilt with the capacitance of T2 and single halves'         clock report on the kept layout
+     gate's clock is 1.67 ns, for 3.78 ns, and the tt and ff leaf figures                  stages: 3.85 ns at ss.
+     scaled from ss are 0.04 ns high.
+T7   Should the merge region's trees land late at ff, hold on paths from the     minor     Hold at ff in both modes is repaired in the flow and read in sign-off on    sign-off slack, hold at ff in both modes
+     channels into the merge region loses 0.06 to 0.08 ns against r22's +0.076             the kept layout.
+     ns (functional) and +0.043 ns (shift).
+T8   The specification gave sign-off's extraction as 8% above the flow's, while  minor     The flow's slew checks take a ratio of 1.12 (0.446 ns), which the           ``make correlation``
+     the flow's checks used a ratio of 1.10; on release 1.1's layout sign-off              extraction correlation checks against the measured ratio of every edge of
+     read one buffer input 1.106 times the flow's figure.                                  0.4 ns or more.
+T9   Positions: the merge gate has 27.6 um free to the west, and each line       note      None needed.                                                                ``make trunk-stages``
+     stage clears the tap of gate 3 or the cell of gate 4. Gates 3 and 4 lead
+     the others by 0.05 ns, under the balance tolerance. A clkinv_16 may drive
+     1.45 pF, far above any trunk net.
+T10  The budget leaves out the variation derates and the delay cells' own        note      ``make trunk-stages`` prints the budget beside the routed figures of each   ``make trunk-stages``
+     edges, and takes the gates' positions from the scan stage's database. Its             net and corner; trial t1 found the loads 8 to 18% over the first budget,
+     method had not been checked against a built trunk.                                    which gave T2.
+===  ==========================================================================  ========  ==========================================================================  ====================================================

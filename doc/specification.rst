@@ -269,30 +269,32 @@ Signals use met1 to met4 and the power grid met4 (vertical) and met5 (horizontal
 Core clock
 ~~~~~~~~~~
 
-The core clock enters at the west end at the height of the north band, runs as a repeated feed to the middle of the block, and splits there into a balanced one-dimensional trunk. Each half of the trunk runs to the middle of its four channel gates and then to the middle of each pair, whose stage drives both gates of the pair. The merge and output region's gate takes the clock at the root, through one more stage where the phase asks for it. Each gate sits on the trunk at its region, beside an ungated tap (a sky130_fd_sc_hd__clkbuf_4) that drives the region's ungated registers.
+The core clock enters at the west end at the height of the north band and reaches every channel gate in four inverter stages. The pin's cell drives a feed wire of 1.42 mm to the feed stage, whose net, the root net, runs to the middle of the block. There the root net feeds the merge and output region's gate and its tap directly, and one stage for each half of the trunk, placed beside the merge gate. Each half's stage drives a wire of about 0.87 mm to the half's innermost channel gate, beside which the half's line stage drives one wire past all four of the half's gates. No stage ends at a branch point, and the gates and taps are tapped off the line stage's wire by short stubs. Each gate sits on the trunk at its region, beside an ungated tap (a sky130_fd_sc_hd__clkbuf_4) that drives the region's ungated registers. The merge region's gate takes the clock two stages ahead of the channels' gates, because its leaf trees are the deepest, and its leaves are evened out with the others' (below).
 
-The feed and trunk stand in one row, the gates' row, which the floorplan keeps free of other cells. Every stage but the one at the pin is three sky130_fd_sc_hd__clkinv_16 in parallel, at most 1.1 mm apart, and each half's first stage stands 150 um from the root, so that the root's net, which drives both halves and the merge region's gate, stays short. The cell at the pin stays single, since the board's driver sees its input. An even number of inverters reaches every gate. Each net of the feed and trunk is drawn as one straight met3 wire of minimum width over the gates' row or the row above, on the lowest of six tracks that is free over its span, clear of the power grid's via stacks at the rails, with a via stack and a met2 stub to each pin; the router keeps these wires. A drawn stage's wire adds under 10 ps, so a stage's delay is mostly its cells', 0.27 to 0.45 ns/mm routed, within 12% of the placement estimate. Routed by the router, the same wires had stepped between met3 tracks through a via pair beside every power stripe and taken about 0.55 ns/mm (run records C05 and C07).
+The feed and trunk stand in one row, the gates' row, which the floorplan keeps free of other cells. Every stage is sky130_fd_sc_hd__clkinv_16: the pin's cell single, since the board's driver sees its input, the feed stage two in parallel, the halves' stages single and the line stages three in parallel. Each net of the feed and trunk is drawn as one straight met3 wire of minimum width over the gates' row or the row above, with a via stack and a met2 stub to each pin, and the router keeps these wires. Nets that run side by side are drawn a track apart, since a trunk net beside another one carries about 0.03 fF/um more for each such neighbour.
+
+The length of each stage is set by the slew limit alone. The timer computes the edge at a net's loads as if each of its parallel drivers drove the whole net, so parallel copies shorten a stage's delay but not its edge, which follows the net's capacitance: a clkinv_16 gives about 0.40 ns at 0.35 pF at ss. Sign-off's extraction reads edges near the limit up to 11% higher than the flow's (the extraction correlation), so the flow's slew checks hold edges to 0.446 ns, a ratio of 1.12, and the feed's two nets, the longest, are held near 0.35 pF. The halves' stages are single because their inputs load the root net; in pairs they would take the root net's edge to 0.44 ns for 0.05 ns less delay.
 
 The clock stage builds the leaf trees below the gates and taps itself. Each tree has four levels from its gate or tap, clkbuf_16, clkinv_16, clkinv_16 and clkbuf_16 at the registers, the same in all eighteen trees, so that their delays match by construction. The registers are cut along the longer side of their box into clusters of at most 32 clock pins within 100 um, with a driver at each cluster's centre in the fence of its registers, and each level above is clustered the same way within the load that gives about 0.25 ns edges at ss (0.22 pF for clkinv_16, 0.15 pF for clkbuf_16). A gate drives its root drivers at 0.06 pF. Two rounds of delay cells bring every leaf's mean arrival to within 0.08 ns of the latest leaf's, and delay cells in front of the gates and taps bring every tree's mean to the latest tree's, on placement parasitics and again on the global routes. The tagger and APB trees are the tree builder's (Tagger clock).
 
-The budget below is that of the slow corner with maximum-RC wires, from the Liberty tables and the measured wire capacitance, and without the variation derates. The measured column comes from the routed layout of run r17, from the arrivals along the distribution (the clock report gives the latest register; run record C07).
+The budget below comes from the timer on the planned stages (``make trunk-budget``): the Liberty tables of each corner and each drawn wire as a distributed line at 0.25, 0.19 and 0.148 ohm/um and 0.19, 0.17 and 0.15 fF/um at maximum, nominal and minimum RC, as the drawn trunk of trial t1 was extracted, without the variation derates. The gates, leaf trees and the latest register's offset from its gate are as measured on run r22, 2.11 ns at ss from a channel gate's clock to the latest register, and are scaled to tt and ff by the ratio of the trunk's own arrivals.
 
-=================================================  ========  ======================================
-stage (ss, maximum RC)                             budget    routed, run r17
-=================================================  ========  ======================================
-port, with the board's driver                      0.25 ns   0.24 ns
-feed to the root: the pin's cell and three         1.00 ns   1.14 ns
-stages, 2.7 mm
-trunk half to the farthest gate: four stages,      0.85 ns   0.88 to 0.94 ns
-2.4 mm
-delay cells that balance the trees                 0.20 ns   0.23 to 0.25 ns; 0.63 ns at the merge
-                                                             region's gate
-regional gate (sdlclkp_4)                          0.35 ns   0.43 to 0.47 ns
-leaf tree, to the registers' mean                  1.20 ns   1.43 to 1.49 ns in four levels
-insertion, latest register                         4.00 ns   4.71 ns
-=================================================  ========  ======================================
+=======================================================  =========  ========  ========  ==========
+stage                                                    length     ss        tt        ff
+=======================================================  =========  ========  ========  ==========
+port, with the board's driver, to the pin cell's input              0.238 ns  0.143 ns  0.105 ns
+pin cell, one clkinv_16, to the feed stage               1.42 mm    0.467 ns  0.256 ns  0.169 ns
+feed stage, two clkinv_16, root net to the middle        1.35 mm    0.346 ns  0.209 ns  0.144 ns
+half's stage, one clkinv_16, to the innermost gate       0.87 mm    0.429 ns  0.235 ns  0.152 ns
+line stage, three clkinv_16, past four gates             1.52 mm    0.261 ns  0.159 ns  0.110 ns
+channel gates' clock                                                1.69 to   0.97 to   0.65 to
+                                                                    1.74 ns   1.00 ns   0.68 ns
+merge region gate's clock, on the root net                          1.05 ns   0.61 ns   0.42 ns
+gate, leaf tree and latest register (r22)                           2.11 ns   1.21 ns   0.82 ns
+insertion, latest register                                          3.85 ns   2.21 ns   1.50 ns
+=======================================================  =========  ========  ========  ==========
 
-The insertion limit is not met. The feed's stages switch with 0.33 to 0.37 ns edges where the budget assumed faster ones, the gate is 0.1 ns slower at the load that it can drive, and the leaf trees need a fourth level, since a gate drives only about 0.06 pF within the edge. Three distributions were built to the end and all miss 4.0 ns (run record C07). The skew over all registers is 0.46 ns routed against the limit of 0.6 ns.
+The largest edge of the feed and trunk is 0.40 ns at ss, on both feed nets, 0.24 ns at tt and 0.17 ns at ff. The channel gates' clocks spread by 0.05 ns along the line stages' wires. The merge gate leads the channels' gates by 0.69, 0.39 and 0.26 ns at ss, tt and ff, against the 0.35, 0.20 and 0.14 ns by which its trees are deeper (run r22), so its leaves are the early ones that the leaf balance delays. A tree-level delay cell in front of the merge gate would overshoot: behind the root net's 0.40 ns edge the smallest one, clkbuf_2, takes 0.37 ns at ss where 0.16 ns is listed, so the balance takes out any cell that leaves its tree later than the latest.
 
 A gate's enable launches from its flop on the region's tap, at full insertion delay, while the gate sees the clock 1.9 to 2.6 ns earlier. The clock report gives the gate enables' slack at every corner in both modes; the least is above 0.7 ns.
 
