@@ -452,20 +452,47 @@ proc core_clock_roots {} {
 
 # each early tree gets delay cells at its root until its mean arrival is within the tolerance of the latest
 # tree's mean before any cell was added; parasitics is the option of estimate_parasitics, stage names the cells,
-# and passes bounds the rounds of cells
+# and passes bounds the rounds of cells. A cell whose tree then ends up later than the latest by more than the
+# tolerance is taken out again, and that tree gets no more: behind the trunk's 0.4 ns edges at ss the smallest
+# delay cell takes twice its listed delay, which would have made the merge region the latest by 0.18 ns (trunk
+# budget). Its leaves are evened out with the rest
 proc balance_clock_trees {parasitics stage passes} {
   global cts
   set roots [core_clock_roots]
   set added 0
+  set cells {}
+  set done {}
   for {set pass 0} {$pass < $passes} {incr pass} {
     estimate_parasitics $parasitics
     set means {}
     dict for {name root} $roots { dict set means $name [mean_arrival [lindex $root 1]] }
     if {$pass == 0} { set latest [tcl::mathfunc::max {*}[dict values $means]] }
     set changed 0
+    set undone 0
+    dict for {name mean} $means {
+      if {$mean - $latest <= $cts(balance_tolerance) || ![dict exists $cells $name]} continue
+      set inst [dict get $cells $name]
+      set input [[$inst findITerm A] getNet]
+      set output [$inst findITerm X]
+      set output_net [$output getNet]
+      unset_dont_touch [get_cells [$inst getName]]
+      unset_dont_touch [get_nets [list [$input getName] [$output_net getName]]]
+      foreach iterm [$output_net getITerms] {
+        if {$iterm eq $output} continue
+        $iterm disconnect
+        $iterm connect $input
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output_net
+      set_dont_touch [get_nets [$input getName]]
+      dict unset cells $name
+      dict set done $name 1
+      incr undone
+      incr changed
+    }
     dict for {name mean} $means {
       set deficit [expr {$latest - $mean}]
-      if {$deficit <= $cts(balance_tolerance)} continue
+      if {$deficit <= $cts(balance_tolerance) || [dict exists $done $name]} continue
       set cell ""
       foreach {master delay} $cts(delay_cells) {
         if {$delay <= $deficit} {
@@ -481,19 +508,20 @@ proc balance_clock_trees {parasitics stage passes} {
       unset_dont_touch [get_cells [$load getName]]
       unset_dont_touch [get_nets [$net getName]]
       set inst [insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -location [list [microns [$box xMin]] [microns [$box yMin]]] \
-        -buffer_name clock_delay_${stage}_$name -net_name clock_delay_net_${stage}_$name]
+        -buffer_name clock_delay_${stage}_${name}_$pass -net_name clock_delay_net_${stage}_${name}_$pass]
       set_dont_touch [list $inst $load]
       set_dont_touch [get_nets -of_objects [get_pins $pin]]
       set_dont_touch [get_nets [$net getName]]
+      dict set cells $name [sta::sta_to_db_inst $inst]
       incr added
       incr changed
     }
-    puts [format "clock balance (%s) pass %d: target %.3f ns, means %.3f to %.3f ns, %d delay cells added" $stage $pass $latest \
-      [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]] $changed]
+    puts [format "clock balance (%s) pass %d: target %.3f ns, means %.3f to %.3f ns, %d delay cells added, %d taken out" $stage $pass \
+      $latest [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]] [expr {$changed - $undone}] $undone]
     if {!$changed} break
     detailed_placement
   }
-  puts "clock balance ($stage): $added delay cells in all"
+  puts "clock balance ($stage): $added delay cells added"
 }
 
 # the cells of a clock tree that drive registers, below a root net, each with the registers' clock pins
@@ -644,7 +672,7 @@ proc report_leaf_levels {file {note ""}} {
 
 # a delay cell in front of every leaf driver of the given trees whose registers' mean arrival is earlier than
 # their tree's mean by more than the balance tolerance, in the driver's fence
-proc delay_early_leaves {roots parasitics prefix} {
+proc delay_early_leaves {roots parasitics prefix {skew_aim ""}} {
   global cts
   set block [ord::get_db_block]
   estimate_parasitics $parasitics
@@ -654,12 +682,24 @@ proc delay_early_leaves {roots parasitics prefix} {
     set sinks [tree_sinks $root_net]
     if {![llength $sinks]} continue
     set tree_mean [mean_arrival $sinks]
+    set leaves {}
     foreach leaf [tree_leaves $root_net] {
       lassign $leaf driver pins
+      lappend leaves [list $driver [mean_arrival $pins]]
+    }
+    # with a skew aim, a leaf earlier than the latest leaf by more than the aim is delayed too
+    set floor $tree_mean
+    if {$skew_aim ne ""} {
+      set latest [tcl::mathfunc::max {*}[lmap leaf $leaves { lindex $leaf 1 }]]
+      set floor [expr {max($tree_mean - $cts(balance_tolerance), $latest - $skew_aim)}]
+    }
+    foreach leaf $leaves {
+      lassign $leaf driver mean
       set master [[$driver getMaster] getName]
       if {![tree_cell $master] || [string match *sdlclkp* $master] || [$driver getPlacementStatus] eq "FIRM"} continue
-      set deficit [expr {$tree_mean - [mean_arrival $pins]}]
-      if {$deficit <= $cts(balance_tolerance)} continue
+      set deficit [expr {$tree_mean - $mean}]
+      if {$deficit <= $cts(balance_tolerance) && $mean >= $floor} continue
+      set deficit [expr {max($deficit, $floor - $mean)}]
       set delay_cell ""
       foreach {cell delay} $cts(leaf_delay_cells) {
         if {$delay <= $deficit} {

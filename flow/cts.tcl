@@ -70,49 +70,19 @@ proc trunk_cell {name master_name x input output {count 1}} {
   }
 }
 
-# a run of wire from x0 to x1, repeated every cts(step) microns; returns the net at its far end
-proc run_count {x0 x1} {
-  global cts
-  expr {max(1, int(ceil(abs($x1 - $x0) / $cts(step))))}
-}
-
-proc trunk_run {name input x0 x1 {count 0} {last_parallel 0} {first 0}} {
-  global cts
-  if {!$count} { set count [run_count $x0 $x1] }
-  set net $input
-  for {set k 1} {$k <= $count} {incr k} {
-    set x [expr {$x0 + ($x1 - $x0) * $k / double($count)}]
-    # a first stage held near the start, the rest evenly beyond it
-    if {$first > 0 && $count > 1} {
-      set start [expr {$x0 + ($x1 > $x0 ? $first : -$first)}]
-      set x [expr {$k == 1 ? $start : $start + ($x1 - $start) * ($k - 1) / double($count - 1)}]
-    }
-    set next [trunk_net ${name}_$k]
-    trunk_cell ${name}_$k $cts(buffer) $x $net $next [expr {$k == $count && $last_parallel ? $last_parallel : $cts(trunk_parallel)}]
-    set net $next
-  }
-  return $net
-}
-
-# feed from the west pin to the root in the middle, with its first buffer at the pin
+# the feed: the pin's cell, and one stage at cts(feed_reach) that drives the root net to the middle. The board's
+# driver sees the pin cell's input, so that cell stays single
 set core_sinks [$source_net getITerms]
 set pin_box [[lindex [$clock_port getBPins] 0] getBBox]
 set port_x [expr {[microns [$pin_box xMax]] + $cts(port_reach)}]
 set feed [trunk_net clock_feed_0]
-# the cell at the pin stays single, since the board's driver sees its input
 trunk_cell clock_feed_0 $cts(buffer) $port_x $source_net $feed
-set feed_count [run_count $port_x $middle]
-if {[string match *inv* $cts(buffer)]} {
-  set xs [lrange [lsort -real [lmap leaf [dict values $gates] { lindex [centre $leaf] 0 }]] 0 3]
-  set half [expr {([lindex $xs 0] + [lindex $xs 3]) / 2}]
-  set pair [expr {([lindex $xs 0] + [lindex $xs 1]) / 2}]
-  set trunk_count [expr {[run_count $middle $half] + $cts(root_extra) + [run_count $half $pair]}]
-  if {(1 + $feed_count + $trunk_count) % 2} { incr feed_count }
-}
-set root_net [trunk_run clock_feed $feed $port_x $middle $feed_count $cts(root_parallel)]
+set root_net [trunk_net clock_feed_1]
+trunk_cell clock_feed_1 $cts(buffer) [expr {$port_x + $cts(feed_reach)}] $feed $root_net $cts(feed_parallel)
 
-# balanced one-dimensional tree: each half splits at the middle of its gates, then at the middle of each pair,
-# whose buffer drives both gates of the pair
+# each half: a stage beside the merge gate drives the wire to the half's innermost gate, where the line stage
+# stands and drives one wire past the half's four gates. No stage ends at a branch, so the farthest gate is four
+# stages from the pin
 set west {}
 set east {}
 for {set i 0} {$i < 8} {incr i} {
@@ -122,50 +92,34 @@ for {set i 0} {$i < 8} {incr i} {
 if {[llength $west] != 4 || [llength $east] != 4} { error "expected four channel gates a side" }
 
 set leaf_nets {}
-proc trunk_split {name input x0 leaves {extra 0} {first 0}} {
-  global leaf_nets
-  set xs [lmap leaf $leaves { lindex $leaf 1 }]
-  set x1 [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
-  if {[llength $leaves] == 1} {
-    dict set leaf_nets [lindex $leaves 0 0] $input
-    return {}
-  }
-  set node [trunk_run $name $input $x0 $x1 [expr {[run_count $x0 $x1] + $extra}] 0 $first]
-  set half [expr {[llength $leaves] / 2}]
-  set sorted [lsort -real -index 1 $leaves]
-  set lengths [trunk_split ${name}_a $node $x1 [lrange $sorted 0 $half-1]]
-  trunk_split ${name}_b $node $x1 [lrange $sorted $half end]
-  linsert $lengths 0 [expr {abs($x1 - $x0)}]
-}
-# the root drives both halves and the merge region's gate: its first run on each side may take cts(root_extra)
-# more stages, to keep the root net short where one driver meets its slew limit there (run r05 trial, on met1)
-set lengths [trunk_split clock_trunk_west $root_net $middle $west $cts(root_extra) $cts(root_reach)]
-trunk_split clock_trunk_east $root_net $middle $east $cts(root_extra) $cts(root_reach)
-
-# the merge region's tree is the largest and deepest, so its gate takes the clock from the root itself, through
-# one more inverter where the root is out of phase, and the channels' leaf trees are evened out to it afterwards
-if {[string match *inv* $cts(buffer)] && $feed_count % 2 == 0} {
-  set merge_net [trunk_net clock_trunk_merge_1]
-  trunk_cell clock_trunk_merge_1 $cts(buffer) [expr {$middle + $cts(tap_offset)}] $root_net $merge_net $cts(trunk_parallel)
-  dict set leaf_nets merge $merge_net
-} else {
-  dict set leaf_nets merge $root_net
+set merge_width [microns [[[dict get $gates merge] getMaster] getWidth]]
+foreach side {west east} sign {-1 1} {
+  set xs [lsort -real [lmap gate [set $side] { lindex $gate 1 }]]
+  set inner [expr {$sign < 0 ? [lindex $xs end] : [lindex $xs 0]}]
+  set root_x [expr {$middle + $sign * ($cts(tap_offset) + $merge_width + $cts(root_offset))}]
+  set half_net [trunk_net clock_trunk_${side}_1]
+  trunk_cell clock_trunk_${side}_1 $cts(buffer) $root_x $root_net $half_net $cts(root_parallel)
+  set line_net [trunk_net clock_trunk_${side}_2]
+  trunk_cell clock_trunk_${side}_2 $cts(buffer) [expr {$inner - $sign * $cts(line_offset)}] $half_net $line_net $cts(line_parallel)
+  foreach gate [set $side] { dict set leaf_nets [lindex $gate 0] $line_net }
 }
 
-# inverters stand in pairs, so every gate sees the clock in phase
+# the merge region's trees are the deepest, so its gate takes the root net, two stages ahead of the channels' gates.
+# Its leaves are evened out with the rest: behind the root net's edge the smallest delay cell takes twice what the
+# merge gate lacks at ss (trunk budget)
+dict set leaf_nets merge $root_net
+
+# an even number of inverters reaches every gate
 proc stages_to {net} {
   set count 0
   while {[set driver [$net getFirstOutput]] ne "NULL"} {
     incr count
-    set inst [$driver getInst]
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal]} { set net [$iterm getNet] }
-    }
+    set net [[[$driver getInst] findITerm A] getNet]
   }
   return $count
 }
 dict for {region leaf} $leaf_nets {
-  if {[stages_to $leaf] % 2 && [string match *inv* $cts(buffer)]} { error "the trunk to region $region has an odd number of inverters" }
+  if {[stages_to $leaf] % 2} { error "the trunk to region $region has an odd number of inverters" }
 }
 
 # each leaf drives its gate and, beside it, the tap of the region's ungated registers
@@ -330,8 +284,9 @@ puts "clock leaves: $halved leaves over $cts(leaf_span) um halved, the second ha
 # 1.1 mm from their loads (run r06). Each leaf driver moves to the centre of its registers and each cell between
 # the root and the leaves halfway from its driver to the centre of its loads, top down; the cells on the roots move
 # beside their gate or tap, since moved to their loads they had left the tagger clock's port net 2 mm long (run
-# record C03), and left where the tree builder put them the merge gate drove 0.1 pF of wire. Every cell joins the
-# fence that most of its loads are in, or the nearest
+# record C03), and left where the tree builder put them the merge gate drove 0.1 pF of wire. A leaf driver joins
+# the fence that most of its registers are in, any other cell the fence where it stands, or the nearest: in the
+# fence of its loads, a tagger tree cell between the fences had been legalized 1.05 mm from its place (run r22)
 proc load_centre {inst} {
   set sum_x 0.0
   set sum_y 0.0
@@ -356,16 +311,31 @@ proc load_centre {inst} {
   list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $votes $leaf
 }
 
+# a cell goes to the point of its fence nearest to where it is asked for: asked for outside its fence, the
+# legalizer had taken a tagger tree cell 1.05 mm away, leaving its net at 0.37 pF (run r22)
 proc move_tree_cell {inst x y votes} {
   global block
-  set master [$inst getMaster]
-  $inst setLocation [dbu [expr {$x - [microns [$master getWidth]] / 2}]] [dbu [expr {$y - [microns [$master getHeight]] / 2}]]
-  $inst setPlacementStatus PLACED
   if {[dict size $votes]} {
     set best [lindex [lsort -integer -decreasing -stride 2 -index 1 [lsort -stride 2 -index 0 $votes]] 0]
   } else {
     set best [nearest_fence $x $y]
   }
+  set master [$inst getMaster]
+  set half_width [expr {[microns [$master getWidth]] / 2}]
+  set half_height [expr {[microns [$master getHeight]] / 2}]
+  set nearest ""
+  foreach box [[[$block findGroup $best] getRegion] getBoundaries] {
+    set box_x [expr {min(max($x, [microns [$box xMin]] + $half_width), [microns [$box xMax]] - $half_width)}]
+    set box_y [expr {min(max($y, [microns [$box yMin]] + $half_height), [microns [$box yMax]] - $half_height)}]
+    set distance [expr {abs($box_x - $x) + abs($box_y - $y)}]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+      set point [list $box_x $box_y]
+    }
+  }
+  lassign $point x y
+  $inst setLocation [dbu [expr {$x - $half_width}]] [dbu [expr {$y - $half_height}]]
+  $inst setPlacementStatus PLACED
   set group [$inst getGroup]
   if {$group ne "NULL" && [$group getName] ne $best} { $group removeInst $inst }
   if {[$inst getGroup] eq "NULL"} { [$block findGroup $best] addInst $inst }
@@ -410,7 +380,7 @@ foreach level [lsort -integer [dict keys $levels]] {
     if {$level == 0} {
       move_tree_cell $inst $x0 $y0 {}
     } else {
-      move_tree_cell $inst [expr {($x + $x0) / 2}] [expr {($y + $y0) / 2}] $votes
+      move_tree_cell $inst [expr {($x + $x0) / 2}] [expr {($y + $y0) / 2}] {}
     }
     incr moved
   }
@@ -484,6 +454,7 @@ foreach level [lsort -integer -decreasing [dict keys $levels]] {
       puts "clock copies: [$inst getName] drives [format %.3f $capacitance] pF to one load, [format %.0f [expr {abs($x - $x1) + abs($y - $y1)}]] um away, through a buffer halfway"
       continue
     }
+    set leaf_cell [lindex [load_centre $inst] 3]
     set parts [expr {min([llength $pins], int(ceil($capacitance / $cts(max_net_cap))))}]
     lassign [centre [$driver getInst]] x0 y0
     set index 0
@@ -514,7 +485,7 @@ foreach level [lsort -integer -decreasing [dict keys $levels]] {
       }
       set x [expr {($x0 + $sum_x / [llength $part]) / 2}]
       set y [expr {($y0 + $sum_y / [llength $part]) / 2}]
-      move_tree_cell $cell $x $y $votes
+      move_tree_cell $cell $x $y [expr {$leaf_cell ? $votes : {}}]
       incr index
     }
     incr copied

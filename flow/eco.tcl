@@ -12,11 +12,11 @@ set_routing_layers -signal $groute(signal_layers) -clock $groute(clock_layers)
 # stage times the constraints as they stand
 set_input_delay -clock tag_clk -min [expr {2.5 - $eco(tag_input_hold_margin)}] [get_ports {tag_valid[*] tag_data[*]}]
 
-# the repair aims at the constraints' slew limit less the margin, which sign-off's extraction adds to the flow's;
-# the final stage times the constraints' own limit
+# the repair and the last report aim at the slew that sign-off's extraction reads as the constraints' limit; the
+# final stage times the constraints' own limit
 foreach mode {shift func} {
   set_mode $mode
-  set_max_transition [expr {0.5 * (1 - $eco(slew_margin) / 100.0)}] [current_design]
+  set_max_transition [expr {0.5 / $final(signoff_slew_ratio)}] [current_design]
 }
 
 # the last setup and hold misses are mended on the routed design, against wires extracted with the maximum-RC

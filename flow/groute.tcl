@@ -9,8 +9,8 @@ set block [ord::get_db_block]
 
 # the feed and trunk are drawn on straight met3 tracks over the gates' row. Routed by the router, each stage
 # stepped between met3 tracks through a via pair beside every power stripe, about 0.5 kohm on 1.4 mm (run record
-# C05). Each net takes the lowest track that is free over its span; the stages' pins reach it by via stacks and
-# met2 stubs
+# C05). Each net takes the first track in cts(corridor_tracks) that is free over its span; the stages' pins reach
+# it by via stacks and met2 stubs
 proc pin_via_point {iterm} {
   global cts
   set inst [$iterm getInst]
@@ -125,7 +125,7 @@ proc draw_trunk_routes {} {
   set stripes [lsort -integer -unique $stripes]
   set row_top [expr {$row_y + [[[lindex [$block getRows] 0] getSite] getHeight]}]
 
-  # spans, and the lowest free track for each
+  # spans, and the first free track for each
   set spans {}
   set off_row {}
   foreach net $nets {
@@ -147,20 +147,18 @@ proc draw_trunk_routes {} {
   set drawn 0
   foreach span [lsort -integer -index 0 $spans] {
     lassign $span x0 x1 net points
+    # the first free track whose stubs all find a place; stubs to a track above the row slide along their pin,
+    # clear of the stripes, and a pin that has no such place leaves the track to the next
     set track -1
-    for {set t 0} {$t < [llength $ends]} {incr t} {
-      if {[lindex $ends $t] + [dbu $cts(corridor_gap)] < $x0} {
+    for {set t 0} {$t < [llength $ends] && $track < 0} {incr t} {
+      if {[lindex $ends $t] + [dbu $cts(corridor_gap)] >= $x0} continue
+      set track_y [expr {$row_y + [dbu [lindex $cts(corridor_tracks) $t]]}]
+      if {$track_y <= $row_top} {
         set track $t
         break
       }
-    }
-    if {$track < 0} { error "trunk tracks: no free track for [$net getName] from [microns $x0] to [microns $x1] um" }
-    lset ends $track $x1
-    set track_y [expr {$row_y + [dbu [lindex $cts(corridor_tracks) $track]]}]
-
-    # stubs to a track above the row slide along their pin, clear of the stripes
-    if {$track_y > $row_top} {
       set moved_points {}
+      set blocked ""
       foreach point $points {
         lassign $point layer x y iterm
         set clear [dbu $cts(stripe_clearance)]
@@ -185,13 +183,24 @@ proc draw_trunk_routes {} {
             }
             if {$found ne ""} break
           }
-          if {$found eq ""} { error "trunk tracks: the stub of [[$iterm getInst] getName] at [microns $x] um meets a stripe" }
+          if {$found eq ""} {
+            set blocked "[[$iterm getInst] getName] at [microns $x] um"
+            break
+          }
           set point [concat $found [list $iterm]]
         }
         lappend moved_points $point
       }
+      if {$blocked ne ""} {
+        puts "trunk tracks: [$net getName] leaves the track at [lindex $cts(corridor_tracks) $t] um, where the stub of $blocked meets a stripe"
+        continue
+      }
       set points $moved_points
+      set track $t
     }
+    if {$track < 0} { error "trunk tracks: no free track for [$net getName] from [microns $x0] to [microns $x1] um" }
+    lset ends $track $x1
+    set track_y [expr {$row_y + [dbu [lindex $cts(corridor_tracks) $track]]}]
 
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
@@ -264,8 +273,9 @@ if {$cts(corridor)} {
 }
 balance_clock_trees -global_routing groute 1
 # the tagger tree's leaves spread 0.5 ns once routed, where they stood within 0.08 ns of its mean on placement
-# parasitics (run r14l), so its early leaves are delayed again on the global routes
-delay_early_leaves [list [[[$block findBTerm tag_clk] getNet] getName]] -global_routing clock_delay_groute_leaf
+# parasitics (run r14l), so its early leaves are delayed again on the global routes, toward the skew aim below
+# the latest leaf: the mean alone left 0.491 ns of skew against the limit of 0.5 ns (run r22)
+delay_early_leaves [list [[[$block findBTerm tag_clk] getNet] getName]] -global_routing clock_delay_groute_leaf $cts(tag_skew_aim)
 with_scan_enable_free { repair_slew_and_load $groute(slew_margin) $groute(cap_margin) }
 repair_timing -setup -setup_margin $groute(setup_margin)
 repair_timing -hold -hold_margin $cts(hold_margin)

@@ -101,30 +101,34 @@ set place(mode) func
 set place(repair_timing) 1
 
 # clock tree: the core clock's feed and trunk are built by script, the tree builder makes only the leaf trees
-# trunk stages of three clkinv_16 in parallel, at most 1.1 mm apart. Drawn on straight tracks, a stage's delay is
-# mostly its cells': 0.19 ns for 0.55 mm and 0.27 ns for 1.14 mm at ss, where two inverters' edge reached 0.40 ns
-# (run r14c, make trunk-stages), so the stages are longer and one inverter wider. Routed by the router, a 1.4 mm
-# stage had broken the slew limit through its via steps (runs r09 to r12b)
-set cts(step) 1100.0
-# the root drives both halves and the merge region's gate: each half's first stage stands this near the root, the
-# others evenly beyond it, which keeps the root's net short. With the halves' first stages 0.87 mm out its edge
-# reached 0.70 ns at ss (run r14e); with one more stage a side, 1.16 mm and 0.496 ns (r14g), and five inverters at
-# the root then slowed the stage before it (0.504 ns, r14k)
-set cts(root_extra) 1
-set cts(root_reach) 150.0
-set cts(root_parallel) 3
+# feed and trunk: the pin's cell, a feed stage at cts(feed_reach), and on each half a stage beside the merge gate
+# and a line stage past the half's gates. The timer gives every copy of a stage the whole net's load when it
+# computes the edge at the loads, so copies speed a stage up but leave its edge to the net's capacitance. The two
+# feed nets carry 2.7 mm and the halves' stages' inputs, so those stages are single: each feed net then stays
+# near 0.35 pF and a 0.40 ns edge at ss in the trunk budget (make trunk-budget), 0.44 ns as sign-off reads it,
+# for 0.05 ns more delay than with pairs
+set cts(feed_reach) 1420.0
+set cts(feed_parallel) 2
+set cts(root_parallel) 1
+set cts(root_offset) 20.0
+set cts(line_parallel) 3
+set cts(line_offset) 60.0
 set cts(buffer) sky130_fd_sc_hd__clkinv_16
-set cts(trunk_parallel) 3
 set cts(tap_buffer) sky130_fd_sc_hd__clkbuf_4
 set cts(tap_offset) 14.0
 set cts(port_reach) 4.0
 set cts(ndr_layers) met3:met4
 # the feed and trunk drawn on straight met3 tracks over the gates' row, which the floorplan keeps free for their
 # stages (flow/groute.tcl). Tracks are offsets from the row's foot in um, in it and the row above, clear by
-# 0.36 um of the grid's met3 pads at the rails; the west half's tree runs back over the feed, so three tracks are
-# too few. Stage pins take via stacks at the points given in a cell's own coordinates
+# 0.36 um of the grid's met3 pads at the rails. A net takes the first track in this order that is free over its
+# span, so that nets side by side stand a track apart: beside another trunk net a net has a third more capacitance.
+# Stage pins take via stacks at the points given in a cell's own coordinates
 set cts(corridor) 1
-set cts(corridor_tracks) {0.68 1.36 2.04 3.40 4.08 4.76}
+# wire per um of a drawn trunk net at maximum, nominal and minimum RC, its stubs and via stacks included, with the
+# nets a track apart (trial t1: 0.175 to 0.215 fF/um at maximum RC), and a pin's via stack
+set cts(budget_rc) {max 0.25 0.19 nom 0.19 0.17 min 0.148 0.15}
+set cts(budget_stub_ohm) 15.0
+set cts(corridor_tracks) {0.68 2.04 4.08 1.36 3.40 4.76}
 set cts(stripe_clearance) 1.3
 set cts(corridor_gap) 2.0
 set cts(via_points) {clkinv_16/A {met1 1.84 1.19} clkinv_16/Y {li1 5.53 1.56} sdlclkp_4/CLK {met1 5.325 1.19} clkbuf_4/A {li1 0.6 1.04}}
@@ -175,6 +179,9 @@ set cts(balance_passes) 6
 # routed (run record C06), so they are evened out to the latest
 set cts(leaf_balance_passes) 2
 set cts(balance_tolerance) 0.08
+# the tagger tree's leaves on the global routes are brought within this of its latest leaf; sign-off's extraction
+# reads the tagger clock about 5% later than the flow's (run r22), so the aim stays under the 0.5 ns limit by more
+set cts(tag_skew_aim) 0.35
 set cts(delay_cells) {sky130_fd_sc_hd__clkdlybuf4s50_1 0.78 sky130_fd_sc_hd__clkdlybuf4s25_1 0.45 sky130_fd_sc_hd__clkdlybuf4s18_1 0.33 sky130_fd_sc_hd__clkbuf_2 0.16}
 # delay cells in front of early leaf drivers, whose clkinv_16 inputs take 0.04 pF: the _1 cells' edges there are 0.6 ns
 set cts(leaf_delay_cells) {sky130_fd_sc_hd__clkdlybuf4s25_2 0.45 sky130_fd_sc_hd__clkdlybuf4s18_2 0.33 sky130_fd_sc_hd__clkbuf_2 0.16}
@@ -198,10 +205,6 @@ set route(end_iteration) 64
 # -0.069 ns and -0.332 ns (a tagger input); with the kit's rules by corner the flow reads slack within 0.05 ns of
 # sign-off (run record C02), which these margins cover
 set eco(setup_margin) 0.1
-# slew kept in hand below the constraints' 0.5 ns limit in the routed repair, in percent: sign-off's extraction gave
-# 0.540 ns where the final stage's gave 0.50 at an SRAM address pin, and 0.528 where it gave 0.483 on a clock net
-# (run r12i)
-set eco(slew_margin) 10
 set eco(hold_margin) 0.02
 # rounds of the last mend of nets over the slew limit by hand (flow/eco.tcl); a driver made stronger can put the
 # net before it over the limit, which the next round takes
@@ -213,6 +216,11 @@ set eco(mend_reach) 50.0
 set eco(tag_input_hold_margin) 0.45
 
 set final(fillers) {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+# sign-off's extraction reads an edge near the limit up to this factor above the flow's on the same layout: 1.106
+# at a buffer input on release 1.1's layout (make correlation on run r18's folder, 0.426 against 0.471 ns) and 1.093
+# on a tagger tree net in run r22 (0.470 against 0.5135 ns). The routed repair, its last report and the flow's
+# slew checks hold edges to the constraints' 0.5 ns over it, 0.446 ns
+set final(signoff_slew_ratio) 1.12
 # each corner is extracted with the kit's rules for it, as sign-off does: maximum RC at ss, nominal at tt, minimum
 # at ff; on the platform's one nominal rule file the flow read 0.000 ns of setup at ss where sign-off read
 # -0.067 ns, and clock arrivals 4.7% early (run record C02)

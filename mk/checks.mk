@@ -18,6 +18,7 @@ early: stitch stitch-check
 # slack at every stage, global route overflow and the router's violations, each either met or listed as open
 flow-check: final
 	python3 scripts/check_flow.py --groute-log $(LOGS)/groute.log --route-log $(LOGS)/eco.log \
+	  --slew-report $(REPORTS)/eco_slew_pins.txt \
 	  place=$(REPORTS)/place_timing.txt stitch=$(REPORTS)/stitch_timing.txt cts=$(REPORTS)/cts_timing.txt \
 	  groute=$(REPORTS)/groute_timing.txt final=$(REPORTS)/final_timing.txt
 

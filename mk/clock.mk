@@ -48,6 +48,7 @@ slew-nets: $(SRAM_LIB)
 	  $(call PNR_RUN,scripts/slew_nets.tcl,$(LOGS)/slew_nets.log) || { tail -n 20 $(LOGS)/slew_nets.log; exit 1; }
 	@grep '^slew nets:' $(LOGS)/slew_nets.log
 	@test -s $(SLEW_REPORTS)/slew_nets.tsv
+	@grep -q '^slew nets: 0 pins' $(LOGS)/slew_nets.log || { echo "slew-nets: pins over the limit in $(SLEW_REPORTS)/slew_pins.txt"; exit 1; }
 
 # one register-to-register path at ss on maximum RC, with its clock tree expanded
 PATH_DB ?= $(BUILD)/final.odb
@@ -63,14 +64,33 @@ path-report: $(SRAM_LIB)
 	  $(call PNR_RUN,scripts/path_report.tcl,$(PATH_OUT)) || { tail -n 20 $(PATH_OUT); exit 1; }
 	@grep -E '^path_report:|slack \(' $(PATH_OUT)
 
-# the feed's and trunk's stages at ss: delay and delay per mm on the routed extraction beside the placement estimate
+# the feed's and trunk's planned stages on drawn wires of the measured capacitance, timed at ss, tt and ff
+TRUNK_BUDGET_DEF ?= $(BUILD)/4_scan.def
+TRUNK_BUDGET_REPORTS ?= $(REPORTS)/trunk_budget
+
+.PHONY: trunk-budget
+trunk-budget: $(SRAM_LIB)
+	@test -f $(TRUNK_BUDGET_DEF) || { echo "trunk-budget: $(TRUNK_BUDGET_DEF) does not exist"; exit 1; }
+	@mkdir -p $(LOGS) $(TRUNK_BUDGET_REPORTS)
+	@rm -f $(TRUNK_BUDGET_REPORTS)/*
+	python3 scripts/trunk_budget.py build --def-file $(TRUNK_BUDGET_DEF) --out $(TRUNK_BUDGET_REPORTS)
+	$(call pnr_stage,trunk_budget_ss,scripts/trunk_budget.tcl,FLOW_REPORTS=$(TRUNK_BUDGET_REPORTS) FLOW_CORNER=ss)
+	$(call pnr_stage,trunk_budget_tt,scripts/trunk_budget.tcl,FLOW_REPORTS=$(TRUNK_BUDGET_REPORTS) FLOW_CORNER=tt)
+	$(call pnr_stage,trunk_budget_ff,scripts/trunk_budget.tcl,FLOW_REPORTS=$(TRUNK_BUDGET_REPORTS) FLOW_CORNER=ff)
+	python3 scripts/trunk_budget.py table --out $(TRUNK_BUDGET_REPORTS)
+
+# the feed's and trunk's stages on the routed extraction of each corner, beside the trunk budget
 TRUNK_DB ?= $(BUILD)/final.odb
-TRUNK_SPEF ?= $(BUILD)/final_max.spef
+TRUNK_SPEF_MAX ?= $(BUILD)/final_max.spef
+TRUNK_SPEF_NOM ?= $(BUILD)/final_nom.spef
+TRUNK_SPEF_MIN ?= $(BUILD)/final_min.spef
 
 .PHONY: trunk-stages
-trunk-stages: $(SRAM_LIB)
-	@for file in $(TRUNK_DB) $(TRUNK_SPEF); do test -f $$file || { echo "trunk-stages: $$file does not exist"; exit 1; }; done
-	@mkdir -p $(LOGS) $(REPORTS)
-	@rm -f $(REPORTS)/trunk_stages.tsv
-	$(call pnr_stage,trunk_stages,scripts/trunk_stages.tcl,FLOW_INPUT=$(TRUNK_DB) FLOW_SPEF=$(TRUNK_SPEF) FLOW_REPORTS=$(REPORTS))
-	@test -s $(REPORTS)/trunk_stages.tsv
+trunk-stages: trunk-budget
+	@for file in $(TRUNK_DB) $(TRUNK_SPEF_MAX) $(TRUNK_SPEF_NOM) $(TRUNK_SPEF_MIN); do test -f $$file || { echo "trunk-stages: $$file does not exist"; exit 1; }; done
+	@rm -f $(REPORTS)/trunk_stages_*.tsv $(REPORTS)/trunk_stages.txt
+	$(call pnr_stage,trunk_stages_ss,scripts/trunk_stages.tcl,FLOW_INPUT=$(TRUNK_DB) FLOW_SPEF=$(TRUNK_SPEF_MAX) FLOW_CORNER=ss FLOW_REPORTS=$(REPORTS))
+	$(call pnr_stage,trunk_stages_tt,scripts/trunk_stages.tcl,FLOW_INPUT=$(TRUNK_DB) FLOW_SPEF=$(TRUNK_SPEF_NOM) FLOW_CORNER=tt FLOW_REPORTS=$(REPORTS))
+	$(call pnr_stage,trunk_stages_ff,scripts/trunk_stages.tcl,FLOW_INPUT=$(TRUNK_DB) FLOW_SPEF=$(TRUNK_SPEF_MIN) FLOW_CORNER=ff FLOW_REPORTS=$(REPORTS))
+	python3 scripts/trunk_budget.py compare --out $(TRUNK_BUDGET_REPORTS) --measured $(REPORTS) --report $(REPORTS)/trunk_stages.txt
+

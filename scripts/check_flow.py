@@ -55,6 +55,21 @@ def read_route(path):
     return {'route_drc': violations, 'route_antenna': summary[0], 'route_wiring': summary[1]}
 
 
+def read_slew(path):
+    pins = []
+    limit = None
+    with open(path) as report:
+        for line in report:
+            text = line.strip()
+            match = re.match(r'^(\S+)\s+([\d.]+)\s+([\d.]+)\s+(-?[\d.]+) \(VIOLATED\)$', text)
+            if match:
+                pins.append((match.group(1), float(match.group(3))))
+                limit = float(match.group(2))
+            elif 'VIOLATED' in text:
+                raise SystemExit(f'{path}: unparsed line: {text}')
+    return pins, limit
+
+
 def judge(key, figure, good, listed, pending, unit=''):
     if good:
         print(f'pass {key}: {figure}{unit}')
@@ -71,6 +86,7 @@ def main():
     parser.add_argument('--pending', default='signoff/pending')
     parser.add_argument('--groute-log', action='append', default=[], help='a global route log; its last congestion report counts')
     parser.add_argument('--route-log', help='the detailed route log')
+    parser.add_argument('--slew-report', help="the routed repair's last report of pins over the slew limit")
     parser.add_argument('stage_report', nargs='*', help='STAGE=REPORT, e.g. place=build/flow/reports/place_timing.txt')
     arguments = parser.parse_args()
 
@@ -82,6 +98,11 @@ def main():
     if arguments.route_log:
         for key, count in read_route(arguments.route_log).items():
             misses += judge(key, count, count == 0, listed, arguments.pending)
+    if arguments.slew_report:
+        pins, limit = read_slew(arguments.slew_report)
+        worst = max((slew for _, slew in pins), default=0.0)
+        figure = f'{len(pins)} pins' + (f' over {limit:.3f} ns, worst {worst:.3f} ns' if pins else '')
+        misses += judge('routed_slew', figure, not pins, listed, arguments.pending)
     for item in arguments.stage_report:
         stage, path = item.split('=', 1)
         figures = read_slack(path)

@@ -4,6 +4,7 @@ import hashlib
 import json
 import math
 import os
+import re
 import sys
 
 from clock_report import ReportError, read_corner
@@ -12,12 +13,13 @@ CORNERS = ("slow", "typical", "fast")
 REGIONS = tuple(f"channel_{i}" for i in range(8)) + ("merge",)
 GATE_LABELS = tuple(f"ch{i}" for i in range(8)) + ("merge",)
 SIDES = ("flow", "signoff")
+SLEW_NEAR_LIMIT = 0.4
 
 
 def read_slacks(path, corner):
     if not os.path.isfile(path):
         raise ReportError(f"corner {corner} has no slacks: {path} is missing, so its session did not finish")
-    figures = {"slacks": {}}
+    figures = {"slacks": {}, "slews": {}}
     with open(path) as source:
         for number_of_line, line in enumerate(source, 1):
             where = f"{path}, line {number_of_line}"
@@ -34,6 +36,11 @@ def read_slacks(path, corner):
                 except ValueError:
                     raise ReportError(f"{where}: '{fields[3]}' is no number") from None
                 figures["slacks"][(fields[1], fields[2])] = {"value": value, "endpoint": fields[4]}
+            elif fields[0] == "slew" and len(fields) == 3:
+                try:
+                    figures["slews"][fields[1]] = float(fields[2])
+                except ValueError:
+                    raise ReportError(f"{where}: '{fields[2]}' is no number") from None
             else:
                 raise ReportError(f"{where}: unparsed line '{line.rstrip()}'")
     for key in ("condition", "parasitics"):
@@ -68,7 +75,7 @@ def read_side(folder, database):
         for name in ("core_clk", "tag_clk"):
             if isinstance(clock["clocks"][name]["max"], str):
                 raise ReportError(f"{folder}: corner {corner} gives no arrival of {name}")
-        corners[corner] = {**clock, "slacks": slack["slacks"]}
+        corners[corner] = {**clock, "slacks": slack["slacks"], "slews": slack["slews"]}
     return corners
 
 
@@ -132,6 +139,7 @@ def main():
     parser.add_argument("--signoff-report", required=True)
     parser.add_argument("--slack-margin", type=float, required=True, help="in ns")
     parser.add_argument("--clock-margin", type=float, required=True, help="in percent")
+    parser.add_argument("--settings", default="flow/settings.tcl", help="gives the flow's slew ratio")
     parser.add_argument("--out", required=True)
     parser.add_argument("flow", help="figures of the flow's extraction")
     parser.add_argument("signoff", help="figures of sign-off's extraction")
@@ -187,6 +195,27 @@ def main():
     row(f"tagger clock, latest register, {short['slow']}", sides["flow"]["slow"]["clocks"]["tag_clk"]["max"],
         sides["signoff"]["slow"]["clocks"]["tag_clk"]["max"], None, "clock")
 
+    # edges near the limit at the slow corner: the ratio between the extractions matters where the flow's edge is
+    # over 0.4 ns, and the sessions list every edge over 0.3 ns
+    match = None
+    with open(args.settings) as settings:
+        for line in settings:
+            found = re.match(r"set final\(signoff_slew_ratio\) ([\d.]+)\s*$", line)
+            if found:
+                match = float(found.group(1))
+    if match is None:
+        raise ReportError(f"{args.settings} sets no final(signoff_slew_ratio)")
+    slew_setting = match
+    slews = {side: sides[side]["slow"]["slews"] for side in SIDES}
+    common = sorted(pin for pin in set(slews["flow"]) & set(slews["signoff"]) if slews["flow"][pin] >= SLEW_NEAR_LIMIT)
+    if not common:
+        raise ReportError(f"no pin has an edge over {SLEW_NEAR_LIMIT} ns at the slow corner on both extractions")
+    ratios = sorted(((slews["signoff"][pin] / slews["flow"][pin], pin) for pin in common), reverse=True)
+    slew_ratio, slew_pin = ratios[0]
+    slew_within = slew_ratio <= slew_setting
+    worst_flow = max(slews["flow"].items(), key=lambda item: item[1])
+    worst_signoff = max(slews["signoff"].items(), key=lambda item: item[1])
+
     # gates at the slow corner
     gates = {side: [sides[side]["slow"]["gates"][region]["clk"] for region in REGIONS] for side in SIDES}
     gate_rows = [["flow"] + [plain(value) for value in gates["flow"]],
@@ -224,6 +253,12 @@ def main():
     lines += ["", f"On sign-off's extraction the layout tool's timer reads sign-off's own figures to within "
                   f"{1000 * timer_gap:.0f} ps (run {args.run}). The worst paths end at:", ""]
     lines += rst_table(["figure", "flow", "sign-off extraction"], endpoint_rows)
+    lines += ["", f"Of {len(common)} pins with edges of {SLEW_NEAR_LIMIT} ns or more at {short['slow']} on the flow's extraction, sign-off's reads "
+                  f"at most {slew_ratio:.3f} times the flow's ({slew_pin}, {slews['flow'][slew_pin]:.3f} against "
+                  f"{slews['signoff'][slew_pin]:.3f} ns), and the median pin {ratios[len(ratios) // 2][0]:.3f} times. The "
+                  f"worst edge is {worst_flow[1]:.3f} ns on the flow's extraction and {worst_signoff[1]:.3f} ns on "
+                  f"sign-off's. The flow's slew checks allow for a ratio of {slew_setting:.2f} (final(signoff_slew_ratio)), "
+                  + ("which covers it." if slew_within else "which falls short of it.")]
     lines.append("")
     if over:
         lines.append(f"Over the margin on run {args.run}: " + "; ".join(entry["figure"] for entry in over) + ".")
@@ -241,6 +276,8 @@ def main():
         "rows": [{key: value for key, value in entry.items() if key != "cells"} for entry in rows],
         "gates_clk_slow": {side: dict(zip(REGIONS, gates[side])) for side in SIDES},
         "timer_gap_ns": timer_gap,
+        "slew_ratio": {"pins": len(common), "max": slew_ratio, "pin": slew_pin, "median": ratios[len(ratios) // 2][0],
+                       "setting": slew_setting, "within_setting": slew_within},
         "endpoints": {side: {conditions[corner]: {f"{check}_{kind}": sides[side][corner]["slacks"][(check, kind)]
                                                   for check, kind in sides[side][corner]["slacks"]}
                              for corner in CORNERS} for side in SIDES},
@@ -252,6 +289,10 @@ def main():
     print(f"correlation: run {args.run} written to {args.out}, {len(over)} of {len(rows)} figures over the margin")
     for entry in over:
         print(f"correlation: over the margin: {entry['figure']} {signed(entry['difference'])}")
+    print(f"correlation: sign-off reads edges up to {slew_ratio:.3f} times the flow's at {slew_pin}, "
+          f"against the flow's ratio of {slew_setting:.2f}")
+    if not slew_within:
+        sys.exit(f"correlation: the flow's slew ratio {slew_setting:.2f} is below the measured {slew_ratio:.3f}")
 
 
 if __name__ == "__main__":

@@ -74,6 +74,15 @@ foreach {check delay} {setup max hold min} {
   }
 }
 
+# edges over 0.3 ns, to four digits
+set_max_transition 0.3 [current_design]
+with_output_to_variable text { report_check_types -max_slew -violators -digits 4 }
+foreach line [split $text \n] {
+  if {![string match *VIOLATED* $line]} continue
+  if {![regexp {^(\S+)\s+\S+\s+(\S+)\s+\S+ \(VIOLATED\)$} $line -> pin slew]} { error "correlation: unparsed line of the slew report: $line" }
+  lappend records [join [list slew $pin $slew] \t]
+}
+
 # records
 set out [open $out_file w]
 puts $out [join $records \n]

@@ -12,6 +12,9 @@ unset_case_analysis [get_ports $scan(enable)]
 read_spef -corner slow $::env(SLEW_SPEF_MAX)
 read_spef -corner fast $::env(SLEW_SPEF_MIN)
 
+# the limit that sign-off's extraction reads as the constraints' own
+set_max_transition [expr {0.5 / $final(signoff_slew_ratio)}] [current_design]
+
 set pins_file [file join $::env(SLEW_REPORTS) slew_pins.txt]
 report_check_types -max_slew -violators > $pins_file
 
@@ -49,4 +52,4 @@ dict for {net slews} $nets {
   puts $out "$net\t$driver\t$master\t$loads\t[llength $slews]\t[lindex [lsort -real -decreasing $slews] 0]"
 }
 close $out
-puts "slew nets: $count pins over their slew limit at the slow corner, on [dict size $nets] nets"
+puts "slew nets: $count pins over [format %.3f [expr {0.5 / $final(signoff_slew_ratio)}]] ns at the slow corner, on [dict size $nets] nets"

@@ -1,67 +1,65 @@
 source flow/common.tcl
 
-# each stage of the core clock's feed and trunk at ss without derates: its length, its delay from the driver's
-# input to the farthest load and the slew there, on the routed extraction and on the placement estimate
+# each net of the core clock's feed and trunk on the routed extraction of one corner, as the trunk budget gives
+# it: load, delay of the port's rising edge from the driver's input to the latest load, and the largest edge
+# there, then the edge's arrival at the regional gates
+set corner $::env(FLOW_CORNER)
+set scene [dict get {ss slow tt typical ff fast} $corner]
 read_db $::env(FLOW_INPUT)
-define_corners slow
-foreach lib $views(slow) { read_liberty -corner slow $lib }
+foreach lib $views($scene) { read_liberty $lib }
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 unset_timing_derate
 source $views(wire_rc)
+read_spef $::env(FLOW_SPEF)
 set block [ord::get_db_block]
 
+# the port's rising edge reaches a pin as a rise or, behind an odd number of inverters, as a fall; the other
+# transition comes from the falling edge half a period later
 proc latest {pin} {
-  set rise [get_property [get_pins $pin] arrival_max_rise]
-  set fall [get_property [get_pins $pin] arrival_max_fall]
-  if {$rise eq "" || $fall eq ""} { error "trunk stages: no arrival at $pin" }
-  expr {max($rise, $fall)}
+  set rise [get_property $pin arrival_max_rise]
+  set fall [get_property $pin arrival_max_fall]
+  if {$rise eq "" || $fall eq ""} { error "trunk stages: no arrival at [get_full_name $pin]" }
+  expr {min($rise, $fall)}
 }
 
-proc stages {} {
-  global block
-  set rows {}
-  foreach net [$block getNets] {
-    set name [$net getName]
-    if {![string match clock_feed_*_out $name] && ![string match clock_trunk_*_out $name]} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} { error "trunk stages: $name has no driver" }
-    set driver_name [[$driver getInst] getName]
-    set start [latest $driver_name/A]
-    set xs {}
-    foreach iterm [$net getITerms] {
-      lassign [$iterm getAvgXY] found x y
-      if {$found} { lappend xs $x }
-    }
-    set length [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / 1000.0}]
-    set delay 0.0
-    set slew 0.0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-      set delay [expr {max($delay, [latest $pin] - $start)}]
-      set slew [expr {max($slew, [get_property [get_pins $pin] slew_max])}]
-    }
-    set cells 0
-    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { incr cells } }
-    dict set rows $name [list $length $cells $delay $slew]
+set out [open $::env(FLOW_REPORTS)/trunk_stages_$corner.tsv w]
+puts $out "name\tload_pf\tdelay_ns\tedge_ns\tlength_um\tdrivers"
+set count 0
+foreach net [get_nets {clock_feed_*_out clock_trunk_*_out}] {
+  set drivers {}
+  set loads {}
+  foreach pin [get_pins -of_objects $net] {
+    if {[get_property $pin direction] eq "output"} { lappend drivers $pin } else { lappend loads $pin }
   }
-  return $rows
+  if {![llength $drivers] || ![llength $loads]} { error "trunk stages: [get_full_name $net] has no driver or no load" }
+  set start [latest [get_pins [get_full_name [get_cells -of_objects [lindex $drivers 0]]]/A]]
+  set delay 0.0
+  set edge 0.0
+  foreach pin $loads {
+    set delay [expr {max($delay, [latest $pin] - $start)}]
+    set edge [expr {max($edge, [get_property $pin slew_max])}]
+  }
+  set xs {}
+  foreach iterm [[$block findNet [get_full_name $net]] getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} { lappend xs [microns $x] }
+  }
+  set length [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set load [expr {[$net capacitance [sta::cmd_scene] max] * 1e12}]
+  puts $out [join [list [get_full_name $net] [format %.4f $load] [format %.4f $delay] [format %.4f $edge] [format %.0f $length] [llength $drivers]] \t]
+  incr count
 }
-
-estimate_parasitics -placement
-set estimated [stages]
-read_spef $::env(FLOW_SPEF)
-set routed [stages]
-
-set out [open $::env(FLOW_REPORTS)/trunk_stages.tsv w]
-puts $out "stage\tlength_um\tdrivers\testimate_ns\trouted_ns\testimate_ns_per_mm\trouted_ns_per_mm\trouted_slew_ns"
-foreach name [lsort -dictionary [dict keys $routed]] {
-  lassign [dict get $estimated $name] length cells estimate
-  lassign [dict get $routed $name] length cells delay slew
-  set mm [expr {max($length, 1.0) / 1000.0}]
-  puts $out [join [list $name [format %.0f $length] $cells [format %.3f $estimate] [format %.3f $delay] \
-    [format %.3f [expr {$estimate / $mm}]] [format %.3f [expr {$delay / $mm}]] [format %.3f $slew]] \t]
+foreach inst [$block getInsts] {
+  if {![string match $synth(clock_gate) [[$inst getMaster] getName]]} continue
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp {^g_channel\[(\d+)\]\.u_channel\.u_gate\.} $name -> i]} {
+    set label gate_$i
+  } elseif {[string match u_merge.u_gate.* $name]} {
+    set label gate_merge
+  } else continue
+  set pin [get_pins $name/CLK]
+  puts $out "$label\t0\t[format %.4f [latest $pin]]\t[format %.4f [get_property $pin slew_max]]\t0\t0"
 }
 close $out
-puts "trunk stages: [dict size $routed] stages written"
+if {!$count} { error "trunk stages: no net of the feed and trunk" }
