@@ -19,15 +19,76 @@ foreach mode {shift func} {
   set_max_transition [expr {0.5 / $final(signoff_slew_ratio)}] [current_design]
 }
 
+# the routed repair legalizes each cell it adds inside its fence. Channel 1's fence beside the write pins of its
+# SRAM stood 94% full, so its hold buffers and repeaters went 200 to 790 um from their pins, up to 1.44 ns of
+# slew, and the rounds that mended those slews broke setup by up to 7.9 ns and were undone (trial r22c, with the
+# latches of run r22a). During the repair no cell keeps to a fence, and a new cell takes the nearest free site,
+# in the free strip beside its fence if need be. Afterwards each cell keeps to the fence it stands in, and one
+# across a fence's edge to none: legalized back into its full fence, such cells went up to 272 um and cost
+# 0.99 ns of setup (trial r22d)
+proc lift_fences {} {
+  set fences {}
+  foreach group [[ord::get_db_block] getGroups] {
+    set region [$group getRegion]
+    set boxes [lmap box [$region getBoundaries] { list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]
+    dict set fences [$group getName] [list [$region getRegionType] $boxes [lmap inst [$group getInsts] { $inst getName }]]
+    foreach inst [$group getInsts] { $group removeInst $inst }
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+  }
+  return $fences
+}
+
+proc restore_fences {fences} {
+  set block [ord::get_db_block]
+  dict for {name entry} $fences {
+    lassign $entry type boxes members
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType $type
+    foreach box $boxes { odb::dbBox_create $region {*}$box }
+    set group [odb::dbGroup_create $region $name]
+    foreach member $members {
+      set inst [$block findInst $member]
+      if {$inst ne "NULL"} { $group addInst $inst }
+    }
+  }
+  set left 0
+  set joined 0
+  set across 0
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set box [$inst getBBox]
+    set edges [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set group [$inst getGroup]
+    if {$group ne "NULL" && ![inside_region $group {*}$edges]} {
+      $group removeInst $inst
+      incr left
+    }
+    if {[$inst getGroup] ne "NULL"} continue
+    foreach group [$block getGroups] {
+      if {[inside_region $group {*}$edges]} {
+        $group addInst $inst
+        incr joined
+        break
+      }
+    }
+    if {[$inst getGroup] eq "NULL" && [in_any_region {*}$edges]} { incr across }
+  }
+  puts "eco: fences back; $left cells left their fence, $joined joined the fence they stand in, $across stand across a fence's edge"
+}
+
 # the last setup and hold misses are mended on the routed design, against wires extracted with the maximum-RC
 # rules, which bind setup and slew at the slow corner; the fast corner's hold is timed on the same wires here
 # and on minimum RC in the final stage
 foreach {layer ohms} $final(cut_resistance) { [[ord::get_db_tech] findLayer $layer] setResistance $ohms }
+set fences [lift_fences]
 repair_on_extracted [dict get $final(extraction_rules) max] $eco(setup_margin) $eco(hold_margin)
 
 # the scan enable's nets, which the case analysis leaves untimed above, get their slew repaired with it free: the
 # routes left 19 of their pins over the limit at ss after the repair above (run r14q)
 with_scan_enable_free { repair_limits_on_extracted [dict get $final(extraction_rules) max] }
+
+restore_fences $fences
 
 # nets still over the slew limit at ss, with the scan enable free
 proc slew_violators {} {
