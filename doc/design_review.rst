@@ -149,10 +149,26 @@ C15  The new order let a synchronizer's first stage launch a hop into a lockup  
 C16  The ECO stage's slew mend treated buffers only, and left an o21ai_0 at      serious   A combinational driver takes its next size once, a flop keeps its size,     ``make slew-nets``; sign-off electrical (run r22)
      0.73 ns into one load (r20a); sizing a flop up or legalizing a resized                and each changed cell takes the nearest free site within 50 um or keeps
      cell then moved cells 144 to 231 um (r20b, r21a).                                     its size and place.
-C17  Sign-off reads three pins of one net of the tagger clock's tree at up to    serious   None yet; listed in the pending list. A repeater on the long branch, or     sign-off electrical (run r22)
-     0.5135 ns against 0.5 ns, where the flow's check read 0.47 ns (run r22): a            the driver's fence opened for it, would serve; the tagger's skew, 0.491 ns
-     clkbuf_16 drives two loads 1.1 mm and 0.38 mm away, and the mend's move to            against 0.5 ns, leaves little room for a repeater.
+C17  Sign-off reads three pins of one net of the tagger clock's tree at up to    serious   The net's long branch came from a tree cell legalized 1.05 mm into the      sign-off electrical (run r22)
+     0.5135 ns against 0.5 ns, where the flow's check read 0.47 ns (run r22): a            fence of its loads; such cells now join the fence where they stand (C21),
+     clkbuf_16 drives two loads 1.1 mm and 0.38 mm away, and the mend's move to            and the flow's slew checks allow for sign-off's extraction (C19).
      their centre would leave the driver's fence.
+C18  The three distributions of run record C07 reach the channel gates in eight  serious   Four stages from the pin to every channel gate, each as long as the slew    ``make trunk-budget``, ``make trunk-stages``, clock
+     stages with a boundary at every branch point, and a stage's delay barely              limit allows, with the gates tapped off the line stages' wires              report; run records C07 and C08
+     grows with its length (0.25 to 0.28 ns from 0.59 to 1.16 mm), so the feed             (specification, Core clock; review T1 to T10).
+     and trunk alone took 2.28 to 2.32 ns and the insertion missed 4.0 ns on
+     every layout.
+C19  The flow's slew checks held edges to the constraints' 0.5 ns, which         serious   The routed repair, its last report, ``make slew-nets`` and ``make           ``make flow-check`` failing on r22's database;
+     sign-off's extraction reads up to 11% higher near the limit, so the flow              flow-check`` take the limit over a ratio of 1.12 (0.446 ns), and ``make     ``make correlation`` (run record C08)
+     passed at 0.47 ns what sign-off failed at 0.5135 ns (run r22).                        correlation`` fails where the measured ratio exceeds it.
+C20  Trials r22a and r22b differ only in where the lockup latches stand and      serious   The fences are lifted for the routed repairs and rebuilt afterwards, so an  trials r22c to r22f, t4, p1b and p2b (run record
+     ended 1.98 ns apart in final setup: the routed repair legalized the cells             added cell takes the nearest free site.                                     X02)
+     it added inside channel 1's full fence beside its SRAM, up to 789 um from
+     their pins, and undid the rounds that mended their slews.
+C21  The tagger tree's skew was 0.491 ns against 0.5 ns on r22, and the flow     serious   A tree cell between the root and the leaves joins the fence where it        clock report; sign-off electrical (run record C08)
+     reads the tagger clock 5% early. Its cells above the leaves joined the                stands, and the tagger's leaves are brought within 0.35 ns of the latest
+     fence of their loads, and the legalizer took some up to 1.05 mm from their            on the global routes.
+     place.
 ===  ==========================================================================  ========  ==========================================================================  ====================================================
 
 Each finding's state on the layout of run r17 (commit 6ac22da, run record C07), whose whole sign-off run ended in SIGNOFF PASS:

@@ -77,3 +77,15 @@ r21c,(not committed),final,0.060,,0.033,96,0,,x01_shift_hops,"flow trial: r21b w
 r22a,(not committed),final,-1.859,,0.081,147,0,,x01_shift_hops,"flow trial: first-stage rule, latches left to the legalizer; final setup -1.859 ns, 26 nets (69 pins) over the slew limit at ss; not kept"
 r22b,642f431,final,0.122,,0.081,81,0,,x01_shift_hops,"flow trial: first-stage rule, latches moved beside their launching flops (within 19 um), mend on free sites; setup at the global routes -0.314 ns; no pin over the slew limit at ss; crossings pass (signoff run --only crossings); core insertion 4.435 ns; final DEF MD5 299ad40533bb6c94c101048e54873a0d"
 r22,73ea24d,sign-off,0.234,,0.078,81,0,,x01_shift_hops,"make signoff from a clean clone with an empty build folder and an empty home folder (81 min), the layout of r22b bit for bit (final DEF MD5 299ad40533bb6c94c101048e54873a0d): SIGNOFF FAIL, 27 passed, crossings among them; electrical failed on 3 pins of one tagger-tree net at up to 0.5135 ns at ss; core insertion 4.435 ns, skew 0.469 ns; tagger 3.096/0.491 ns; views check, scan hops, SCAN PASS, XCHECK, EQUIVALENT, exception table (19 exceptions, 15,256 endpoints) and correlation all passed"
+r22c,(not committed),final,0.091,,0.081,147,0,,x02_closure_spread,"flow trial: r22a's latch placement (scan(lockup_reach) 0) on the flow of commit 7dfab5d; 19 nets (44 pins) over the slew limit, all in channel 1's fence beside its SRAM's write pins; 4 of 7 routed repair rounds undone; r22a's -1.859 ns not reproduced"
+r22d,(not committed),final,-0.987,,,,0,,x02_closure_spread,"flow trial: repair without fences, stray cells moved back into their full fence afterwards (up to 272 um); not kept"
+r22e,(not committed),final,0.091,,0.081,147,0,,x02_closure_spread,"flow trial: r22c with the routed repair without fences; every round kept, largest move 15.6 um, no pin over the slew limit"
+r22f,(not committed),final,0.059,,0.081,81,0,,x02_closure_spread,flow trial: r22b's layout with the routed repair without fences; no pin over the slew limit
+t1,(not committed),final,0.047,,0.082,165,0,,c08_four_stage_trunk,"flow trial: four-stage trunk, feed stage at 1.55 mm, halves' stages in pairs; core insertion 3.751 ns, skew 0.359 ns; tagger 3.104 ns, skew 0.514 ns; 3 pins of the tagger tree over 0.45 ns; global routes -0.012 ns"
+t2,(not committed),final,0.187,,0.082,80,0,,c08_four_stage_trunk,"flow trial: t1 with tree cells held to the nearest point of their loads' fence; core 3.667 ns, tagger skew 0.307 ns; the tagger root's net at 0.65 ns"
+t3,13c98a1,final,0.214,,0.082,67,0,,c08_four_stage_trunk,"flow trial: feed stage at 1.42 mm, halves' stages single, tree cells in the fence where they stand, tagger skew aim; core insertion 3.787 ns, skew 0.354 ns; tagger 2.535 ns, skew 0.246 ns; no pin over 0.446 ns; final DEF MD5 a3180f28a5fd7a0d8f8a2386cde49ff9"
+r23,06c1216,sign-off (stopped),0.214,,0.082,67,0,,c08_four_stage_trunk,"make signoff from a clean clone with an empty build folder and an empty home folder: t3's layout bit for bit; stopped after 25 checks had passed (electrical, slack, clocks, LVS among them) and before DRC ended, once the routed repair without fences replaced the flow"
+p1,(not committed),final,0.136,,0.082,60,0,,x02_closure_spread,"perturbation of t3: feed stage one site east; 4 pins of channel 1's deskew over 0.446 ns, up to 0.52 ns"
+t4,b8ca20f,final,0.157,,0.082,67,0,,x02_closure_spread,t3's routed database with the routed repair without fences; no pin over 0.446 ns
+p1b,(not committed),final,0.183,,0.082,60,0,,x02_closure_spread,perturbation p1 with the routed repair without fences; no pin over 0.446 ns
+p2b,(not committed),final,0.035,,0.071,74,0,,x02_closure_spread,"perturbation of t3: both line stages one site toward the middle, routed repair without fences; no pin over 0.446 ns"
