@@ -296,12 +296,12 @@ insertion, latest register                                          3.85 ns   2.
 
 The largest edge of the feed and trunk is 0.40 ns at ss, on both feed nets, 0.24 ns at tt and 0.17 ns at ff. The channel gates' clocks spread by 0.05 ns along the line stages' wires. The merge gate leads the channels' gates by 0.69, 0.39 and 0.26 ns at ss, tt and ff, against the 0.35, 0.20 and 0.14 ns by which its trees are deeper (run r22), so its leaves are the early ones that the leaf balance delays. A tree-level delay cell in front of the merge gate would overshoot: behind the root net's 0.40 ns edge the smallest one, clkbuf_2, takes 0.37 ns at ss where 0.16 ns is listed, so the balance takes out any cell that leaves its tree later than the latest.
 
-A gate's enable launches from its flop on the region's tap, at full insertion delay, while the gate sees the clock 1.9 to 2.6 ns earlier. The clock report gives the gate enables' slack at every corner in both modes; the least is above 0.7 ns.
+A gate's enable launches from its flop on the region's tap, at full insertion delay, while the gate sees the clock one leaf tree earlier: about 2.0 ns at ss and 0.7 ns at ff for the channels, more for the merge region. Hold at ff therefore binds, not setup. The clock report gives the gate enables' slack at every corner in both modes; the least is above 0.7 ns.
 
 Tagger clock
 ~~~~~~~~~~~~
 
-The tagger clock is a balanced tree along the south band from its pin in the middle of the south edge to the ingest units. The tagger inputs are timed against the clock at its pin, so the capture edge comes one insertion delay late; with 2.5 ns of minimum input delay the insertion is held near 2.0 to 2.5 ns at the slow corner (limit 3.5 ns, skew 0.5 ns). Every capture register sits at its pin.
+The tagger clock is a balanced tree along the south band from its pin in the middle of the south edge to the ingest units, built by the tree builder. The tagger inputs are timed against the clock at its pin, so the capture edge comes one insertion delay late; with 2.5 ns of minimum input delay the insertion is held near 2.0 to 2.5 ns at the slow corner (limit 3.5 ns, skew 0.5 ns). Every capture register sits at its pin. Each leaf driver stands at the centre of its registers, in their fence, and each cell between the root and the leaves halfway toward its loads, in the fence where it stands. On the global routes the leaves are delayed to within 0.35 ns of the latest leaf, since sign-off's extraction reads the tagger clock about 5% later than the flow's.
 
 Timing budgets
 --------------

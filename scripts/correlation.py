@@ -194,6 +194,9 @@ def main():
             signoff_figure(report, f"clock_arrival_core_clk_func_{conditions[corner]}_ns"), "clock")
     row(f"tagger clock, latest register, {short['slow']}", sides["flow"]["slow"]["clocks"]["tag_clk"]["max"],
         sides["signoff"]["slow"]["clocks"]["tag_clk"]["max"], None, "clock")
+    for name, label in (("core_clk", "core clock"), ("tag_clk", "tagger clock")):
+        row(f"{label}, skew, {short['slow']}", sides["flow"]["slow"]["clocks"][name]["skew"],
+            sides["signoff"]["slow"]["clocks"][name]["skew"], None, "clock")
 
     # edges near the limit at the slow corner: the ratio between the extractions matters where the flow's edge is
     # over 0.4 ns, and the sessions list every edge over 0.3 ns
