@@ -265,3 +265,30 @@ T10  The budget leaves out the variation derates and the delay cells' own       
      edges, and takes the gates' positions from the scan stage's database. Its             net and corner; trial t1 found the loads 8 to 18% over the first budget,
      method had not been checked against a built trunk.                                    which gave T2.
 ===  ==========================================================================  ========  ==========================================================================  ====================================================
+
+The states on the layout of run r24 (commit b8ca20f, release 1.2), whose whole sign-off run ended in SIGNOFF PASS, for the findings that it changed:
+
+===  ===================================================================================================================
+#    state on the layout of run r24
+===  ===================================================================================================================
+C3   Closed. The core insertion is 3.787 ns at ss (3.853 ns on sign-off's extraction) and the skew 0.354 ns, with the
+     tree cells in their fences (plan picture).
+C6   Open. 67 tracks of overflow (congestion picture); the router then finds no violation. Listed as pending.
+C8   Closed. A fourth distribution, with four stages from the pin to every channel gate, meets 4.0 ns (run records C07
+     and C08).
+C10  Open in part as before: four levels in every tree, 893 leaf delay cells, and the gates and leaf trees take 1.96 to
+     2.04 ns from a channel gate's clock to its latest register.
+C17  Closed. Sign-off's electrical check passes every item at every corner in both modes; the worst edge is 0.474 ns.
+C18  Closed. The channel gates' clock is 1.69 to 1.76 ns at ss, each stage within 0.03 ns of its budget (``make
+     trunk-stages``).
+C19  Open in part. No pin is over 0.446 ns in the flow, and sign-off passes every slew item, but sign-off's extraction
+     reads one buffer output 1.131 times the flow's figure, over the ratio of 1.12; listed as pending.
+C20  Closed. The kept flow closes on its own layout and on two perturbations of it within +0.035 to +0.183 ns of final
+     setup, with no pin over the slew limit (run record X02).
+C21  Closed. The tagger skew is 0.247 ns (0.248 ns on sign-off's extraction) and its insertion 2.535 ns.
+T2   Closed. The routed loads are within 11% of the budget's, the edges at most 0.416 ns.
+T3   Closed. The tree balance put one delay cell in front of the merge gate on placement parasitics, which left the
+     merge region within the tolerance of the latest tree; its registers' mean is within 0.09 ns of the channels'.
+T5   Closed. The least gate enable slack is 0.804 ns, a hold at ff.
+T7   Closed. Hold at ff is +0.078 ns in sign-off in both modes (+0.076 ns on release 1.1).
+===  ===================================================================================================================

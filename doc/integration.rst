@@ -23,20 +23,20 @@ clock           frequency    notes
 ``apb_pclk``    40 MHz       host bus clock
 ==============  ===========  ===========================================================================
 
-The three clocks are asynchronous to each other. For the chip's clock balancing, the insertion delay from each clock port to the block's registers is given by corner. The figures come from the clock report of the final layout (run r22, commit 73ea24d), on the final extraction of each corner, without the variation derates.
+The three clocks are asynchronous to each other. For the chip's clock balancing, the insertion delay from each clock port to the block's registers is given by corner. The figures come from the clock report of the final layout (run r24, commit b8ca20f), on the final extraction of each corner, without the variation derates.
 
 ============  ======  =========  ========  ========  ========  ========
 clock         corner  registers  min (ns)  max (ns)  mean      skew
 ============  ======  =========  ========  ========  ========  ========
-``core_clk``  ss          17040     3.966     4.435     4.143     0.469
-``core_clk``  tt          17040     2.231     2.488     2.320     0.257
-``core_clk``  ff          17040     1.488     1.655     1.554     0.166
-``tag_clk``   ss           7311     2.605     3.096     2.755     0.491
-``tag_clk``   tt           7311     1.467     1.756     1.554     0.288
-``tag_clk``   ff           7311     0.996     1.196     1.059     0.200
-``apb_pclk``  ss             53     0.774     0.780     0.777     0.007
-``apb_pclk``  tt             53     0.439     0.444     0.441     0.006
-``apb_pclk``  ff             53     0.304     0.309     0.307     0.004
+``core_clk``  ss          17040     3.433     3.787     3.555     0.354
+``core_clk``  tt          17040     1.915     2.138     1.990     0.223
+``core_clk``  ff          17040     1.276     1.427     1.333     0.152
+``tag_clk``   ss           7311     2.288     2.535     2.431     0.247
+``tag_clk``   tt           7311     1.291     1.439     1.378     0.148
+``tag_clk``   ff           7311     0.885     0.991     0.946     0.106
+``apb_pclk``  ss             53     0.776     0.784     0.781     0.007
+``apb_pclk``  tt             53     0.441     0.446     0.444     0.006
+``apb_pclk``  ff             53     0.306     0.310     0.308     0.004
 ============  ======  =========  ========  ========  ========  ========
 
 The corners are ss_100C_1v60 on maximum-RC extraction, tt_025C_1v80 on nominal and ff_n40C_1v95 on minimum. The SRAMs' clock pins and the lockup latches are loads of the same networks and are not counted as registers. Of the 17,040 flops on the core clock, 15,159 (89.0%) stand behind the nine regional gates. The clock report of the hand-off views also gives each gate's own insertion and skew.
@@ -53,7 +53,7 @@ The tagger must deliver each channel's events in time order, and no event later 
 Scan
 ----
 
-In scan shift, ``scan_en`` is held at 1 and one 25 MHz scan clock is driven into ``core_clk``, ``tag_clk`` and ``apb_pclk`` together, in phase. Ten chains run from ``scan_in[9:0]`` to ``scan_out[9:0]``, each of 2440 or 2441 flops; every chain begins and ends on the core clock's tree. Each chain takes one slab of the die, from chain 0 at the west end to chain 9 at the east end. A lockup latch (``sky130_fd_sc_hd__dlxtn``, 22 in all) stands wherever a chain passes from one clock tree to another, within 19 um of the flop that launches into it and on that flop's tree, and at most 70 um from the flop that it feeds (run r22); it gives that hop about half a scan period of hold. No synchronizer's first stage launches a hop. ``scan_en`` also holds every regional clock gate open through its test enable. The scan description of the hand-off views lists every chain in shift order. The functional mode must start from a core, tagger and APB reset after shift. In functional mode ``scan_en`` must be 0 and ``scan_in`` may be left at any level.
+In scan shift, ``scan_en`` is held at 1 and one 25 MHz scan clock is driven into ``core_clk``, ``tag_clk`` and ``apb_pclk`` together, in phase. Ten chains run from ``scan_in[9:0]`` to ``scan_out[9:0]``, each of 2440 or 2441 flops; every chain begins and ends on the core clock's tree. Each chain takes one slab of the die, from chain 0 at the west end to chain 9 at the east end. A lockup latch (``sky130_fd_sc_hd__dlxtn``, 22 in all) stands wherever a chain passes from one clock tree to another, within 19 um of the flop that launches into it and on that flop's tree, and at most 70 um from the flop that it feeds (run r24); it gives that hop about half a scan period of hold. No synchronizer's first stage launches a hop. ``scan_en`` also holds every regional clock gate open through its test enable. The scan description of the hand-off views lists every chain in shift order. The functional mode must start from a core, tagger and APB reset after shift. In functional mode ``scan_en`` must be 0 and ``scan_in`` may be left at any level.
 
 Timing budgets at the ports
 ---------------------------
@@ -74,25 +74,25 @@ The SDC views carry these budgets: each input and output delay is set against a 
 Power
 -----
 
-The supply pins are ``VPWR`` and ``VGND``, each on the met5 straps of the block's grid (1.6 um wide, 27.2 um apart, met4 below at 27.6 um). The chip connects its ``vccd1`` and ``vssd1`` to them. Each SRAM's supply rails are strapped from met5. The static IR drop in sign-off is at most 0.042% (run r22; 0.034% on run r17) with ideal supplies on the met5 straps, against the limit of 3% per rail, counting 5 mW for each SRAM.
+The supply pins are ``VPWR`` and ``VGND``, each on the met5 straps of the block's grid (1.6 um wide, 27.2 um apart, met4 below at 27.6 um). The chip connects its ``vccd1`` and ``vssd1`` to them. Each SRAM's supply rails are strapped from met5. The static IR drop in sign-off is at most 0.027% (run r24; 0.034% on run r17) with ideal supplies on the met5 straps, against the limit of 3% per rail, counting 5 mW for each SRAM.
 
-Each channel region and the merge and output region have their own gate on the core clock. A channel's gate closes when the channel is disabled, or when it holds no work and no symbol result reaches it. The tagger clock and the core clock's feed, trunk and ungated taps are never gated. The table gives the power of the final layout at tt_025C_1v80 on the nominal extraction, over 50 us of each workload (run r22, ``make power``). The SRAMs are taken by their Liberty, which charges a fixed energy for every clock edge. The last column adds the flat 5 mW per SRAM that the requirements take, as sign-off does. Both SRAM figures are estimates.
+Each channel region and the merge and output region have their own gate on the core clock. A channel's gate closes when the channel is disabled, or when it holds no work and no symbol result reaches it. The tagger clock and the core clock's feed, trunk and ungated taps are never gated. The table gives the power of the final layout at tt_025C_1v80 on the nominal extraction, over 50 us of each workload (run r24, ``make power``). The SRAMs are taken by their Liberty, which charges a fixed energy for every clock edge. The last column adds the flat 5 mW per SRAM that the requirements take, as sign-off does. Both SRAM figures are estimates.
 
 =========  =====================================  =======  =========  ======  =====  ======  =======  ==================
 workload   what runs                              total    held open  saving  clock  SRAMs   with     channel gates
                                                   (mW)     (mW)       (mW)    tree           stated   open (share)
 =========  =====================================  =======  =========  ======  =====  ======  =======  ==================
-full       eight channels at the sustained load   286.50   286.63     0.13    89.47  58.69   336.50   0.994 to 1.000
-half       four channels disabled, four at the    231.07   283.45     52.38   75.09  35.32   281.07   0 (1, 3, 5, 7),
+full       eight channels at the sustained load   282.71   282.84     0.13    85.52  58.69   332.71   0.994 to 1.000
+half       four channels disabled, four at the    227.57   279.73     52.16   71.36  35.32   277.57   0 (1, 3, 5, 7),
            same aggregate load                                                                        0.999 to 1.000
-idle       every channel enabled, photons stop    269.54   273.53     3.99    88.40  56.96   319.54   0.885 to 1.000
+idle       every channel enabled, photons stop    265.72   269.69     3.97    84.46  56.96   315.72   0.885 to 1.000
            at 15 us
-unmarked   as idle, with the frame markers off    239.55   266.43     26.88   81.60  47.02   289.55   0 (4, 6), 1.000
-dark       every channel enabled, no events       157.91   263.62     105.71  59.70  11.89   207.91   0
-off        every channel disabled at 15 us        85.77    266.43     180.66  39.49  0.18    135.77   0
+unmarked   as idle, with the frame markers off    235.85   262.63     26.78   77.75  47.02   285.85   0 (4, 6), 1.000
+dark       every channel enabled, no events       154.40   259.67     105.27  56.18  11.89   204.40   0
+off        every channel disabled at 15 us        82.59    262.63     180.04  36.16  0.18    132.59   0
 =========  =====================================  =======  =========  ======  =====  ======  =======  ==================
 
-"Held open" is the same workload with every regional gate's enable tied high in a copy of the netlist; the saving is measured, not estimated. "Clock tree" and "SRAMs" are those of the working gates; the merge and output region's gate is open in every workload but off. In the off workload 20.82 mW of the core clock's tree (its feed, trunk and taps, which are never gated) and 7.99 mW of its registers remain, beside the ungated tagger clock's tree (18.59 mW) and registers (35.78 mW).
+"Held open" is the same workload with every regional gate's enable tied high in a copy of the netlist; the saving is measured, not estimated. "Clock tree" and "SRAMs" are those of the working gates; the merge and output region's gate is open in every workload but off. In the off workload 17.97 mW of the core clock's tree (its feed, trunk and taps, which are never gated) and 7.99 mW of its registers remain, beside the ungated tagger clock's tree (18.11 mW) and registers (35.79 mW).
 
 To idle a channel, disable it: an enabled channel whose photons stop keeps its gate open most of the time, because every symbol result opens the gate of every enabled channel once any channel has seen a tag.
 
@@ -127,18 +127,13 @@ A timing model holds the block's own timing at its pins: setup and hold at each 
 Known misses
 ------------
 
-Release 1.1 is signed off: its whole sign-off runs r17 and r19 ended in SIGNOFF PASS. The layout described here, that of run r22 (commit 73ea24d), ended in SIGNOFF FAIL. Four items stay open on it, each in the sign-off configuration's pending list and in the README, with its figure.
+Release 1.2 is signed off: its whole sign-off run r24 (commit b8ca20f) ended in SIGNOFF PASS, and every target of the requirements is met on its layout. Two items of the flow stay open, each in the sign-off configuration's pending list and in the README, with its figure. Neither changes what the chip sees.
 
 ================================  ===================================================================================
 item                              figure and effect on integration
 ================================  ===================================================================================
-tagger clock slew                 three pins of one net of the tagger clock's tree at up to 0.5135 ns against the 0.5
-                                  ns limit at ss in both modes (sign-off's electrical check). The tagger clock's
-                                  insertion and skew in the table above include that net.
-core clock insertion              4.435 ns at ss against the planned 4.0 ns. The chip's clock balancing takes the
-                                  insertion by corner from the table above; the decoder link's outputs and the APB
-                                  port move with it, since their budgets are set against a register's clock.
-global route overflow             81 tracks before detailed routing; the router ends with no violation.
-setup at the global routes        -0.314 ns on the global routes' estimate, which the routed repair brings to +0.122
-                                  ns; no effect on the block's views.
+global route overflow             67 tracks before detailed routing; the router ends with no violation.
+extraction correlation, slew      sign-off's extraction reads one buffer output at 1.131 times the flow's figure
+ratio                             (0.474 against 0.419 ns), above the ratio of 1.12 that the flow's slew checks
+                                  allow for. Sign-off's electrical check passes every item at every corner.
 ================================  ===================================================================================

@@ -1,36 +1,86 @@
 Limmat-CMB release notes
 ========================
 
-After release 1.1
------------------
+Release 1.2
+-----------
 
-Main has moved on from release 1.1 in the scan stitch and the ECO stage only; the RTL, the pins, the outline and the clock distribution are those of release 1.1, and no release has been made of it. Its layout is that of run r22, ``make signoff SIGNOFF_ARGS=--record SIGNOFF_RUN=r22`` from a clean clone of commit 73ea24d with an empty build folder and an empty home folder: SIGNOFF FAIL with 27 checks passed (``runs/records/r22_signoff_excerpt.txt``): the electrical check found three pins of one net of the tagger clock's tree at up to 0.5135 ns against the 0.5 ns slew limit at ss, which stands in the pending list (design review C17). Main is therefore not signed off; release 1.1 is.
+Release 1.2 is the third hand-off of the routed block ``limmat_cmb``, and the first on which every target of the requirements is met, the core clock's insertion among them. It is **signed off**: the whole sign-off run r24, ``make signoff SIGNOFF_ARGS=--record SIGNOFF_RUN=r24`` from a clean clone of commit b8ca20f with an empty build folder and an empty home folder, ended in SIGNOFF PASS with 28 checks passed (``runs/records/r24_signoff_excerpt.txt``). The RTL, the pins and the outline are those of release 1.1. The release commit differs from commit b8ca20f in documents, run records, a note of the tools, the pending list, the reason given to sign-off for the paralleled trunk stages, the continuous integration's check of their folding, which now seeds its fault on the feed stage, and the correlation, which reads the pending list and gives the clocks' skew on both extractions; the flow and the constraints are the same. Of the project's checks in r24 every one passed but the correlation, which then had no pending row for the slew ratio below.
 
-- Each scan chain takes one slab of the die, and each hop between clock trees runs between neighbouring flops: 22 hops, each lockup latch within 19 um of its launching flop and at most 70 um from its receiving flop, where release 1.1's 21 hops ran up to 6.3 mm. No chain passes from the tagger's tree to the APB tree, and the constraints lose the pair of exceptions for that hop (19 exceptions).
-- No synchronizer's first stage launches a hop: the first run of the new order, r20 (commit fb26d49), failed sign-off's crossing check on four such stages.
-- A lockup latch that the legalizer takes over 20 um from its launching flop is moved to the nearest free site beside it, and the ECO stage's slew mend sizes combinational drivers too and places what it changes on the nearest free site within 50 um.
+Figures
+~~~~~~~
 
-The run records behind these are X01 (Chains after release 1.1) and C07; the design review's C14 to C17 give the findings.
+==========================================  ==============================================  ===============================
+figure                                      release layout                                  source (run r24)
+==========================================  ==============================================  ===============================
+outline                                     die 5405.92 x 1368.16 um, 7.396 mm2, aspect     sign-off goals
+                                            3.951
+cells                                       76,302 logic cells after synthesis (buffers     sign-off size, placement
+                                            and ties aside); 122,558 cells and 1.54 mm2
+                                            placed
+setup at ss, tt, ff (functional mode)       +0.218 ns, +3.017 ns, +3.383 ns                 sign-off slack
+hold at ss, tt, ff (functional mode)        +0.478 ns, +0.178 ns, +0.078 ns                 sign-off slack
+shift mode                                  every setup and hold item met, least hold       sign-off slack, scan hops
+                                            +0.078 ns at ff; 22 chain hops through their
+                                            lockup latches, least hold 0.188 ns
+slew, capacitance, fanout                   every item met at every corner, both modes;     sign-off electrical
+                                            worst edge 0.474 ns at ss
+clock-pin slew at tt; port skew at ss       132.9 ps (limit 150 ps); 0.156 ns               sign-off clocks
+core clock insertion and skew at ss         3.787 ns, 0.354 ns (limits 4.0 ns, 0.6 ns)      clock report
+tagger clock insertion and skew at ss       2.535 ns, 0.247 ns (limits 3.5 ns, 0.5 ns)      clock report
+core clock's stages to the channel gates    1.69 to 1.76 ns at ss against a budget of 1.69  trunk stages
+                                            to 1.74 ns
+flops behind regional gates                 89.0%                                           clock report
+least gate enable slack                     0.804 ns                                        clock report
+IR drop                                     0.027%                                          sign-off ir
+power on the bench's workload               331.6 mW at tt (SRAMs estimated)                sign-off power
+power by workload (tt, SRAMs by Liberty)    full 282.7 mW; every channel disabled 82.6 mW   own power workloads
+                                            against 262.6 mW with the gates held open
+DRC, LVS, antennas, routing                 clean (SRAMs as black boxes; density not        sign-off drc, lvs, antenna,
+                                            checked)                                        routing
+bench, coverage, mutants                    12 runs and the saturate run pass; lines        sign-off bench, coverage,
+                                            98.9%, branches 98.1%; mutants 30 of 30 and     mutants
+                                            19 of 20
+gate-level simulation                       24 of 24 runs                                   sign-off gatesim
+equivalence                                 routed netlist equivalent to the RTL            sign-off equiv, own check
+timing exceptions                           19, over 15,256 endpoints, each with its        exception table
+                                            reason
+global route overflow, router violations    67 tracks, 0                                    flow check
+setup at the global routes, final           +0.130 ns, +0.157 ns                            flow check
+==========================================  ==============================================  ===============================
 
-==========================================  ============================================  ==============================
-figure                                      run r22                                       source
-==========================================  ============================================  ==============================
-setup at ss, tt, ff (functional mode)       +0.234 ns, +2.864 ns, +3.328 ns               sign-off slack
-hold at ss, tt, ff (functional mode)        +0.383 ns, +0.178 ns, +0.078 ns               sign-off slack
-shift mode                                  least hold +0.078 ns at ff; 22 chain hops,    sign-off slack, scan hops
-                                            least hold 0.168 ns, least setup 15.007 ns
-clock-pin slew at tt; port skew at ss       134.6 ps; 0.423 ns                            sign-off clocks
-core clock insertion and skew at ss         4.435 ns, 0.469 ns                            clock report
-tagger clock insertion and skew at ss       3.096 ns, 0.491 ns                            clock report
-least gate enable slack                     0.757 ns                                      clock report
-power on the bench's workload               334.6 mW at tt (SRAMs estimated)              sign-off power
-IR drop                                     0.042%                                        sign-off ir
-timing exceptions                           19, over 15,256 endpoints                     exception table
-slew at ss, both modes                      3 pins over 0.5 ns on one tagger-tree net,    sign-off electrical
-                                            worst 0.5135 ns; every other item met
-global route overflow, router violations    81 tracks, 0                                  flow check
-setup at the global routes, final           -0.314 ns, +0.122 ns                          flow check
-==========================================  ============================================  ==============================
+Open items
+~~~~~~~~~~
+
+Each item stands in ``signoff/pending`` under the key given. Neither is a sign-off item.
+
+==========================  ======================================================================================
+item                        figure and reason
+==========================  ======================================================================================
+``groute_overflow``         67 tracks over the adjusted capacity before detailed routing; the router ends with 0
+                            violations
+``correlation_slew_ratio``  sign-off's extraction reads ``load_slew325519/X`` at 0.474 ns where the flow's reads
+                            0.419 ns, 1.131 times, against the ratio of 1.12 that the flow's slew checks allow
+                            for; sign-off's electrical check passes every item
+==========================  ======================================================================================
+
+Changes since release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The core clock reaches every channel gate in four clkinv_16 stages, each as long as the slew limit allows: the pin's cell, a feed stage 1.42 mm from the pin, a stage per half beside the merge gate and a line stage past each half's four gates, the merge gate on the root net (specification, Core clock; run record C08). Release 1.1 had eight stages with a boundary at every branch of the trunk.
+- A tagger tree cell between the root and the leaves stands in the fence where it is placed, and the tagger's leaves are brought within 0.35 ns of the latest on the global routes (run record C08).
+- The routed repair places the cells it adds on the nearest free site with the fences lifted, which ended a spread of 2 ns in final setup between trials that differed only in where the lockup latches stood (run record X02).
+- The flow's slew checks and the routed repair hold edges to 0.446 ns, the 0.5 ns limit over the ratio at which sign-off's extraction reads edges above the flow's; ``make correlation`` measures that ratio, and ``make trunk-budget`` and ``make trunk-stages`` time the trunk's stages before and after layout.
+- The scan chains are stitched by slab of the die, each lockup latch within 19 um of its launching flop, and no synchronizer's first stage launches a hop; the constraints lose the pair of exceptions for the tagger-to-APB hop (run record X01).
+
+Building the release
+~~~~~~~~~~~~~~~~~~~~
+
+From a clean checkout, ``make signoff SIGNOFF_RUN=NAME`` builds the layout and runs the whole sign-off and every project check. ``make views`` writes the hand-off views into ``build/flow/views``. The tools that the project needs are listed in the README.
+
+Between releases 1.1 and 1.2
+----------------------------
+
+These changes followed release 1.1 and were not a release of their own. The scan chains were stitched by slab (run record X01) with the clock distribution of release 1.1. The whole sign-off run r22 on that layout (commit 73ea24d) ended in SIGNOFF FAIL with 27 checks passed: the electrical check found three pins of one net of the tagger clock's tree at up to 0.5135 ns against 0.5 ns at ss, where the flow's own check had read 0.47 ns (design review C17), and the core insertion was 4.435 ns (``runs/records/r22_signoff_excerpt.txt``).
 
 Release 1.1
 -----------

@@ -34,13 +34,13 @@ ci: bench flow stitch-check flow-check early xcheck
 FOLD_FAULT_DIR = $(BUILD)/fold_fault
 fold-fault: final
 	@mkdir -p $(FOLD_FAULT_DIR)
-	sed -E 's/^( *sky130_fd_sc_hd__clkinv_16 clock_feed_2_copy1 \(\.A\()clock_feed_1_out\)/\1clock_feed_0_out)/' \
+	sed -E 's/^( *sky130_fd_sc_hd__clkinv_16 clock_feed_1_copy1 \(\.A\()clock_feed_0_out\)/\1core_clk)/' \
 	  $(BUILD)/final.v > $(FOLD_FAULT_DIR)/netlist.v
-	@! cmp -s $(BUILD)/final.v $(FOLD_FAULT_DIR)/netlist.v || { echo "fold-fault: no clock_feed_2_copy1 to change"; exit 1; }
+	@! cmp -s $(BUILD)/final.v $(FOLD_FAULT_DIR)/netlist.v || { echo "fold-fault: no clock_feed_1_copy1 to change"; exit 1; }
 	@if python3 scripts/fold_parallel_drivers.py $(FOLD_FAULT_DIR)/netlist.v $(FOLD_FAULT_DIR)/folded.v \
 	    --nets $(PARALLEL_CLOCK_NETS) 2> $(FOLD_FAULT_DIR)/fold.log; then \
 	  echo "fold-fault: the changed netlist was folded"; exit 1; fi
-	@grep -q 'clock_feed_2_out keeps 2 drivers' $(FOLD_FAULT_DIR)/fold.log || { cat $(FOLD_FAULT_DIR)/fold.log; exit 1; }
+	@grep -q 'clock_feed_1_out keeps 2 drivers' $(FOLD_FAULT_DIR)/fold.log || { cat $(FOLD_FAULT_DIR)/fold.log; exit 1; }
 	@echo "fold-fault: the changed netlist was refused as it must be: $$(cat $(FOLD_FAULT_DIR)/fold.log)"
 
 # the whole sign-off on the routed layout and the project's own scripts; every one runs, and the target fails

@@ -44,7 +44,7 @@ reason = "the SRAM view asks 0.04 ns at its address and mask pins, which no cell
 [[allow]]
 what = "drivers"
 names = ["clock_feed_*_out", "clock_trunk_*_out"]
-reason = "each stage of the core clock's feed and trunk but the one at the pin is two or three sky130_fd_sc_hd__clkinv_16 of one input net driving one output net in parallel; they switch together and never fight"
+reason = "the feed stage and the two line stages of the core clock's trunk are two or three sky130_fd_sc_hd__clkinv_16 of one input net driving one output net in parallel; they switch together and never fight"
 
 [[allow]]
 what = "unread_input"

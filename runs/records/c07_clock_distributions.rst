@@ -53,9 +53,11 @@ distribution and run                               core     core    slew   final
    tagger leaves delayed, r14p
 3. as r14p, routed repair with the enable held,    4.712    0.463   16     +0.131, +0.067    102
    a last slew round with it free, r14r
+4. four stages from the pin to every channel        3.787    0.354   0      +0.157, +0.082    67
+   gate, script's leaves, r24 (run record C08)
 =================================================  =======  ======  =====  ================  ========
 
-Insertion and skew are in ns at ss; slew pins are those over 0.5 ns at ss in the flow's extraction (``make slew-nets``); setup and hold are the final stage's at ss and ff. Runs r14c and r14d are commit 7154c31 with each kind of leaves; r14e to r14k are trials toward commit aeb0780, one change at a time, and r14l is that commit. Runs r14j to r14r time the flow in both modes (below), and the slew pins of r14o to r14r are counted with the scan enable free.
+Insertion and skew are in ns at ss; slew pins are those over 0.5 ns at ss in the flow's extraction (``make slew-nets``), and for r24 those over the flow's limit of 0.446 ns; setup and hold are the final stage's at ss and ff. Runs r14c and r14d are commit 7154c31 with each kind of leaves; r14e to r14k are trials toward commit aeb0780, one change at a time, and r14l is that commit. Runs r14j to r14r time the flow in both modes (below), and the slew pins of r14o to r14r are counted with the scan enable free.
 
 The drawn trunk took about 0.5 ns off the insertion in either distribution. With the tree builder's leaves the routed repair did not close in two of three runs: in r14c every round was undone for the total slack it cost, which left 103 pins over the slew limit, mostly on hold buffers, and -0.139 ns at ss, and in r14h the global routes overflowed by 786 tracks and the final stage read -0.260 ns. The script's trees have the same depth everywhere, and two rounds of delay cells toward the latest leaf took the skew from 0.726 to 0.461 ns for 0.09 ns more insertion (r14g). The root's net then set the feed's limit: at 1.16 mm its far edge read 0.496 ns in the flow, which sign-off's extraction reads about 8% higher (run record C05); two more stages a side lengthened the path by 0.24 ns and pulled the merge region's own stage onto the root (r14i); five inverters at the root slowed the stage before it to a 0.445 ns edge and the routed repair then failed to close (r14k). With each half's first stage 150 um from the root, the root's net is 0.33 mm and no edge of the feed and trunk is over 0.46 ns (r14l). The flow keeps the third distribution at r14l.
 
@@ -140,3 +142,5 @@ least gate enable slack            0.776 ns        0.781 ns        0.757 ns
 =================================  ==============  ==============  ==============
 
 On r17 the balance cells held seven of the nine gates' clocks about 0.2 ns back to match channel 1's deeper trees; on r20 and r22 the trees came out even without that delay, and the insertion 0.28 to 0.33 ns lower. From a channel gate to its registers' mean the leaf trees take 1.85 to 1.88 ns on r20 and r22, and took 1.88 to 1.94 ns on r17 save channel 1's 2.13 ns. The core insertion still misses 4.0 ns, by 0.435 ns on r22, and stays in the pending list. The tagger tree, built by the tree builder as before, moved from 2.745 to 3.096 ns with its skew at 0.491 ns against 0.5 ns; both are within their limits.
+
+The fourth distribution, with four stages from the pin to every channel gate and no stage boundary at a branch, took the core insertion to 3.787 ns on run r24, within the 4.0 ns limit (run record C08).
