@@ -4,7 +4,7 @@ Limmat-CMB release notes
 Release 1.2
 -----------
 
-Release 1.2 is the third hand-off of the routed block ``limmat_cmb``, and the first on which every target of the requirements is met, the core clock's insertion among them. It is **signed off**: the whole sign-off run r24, ``make signoff SIGNOFF_ARGS=--record SIGNOFF_RUN=r24`` from a clean clone of commit b8ca20f with an empty build folder and an empty home folder, ended in SIGNOFF PASS with 28 checks passed (``runs/records/r24_signoff_excerpt.txt``). The RTL, the pins and the outline are those of release 1.1. The release commit differs from commit b8ca20f in documents, run records, a note of the tools, the pending list, the reason given to sign-off for the paralleled trunk stages, the continuous integration's check of their folding, which now seeds its fault on the feed stage, and the correlation, which reads the pending list and gives the clocks' skew on both extractions; the flow and the constraints are the same. Of the project's checks in r24 every one passed but the correlation, which then had no pending row for the slew ratio below.
+Release 1.2 is the third hand-off of the routed block ``limmat_cmb``, and the first on which every target of the requirements is met, the core clock's insertion among them. It is **signed off**: the whole sign-off run r24, ``make signoff SIGNOFF_ARGS=--record SIGNOFF_RUN=r24`` from a clean clone of commit b8ca20f with an empty build folder and an empty home folder, ended in SIGNOFF PASS with 28 checks passed (``runs/records/r24_signoff_excerpt.txt``). The RTL, the pins and the outline are those of release 1.1. The release commit differs from commit b8ca20f in documents, run records, a note of the tools, the pending list, the reason given to sign-off for the paralleled trunk stages, the continuous integration's check of their folding, which now seeds its fault on the feed stage, and the correlation, which reads the pending list and gives the clocks' skew on both extractions; the flow and the constraints are the same. Of the project's checks in r24 every one passed but the correlation, which then had no pending row for the slew ratio below; ``make views-faults`` on r24's views caught each of its 26 wrong copies. Run r25, ``make signoff SIGNOFF_ARGS=--record SIGNOFF_RUN=r25`` from a clean clone of the release commit with an empty build folder and an empty home folder, rebuilt the same layout (final DEF MD5 1e4a5f4296392df69fea25538fcc3353, as in r24) and ended in SIGNOFF PASS with 28 checks passed, r24's figures and every project check passing (``runs/records/r25_signoff_excerpt.txt``). Right after it, the release bars' run r26, ``signoff run signoff/limmat_cmb.toml --release`` on r25's build folder, ended in SIGNOFF PASS with 29 checks passed, its record check matching r25's 17 figures (``runs/records/r26_release_excerpt.txt``).
 
 Figures
 ~~~~~~~

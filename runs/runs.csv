@@ -90,3 +90,5 @@ t4,b8ca20f,final,0.157,,0.082,67,0,,x02_closure_spread,t3's routed database with
 p1b,(not committed),final,0.183,,0.082,60,0,,x02_closure_spread,perturbation p1 with the routed repair without fences; no pin over 0.446 ns
 p2b,(not committed),final,0.035,,0.071,74,0,,x02_closure_spread,"perturbation of t3: both line stages one site toward the middle, routed repair without fences; no pin over 0.446 ns"
 r24,b8ca20f,sign-off,0.218,,0.078,67,0,,c08_four_stage_trunk,"make signoff from a clean clone with an empty build folder and an empty home folder (1:20:04), the layout of trial t4 bit for bit (final DEF MD5 1e4a5f4296392df69fea25538fcc3353): SIGNOFF PASS, 28 passed; core insertion 3.787 ns, skew 0.354 ns; tagger 2.535 ns, skew 0.247 ns; every clock target met; every project step passed but the correlation, whose slew ratio read 1.131 against the flow's 1.12 (load_slew325519/X)"
+r25,0b95cae,sign-off,0.218,,0.078,67,0,,c08_four_stage_trunk,"make signoff from a clean clone of the release commit (Release 1.2) with an empty build folder and an empty home folder (1:20:37): the layout of r24 bit for bit (final DEF MD5 1e4a5f4296392df69fea25538fcc3353), SIGNOFF PASS, 28 passed, r24's figures; every project check passed"
+r26,0b95cae,release,0.218,,0.078,67,0,,c08_four_stage_trunk,"signoff run signoff/limmat_cmb.toml --release on r25's build folder (52 minutes): SIGNOFF PASS with 29 checks passed, its record check matching r25's 17 figures"

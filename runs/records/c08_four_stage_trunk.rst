@@ -94,6 +94,8 @@ Sign-off
 
 Run r24, ``make signoff SIGNOFF_ARGS=--record SIGNOFF_RUN=r24 SIGNOFF_CORES=12 THREADS=8`` from a clean clone of commit b8ca20f with an empty build folder and an empty home folder, took 1:20:04 and ended in SIGNOFF PASS with 28 checks passed (``r24_signoff_excerpt.txt``): setup +0.218, +3.017 and +3.383 ns and hold +0.478, +0.178 and +0.078 ns at ss, tt and ff, every electrical item met (worst edge 0.474 ns at ss), clock-pin slew 132.9 ps at tt, DRC and LVS clean with the drawn trunk. Of the project's steps every one passed but the correlation: on sign-off's extraction the core insertion is 3.853 ns, the core skew 0.397 ns and the tagger skew 0.248 ns, but one buffer output, ``load_slew325519/X``, read 1.131 times the flow's figure (0.474 against 0.419 ns), above the flow's ratio of 1.12. That item stands in the pending list; the correlation passes an item listed there, and fails without the row (checked on r24's reports).
 
+The release commit 0b95cae ("Release 1.2") differs from commit b8ca20f in documents, records, the pending list, the correlation and the continuous integration's fold check. ``make signoff SIGNOFF_ARGS=--record SIGNOFF_RUN=r25 SIGNOFF_CORES=12 THREADS=8`` from a clean clone of it, with an empty build folder and an empty home folder (run r25, 1:20:37), rebuilt r24's layout bit for bit and ended in SIGNOFF PASS with 28 checks passed and r24's 15 recorded figures; every project step passed, the correlation passing its listed slew ratio (``r25_signoff_excerpt.txt``). ``signoff run signoff/limmat_cmb.toml --release`` on r25's build folder (run r26, 52 minutes) ended in SIGNOFF PASS with 29 checks passed, its record check matching r25's 17 figures (``r26_release_excerpt.txt``). ``make views-faults`` on r24's views caught each of its 26 wrong copies.
+
 What failed or went unchecked
 -----------------------------
 

@@ -10,7 +10,7 @@ The routed layout of run r24: the row of ten turned SRAMs, the channels' write s
 
 ## Status
 
-Release 1.2 (doc/release_notes.rst) is **signed off** on the layout of run r24: `make signoff SIGNOFF_ARGS=--record SIGNOFF_RUN=r24` from a clean clone of commit b8ca20f with an empty build folder and an empty home folder (1:20:04 h:mm:ss) ended in SIGNOFF PASS with 28 checks passed (`runs/records/r24_signoff_excerpt.txt`), and every target of the requirements is met on it, the core clock's insertion among them. Release 1.1 (commit 78ac7a6, layout r17) stays signed off as before.
+Release 1.2 (doc/release_notes.rst) is **signed off** on the layout of run r24: `make signoff SIGNOFF_ARGS=--record SIGNOFF_RUN=r24` from a clean clone of commit b8ca20f with an empty build folder and an empty home folder (1:20:04 h:mm:ss) ended in SIGNOFF PASS with 28 checks passed (`runs/records/r24_signoff_excerpt.txt`), and every target of the requirements is met on it, the core clock's insertion among them. Run r25, the same `make signoff` from a clean clone of the release commit 0b95cae itself (1:20:37), rebuilt the identical layout (final DEF MD5 1e4a5f4296392df69fea25538fcc3353) and ended in SIGNOFF PASS with 28 checks passed and every project check passing (`runs/records/r25_signoff_excerpt.txt`); the release bars' run r26, `signoff run signoff/limmat_cmb.toml --release` on r25's build folder, ended in SIGNOFF PASS with 29 checks passed, its record check matching r25's 17 figures (`runs/records/r26_release_excerpt.txt`). Release 1.1 (commit 78ac7a6, layout r17) stays signed off as before.
 
 Since release 1.1 the core clock reaches every channel gate in four inverter stages, each as long as the slew limit allows, where it had eight with a stage boundary at every branch of the trunk (specification, Core clock; run record C08): the core insertion is 3.787 ns at ss against 4.0 ns (4.435 ns on run r22, 4.712 ns on release 1.1). The tagger tree's cells above its leaves stand in the fence where they are placed, which took the tagger skew from 0.491 to 0.247 ns and ended the slew failure of run r22. The routed repair places the cells it adds on the nearest free site, fences lifted, which ended the closure spread between trials (run record X02), and the flow's slew checks allow for the ratio at which sign-off's extraction reads edges above the flow's. The scan chains were stitched anew by slab (run record X01). The RTL, the pins and the outline are those of release 1.1.
 
@@ -57,7 +57,7 @@ Figures are from run r24 (`make signoff SIGNOFF_ARGS=--record SIGNOFF_RUN=r24` f
 | router violations, antennas, opens | none | 0, 0, 0 | flow check, sign-off routing and antenna | met |
 | static IR drop, each rail | at most 3% | 0.027%, ideal supplies on the met5 pins | sign-off ir | met |
 | DRC, LVS | clean | DRC clean (SRAMs as black boxes, density not checked); LVS clean, SRAMs as black boxes | sign-off drc and lvs | met |
-| hand-off views | each checked against the layout and sign-off timing | every check passes; the 26 wrong copies were last run on release 1.0's layout (run r09) | views check | met |
+| hand-off views | each checked against the layout and sign-off timing | every check passes, and each of the 26 wrong copies is caught (`make views-faults` on r24's views) | views check | met |
 
 Power at typical on the sustained workload is 331.6 mW in sign-off (with the stated 5 mW for each SRAM). The project's own power runs on six workloads (doc/integration.rst, Power) give 282.7 mW with all eight channels busy, 154.4 mW with every channel enabled but dark, and 82.6 mW with every channel disabled, against 262.6 mW with the gates held open (run r24). The SRAMs' share comes from their Liberty figures and the stated 5 mW each, so it is an estimate.
 
