@@ -269,7 +269,9 @@ class Setup:
         return lm.delay_units(*lm.normalize_delay(self.coarse[ch][0], self.coarse[ch][1], 0))
 
 
-def configure(case, setup):
+def configure(case, setup, enables_pinned=False):
+    """enables_pinned: the enables start at their planned times, and the model lets each channel take
+    its enable from the start of the write, so that its first marker is as early as the design's can be."""
     case.write(GRID_PHASE, setup.grid_phase)
     case.write(TAG_TIMING, setup.latency | (setup.quiet << 16))
     case.timing_seen(case.t, setup.latency, setup.quiet)
@@ -284,8 +286,12 @@ def configure(case, setup):
             case.write(channel_reg(ch, WEIGHT), setup.weights[ch])
     for ch in range(CHANNELS):
         if setup.enable[ch]:
+            if enables_pinned:
+                case.wait(case.t)
+                case.enable_seen(ch, case.t - 60.0, True)
             case.write(channel_reg(ch, CONTROL), setup.control(ch))
-            case.enable_seen(ch, case.t, True)
+            if not enables_pinned:
+                case.enable_seen(ch, case.t, True)
             case.mask_seen(ch, case.t, setup.mask[ch])
 
 
@@ -678,13 +684,53 @@ def case_burst():
         for event in random_tags(case, clock, ch, cycles, setup.latency, state):
             if not any(a <= event.cycle < b for a, b in spans[ch]):
                 event.data |= single_flags(ch, case.rng) << 26
-    words = case.run_tagger(end + 3000)
-    photons = static_photons(case, words, setup, (0, end + 3000))
-    add_segment(case, photons, leading_from=first_bound(words, setup, (0, end + 3000)), tail=8)
     case.wait(tag_edge(end) + 6000.0)
     case.complete(6000.0)
     check_counters(case)
+
+    # the sustained load with a marker in every quiet cycle: four channels, two on each first merge node,
+    # at 0.265 events a tagger cycle each, one event a core cycle in all, for 5,000 symbols; each channel
+    # writes a word in every tagger cycle, an event or a marker
+    for ch in range(CHANNELS):
+        case.write(channel_reg(ch, CONTROL), 0)
+    t_off = case.t
+    for ch in range(CHANNELS):
+        case.conditions.enable[ch].append((tag_cycle_at(t_off), False))
+        case.conditions.enable[ch].sort()
+    case.wait(t_off + 2000.0)
+    case.next_segment()
+    load_first = tag_cycle_at(case.t)
+    load = Setup()
+    load.grid_phase = setup.grid_phase
+    load.latency = 1600
+    load.quiet = 1
+    load.enable = [ch in (0, 1, 4, 5) for ch in range(CHANNELS)]
+    load.coarse = list(setup.coarse)
+    load.weights = list(setup.weights)
+    for ch in range(CHANNELS):
+        if load.enable[ch]:
+            load.coarse[ch] = (case.rng.randint(2, 13), case.rng.randint(0, 319))
+            load.weights[ch] = case.rng.randint(2, 4000)
+    configure(case, load, enables_pinned=True)
+    load_start = tag_cycle_at(case.t + 1000.0)
+    load_end = load_start + 4 * 5000
+    for ch in range(CHANNELS):
+        if load.enable[ch]:
+            cycles = poisson_cycles(case.rng, load_start, load_end, 0.265)
+            # tags 80 to 320 units behind the tagger time, so that events wait for the other channels' bounds
+            random_tags(case, clock, ch, cycles, 560, state)
+
+    words = case.run_tagger(load_end + 3000)
+    photons = static_photons(case, words, setup, (0, end + 3000))
+    add_segment(case, photons, leading_from=first_bound(words, setup, (0, end + 3000)), tail=8)
+    load_cycles = (load_first, load_end + 3000)
+    photons = static_photons(case, words, load, load_cycles)
+    add_segment(case, photons, leading_from=first_bound(words, load, load_cycles), tail=8)
+    case.wait(tag_edge(load_end) + 6000.0)
+    case.complete(6000.0)
+    check_counters(case)
     case.end()
+    case.notes.append(f"{sum(1 for e in case.events if e.cycle >= load_start)} events in the sustained load")
     return case
 
 
@@ -921,9 +967,15 @@ def case_reset(name):
     setup.coarse = [(0, 10), (1, 0), (0, 200), (2, 50), (0, 0), (1, 300), (0, 100), (3, 0)]
     setup.weights = [4096, 1500, 22222, 777, 9000, 3, 16000, 4444]
     configure(case, setup)
-    near_wrap = bool(which & TAG)
     start = tag_cycle_at(case.t + 1000.0)
-    clock = TaggerClock(start, lm.WRAP - 40000 if near_wrap else 3_000_000)
+    if which & TAG:
+        first_tag = lm.WRAP - 40000
+    elif which == CORE:
+        # the tagger time wraps during the stall below, before the first core reset, which must keep it
+        first_tag = lm.WRAP - 100000
+    else:
+        first_tag = 3_000_000
+    clock = TaggerClock(start, first_tag)
     state = first_event(case, clock, 1)
     rates = [0.04] * CHANNELS
     plans = []
@@ -1030,7 +1082,8 @@ def case_reset(name):
             new_setup.latency = 0x320 + 80 * k
             new_setup.quiet = 12 + 3 * k
             new_setup.weights = setup.weights[1:] + setup.weights[:1]
-            configure(case, new_setup)
+            # the tagger time is kept, so markers start with each enable
+            configure(case, new_setup, enables_pinned=True)
         elif which & TAG:
             case.read(channel_reg(0, CONTROL), setup.control(0))
             case.read(channel_reg(3, WEIGHT), setup.weights[3])
@@ -1058,8 +1111,11 @@ def case_reset(name):
             clock = TaggerClock(resume, lm.WRAP - 30000 - 1111 * k)
             state = first_event(case, clock, (k + 2) % CHANNELS)
         else:
-            case.event(resume, 4, clock.time(resume) - 100)
-            state = {4: clock.time(resume) - 100}
+            # the tagger time runs on through a core reset; after the third reset the first event is
+            # 600 units ahead of it, which must not move the time
+            lead = 600 if k == 2 else -100
+            case.event(resume, 4, clock.time(resume) + lead)
+            state = {4: clock.time(resume) + lead}
         seg_first = release_cycle
         seg_clock = clock
         seg_setup = setup
