@@ -37,6 +37,7 @@ module limmat_cmb #(
 
   logic                   core_reset;
   logic                   datapath_clear;
+  logic                   tag_reset;
   logic                   tag_clear;
   logic                   apb_reset;
   logic                   core_reset_in_apb;
@@ -99,6 +100,7 @@ module limmat_cmb #(
     .apb_presetn(apb_presetn),
     .core_reset(core_reset),
     .datapath_clear(datapath_clear),
+    .tag_reset(tag_reset),
     .tag_clear(tag_clear),
     .apb_reset(apb_reset),
     .core_reset_in_apb(core_reset_in_apb),
@@ -167,7 +169,7 @@ module limmat_cmb #(
 
   tagger_time #(.CHANNELS(CHANNELS)) u_tagger_time (
     .clk(tag_clk),
-    .clear(tag_clear),
+    .clear(tag_reset),
     .capture_accept(capture_accept),
     .capture_tag(capture_tag),
     .latency(latency),

@@ -7,13 +7,13 @@ module reset_control (
   input  logic apb_presetn,
   output logic core_reset,
   output logic datapath_clear,
+  output logic tag_reset,
   output logic tag_clear,
   output logic apb_reset,
   output logic core_reset_in_apb,
   output logic apb_reset_in_core
 );
 
-  logic tag_reset;
   logic tag_reset_in_core;
   logic core_reset_in_tag;
 
@@ -66,6 +66,8 @@ module reset_control (
   );
 
   assign datapath_clear = core_reset || tag_reset_in_core;
+  // capture and the flop FIFOs' write sides stop in either reset; the tagger time keeps running through a
+  // core reset and is cleared by the tagger reset alone
   assign tag_clear = tag_reset || core_reset_in_tag;
 
 endmodule
