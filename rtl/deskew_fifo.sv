@@ -16,6 +16,10 @@ module deskew_fifo (
 
   logic [9:0]  write_pointer;
   logic [9:0]  read_pointer;
+  logic [9:0]  stored_count;
+  logic [8:0]  last_address;
+  logic        last_marker;
+  logic        replace;
   logic        full;
   logic        stored;
   logic        write;
@@ -44,15 +48,25 @@ module deskew_fifo (
   logic        have_last;
 
   // write port
+  // A marker that follows a marker still stored behind another unread word takes that marker's place, since
+  // only the later bound counts. While the read side waits for a credit, the stored words then grow by at
+  // most two for each event, so the read side, one word a cycle, catches up with the tagger side.
+  assign stored_count = write_pointer - read_pointer;
   assign full = (write_pointer ^ read_pointer) == 10'h200;
-  assign write = in_valid && !full;
+  assign replace = in_item[31] && last_marker && (stored_count >= 10'd2);
+  assign write = in_valid && (!full || replace);
   assign drop = in_valid && full && !in_item[31];
 
   always_ff @(posedge clk) begin
     if (clear) begin
       write_pointer <= '0;
+      last_marker <= 1'b0;
     end else if (write) begin
-      write_pointer <= write_pointer + 10'd1;
+      if (!replace) begin
+        write_pointer <= write_pointer + 10'd1;
+        last_address <= write_pointer[8:0];
+      end
+      last_marker <= in_item[31];
     end
   end
 
@@ -78,7 +92,7 @@ module deskew_fifo (
   sram_512x32 u_sram (
     .clk(clk),
     .write_enable(write),
-    .write_address(write_pointer[8:0]),
+    .write_address(replace ? last_address : write_pointer[8:0]),
     .write_data(in_item),
     .read_enable(issue),
     .read_address(read_pointer[8:0]),
