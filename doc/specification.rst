@@ -87,7 +87,7 @@ The division is pipelined. Because ``x' >> 6`` is less than 2^21, ``q = ((x' >> 
 Deskew FIFO
 ~~~~~~~~~~~
 
-Each channel has one 512x32 SRAM as its deskew FIFO, written on port 0 and read on port 1. An item that finds the FIFO full (512 items stored) is dropped; a dropped event increments ``DESKEW_DROPS``, and a dropped marker is not counted. An item is readable from the cycle after its write.
+Each channel has one 512x32 SRAM as its deskew FIFO, written on port 0 and read on port 1. A marker that arrives while the last stored item is a marker with at least one other unread item ahead of it is written over that marker, and the write pointer stays. Only the later bound counts, and while the read side waits for a credit the stored items then grow by at most two for each event. Any other item that finds the FIFO full (512 items stored) is dropped. A dropped event increments ``DESKEW_DROPS``, and a dropped marker is not counted. An item is readable from the cycle after its write.
 
 The read side reads one word a cycle into a flop prefetch buffer. The SRAM returns data after the falling edge, so the read data is captured by flops at the SRAM's pins on the next rising edge and has half a cycle. From the prefetch buffer each item is moved to the channel's current delay:
 
@@ -238,7 +238,7 @@ Each clock has its own active-low reset: ``core_rst_n``, ``tag_rst_n`` and ``apb
 ===============  ========================================================================================================================================================================================================================================================================================================================================================================================================================================================================================
 reset            effect
 ===============  ========================================================================================================================================================================================================================================================================================================================================================================================================================================================================================
-``core_rst_n``   everything on the core clock: configuration and status to their reset values (every channel disabled), the data path, tracker and estimator state, the output buffer and link (``dec_valid`` low). The tagger side's FIFO write pointers and capture stop while the core is seen in reset. APB accesses end with ``apb_pslverr`` and no effect.
+``core_rst_n``   everything on the core clock: configuration and status to their reset values (every channel disabled), the data path, tracker and estimator state, the output buffer and link (``dec_valid`` low). The tagger side's FIFO write pointers and capture stop while the core is seen in reset, and the tagger time runs on in its epoch. APB accesses end with ``apb_pslverr`` and no effect.
 ``tag_rst_n``    the tagger time (unset), capture registers, FIFO write sides and markers. In the core clock it clears every channel's data path (FIFO read side, mapping, deskew pointers, prefetch, clamp, leaf), the merge tree and the accumulator, which returns to idle. Configuration, status counters, tracker and estimator state, the output buffer and the link are kept. After a tagger reset the tagger time restarts from the next tag in epoch 0, so ``GRID_PHASE`` must be written again.
 ``apb_presetn``  the APB slave and the core side of its handshake. An access in flight when the reset comes may or may not take effect, and gets no response.
 ===============  ========================================================================================================================================================================================================================================================================================================================================================================================================================================================================================
