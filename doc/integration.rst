@@ -46,7 +46,7 @@ Each reset is active low and may be asserted and released at any time; it is syn
 Programming sequence
 --------------------
 
-After a core reset every channel is disabled. Software sets ``GRID_PHASE``, ``TAG_TIMING``, ``LOOP`` and ``WINDOW``, then each channel's ``COARSE_DELAY`` and ``CONTROL`` with ``ENABLE`` last. ``FLAG_MASK``, ``GRID_PHASE`` and ``TAG_TIMING`` are quasi-static: they are read by logic on the tagger clock without a synchronizer, so they must only be written while the channels concerned are disabled. After a tagger reset ``GRID_PHASE`` must be written again, because the tagger time restarts in epoch 0.
+After a core reset every channel is disabled. Software sets ``GRID_PHASE``, ``TAG_TIMING``, ``LOOP`` and ``WINDOW``, then each channel's ``COARSE_DELAY`` and ``CONTROL`` with ``ENABLE`` last. ``TAG_TIMING`` and ``FLAG_MASK`` are quasi-static, because they reach the tagger clock without a synchronizer, and may be written only while the channels they concern are disabled, as in this sequence (see the interface description, Requests that meet). ``GRID_PHASE`` is read on the core clock, and a write while running moves the symbol grid from the next item on. After a tagger reset ``GRID_PHASE`` must be written again, because the tagger time restarts in epoch 0.
 
 The tagger must deliver each channel's events in time order, and no event later than ``LATENCY`` units after its tag. The decoder must accept every symbol of four beats; when it stalls for longer than 128 symbols, symbols are dropped and replaced by all-zero symbols (see the specification, Output buffer and decoder link).
 

@@ -106,10 +106,18 @@ a flush (``ENABLE`` cleared) against an arriving    the event may be taken into 
 event                                               the flush discards every item until the tagger side sees the enable low
 a delay update against a read in flight             items that leave the read side from the cycle after the load use the new delay; an
                                                     item already moved keeps the old one; the clamp keeps the stream in order
-two events of one channel in one symbol             both are counted; their order within the symbol is free
+two events of one channel in one symbol             both are counted, in position order
 events of two channels at the same position         both are counted; the lower channel leaves its node first
-``FLAG_MASK``, ``GRID_PHASE``, ``TAG_TIMING``       quasi-static: write them while the channels concerned are disabled; written while
-written while enabled                               running, events in the next few tagger cycles see either the old or the new value
+``TAG_TIMING`` or ``FLAG_MASK`` written while       not allowed. ``LATENCY``, ``QUIET`` and ``FLAG_MASK`` reach tagger-clock flops without a
+a channel concerned is enabled                      synchronizer, so a value written while running can be taken partly old and partly
+                                                    new. A torn ``LATENCY`` can put every due marker at the tagger time and clamp the next
+                                                    events of every channel up to ``LATENCY`` late, a torn ``QUIET`` can lose or repeat an
+                                                    event in the flop FIFO, and a torn mask can accept an event that both masks reject.
+                                                    ``TAG_TIMING`` may be written only while every channel is disabled, and ``FLAG_MASK``
+                                                    only in a ``CONTROL`` write made while that channel is already disabled. A write that
+                                                    clears ``ENABLE`` and changes ``FLAG_MASK`` together is a write while enabled.
+``GRID_PHASE`` written while running                it is read on the core clock, so each item is mapped with either the old or the new
+                                                    value. The grid moves by the change, and items near the move can be clamped or late
 ``ENABLE`` set again while the flush is running     the channel restarts empty once the flush has ended; items of before the flush never
                                                     reach the merge tree
 ==================================================  ===================================================================================

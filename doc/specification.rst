@@ -119,7 +119,7 @@ The accumulator sums the current symbol ``cur``. It holds sixteen 16-bit saturat
 
 *Start.* The accumulator is idle after a reset. When it is idle, at least one channel is enabled and ``low`` is a position, ``cur`` is loaded with the symbol of ``low`` and the accumulator starts. While no channel is enabled it returns to idle, clears its metrics and counts, and pops and drops every item that reaches the root without counting it, so that no symbol is closed and the tree drains.
 
-*Pops.* When started, the root pops the head of input A if its symbol is at or before ``cur``, or is ``cur + 1`` while ``cur`` is closed, and independently the head of input B under the same rule, so it takes up to two items a cycle; the order of items within a symbol does not change the sums. A popped item is
+*Pops.* When started, the root pops the head of input A if its symbol is at or before ``cur``, or is ``cur + 1`` while ``cur`` is closed, and independently the head of input B under the same rule, so it takes up to two items a cycle. Each channel's items arrive in position order, and the order between the two inputs does not change the sums. A popped item is
 
 * *late* if its symbol is before ``cur``, or it lies in a data slot of ``cur`` after ``cur`` has closed: it is dropped and ``ITEMS_LATE`` is incremented;
 * a *data* photon if it lies in data slot *s* of the open symbol (``cur`` before its close, ``cur + 1`` after it): ``metric[s] += weight`` (saturating at 65535; two items in one slot add both), the channel's count and total for the slot go up by one, and its early/late sum goes down by one for a sixteenth 0 to 7 and up by one for 8 to 15;
@@ -364,7 +364,7 @@ Sign-off's help names what it counts as an exception but does not define its two
 
 The case analysis on ``scan_en`` takes 24,413 endpoints out of timing in each mode, the scan enables of 24,404 scan flops and 9 clock gates. Neither sign-off figure counts them. Without it the shift mode would time them all from the port's input delay, while the functional mode gives ``scan_en`` no input delay and would time none.
 
-Every path exception of the functional mode comes from an asynchronous input or runs between asynchronous clocks. Each crossing of the core passes through a synchronizer, and sign-off's crossing check passed on run r24. The scan chains' hops between trees fall under the same pairs: the scan flops' Liberty times SCD whatever ``scan_en`` holds, and every hop runs from the core clock's tree into the tagger's or the APB tree or back, since each chain enters the other trees' flops from a core-clock flop and returns to one. Release 1.1 had one hop from the tagger's tree to the APB tree, with a pair of its own for it; the chains no longer make that hop, and the pair is gone. Each reset reaches only the first stage of its own synchronizer. They need no proof beyond that. The shift mode's resets are asynchronous inputs in the same way.
+Every path exception of the functional mode comes from an asynchronous input or runs between asynchronous clocks. Each crossing of the core passes through a synchronizer, except the quasi-static ``LATENCY``, ``QUIET`` and ``FLAG_MASK``, and sign-off's crossing check passed on run r24. The scan chains' hops between trees fall under the same pairs: the scan flops' Liberty times SCD whatever ``scan_en`` holds, and every hop runs from the core clock's tree into the tagger's or the APB tree or back, since each chain enters the other trees' flops from a core-clock flop and returns to one. Release 1.1 had one hop from the tagger's tree to the APB tree, with a pair of its own for it; the chains no longer make that hop, and the pair is gone. Each reset reaches only the first stage of its own synchronizer. They need no proof beyond that. The shift mode's resets are asynchronous inputs in the same way.
 
 The shift mode's hold false path to the receivers runs inside one clock, because one tester clock drives all three clock ports. It is justified by a proof and not by a testbench assertion. Every scan flop samples SCD while its SCE is high, so no D input is sampled in shift. The case analysis holds ``scan_en`` at 1, and the scan hop check fails when any scan flop's SCE is not held at 1 under the shift constraints (run record X01). The proof covers the receivers reached from the tagger clock's own flops and from the APB clock's own flops as well, since it does not depend on the launching clock. The scan shift simulation of the routed netlist shifts every chain with ``scan_en`` high but asserts nothing about the D inputs.
 

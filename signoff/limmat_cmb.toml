@@ -105,7 +105,7 @@ reason = "flop FIFO words, read only behind the synchronised Gray write pointer"
 [[crossing]]
 scheme = "static"
 from = ["u_merge.u_regs.latency", "u_merge.u_regs.quiet", "g_channel[*].u_channel.u_regs.flag_mask"]
-reason = "quasi-static configuration (LATENCY, QUIET, FLAG_MASK), written while the channels concerned are disabled, as the interface description's table of meeting requests states"
+reason = "quasi-static configuration (LATENCY, QUIET, FLAG_MASK): TAG_TIMING may be written only while every channel is disabled, and FLAG_MASK only in a CONTROL write made while that channel is already disabled, as the interface description's table of meeting requests states"
 
 # the scan ports carry nothing in functional mode; they get a nominal 1.0 ns of the core clock there (the
 # specification, Timing budgets), so that no port is left untimed
