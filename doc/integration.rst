@@ -48,7 +48,7 @@ Programming sequence
 
 After a core reset every channel is disabled. Software sets ``GRID_PHASE``, ``TAG_TIMING``, ``LOOP`` and ``WINDOW``, then each channel's ``COARSE_DELAY`` and ``CONTROL`` with ``ENABLE`` last. ``TAG_TIMING`` and ``FLAG_MASK`` are quasi-static, because they reach the tagger clock without a synchronizer, and may be written only while the channels they concern are disabled, as in this sequence (see the interface description, Requests that meet). ``GRID_PHASE`` is read on the core clock, and a write while running moves the symbol grid from the next item on. After a tagger reset ``GRID_PHASE`` must be written again, because the tagger time restarts in epoch 0.
 
-The tagger must deliver each channel's events in time order, and no event later than ``LATENCY`` units after its tag. The decoder must accept every symbol of four beats; when it stalls for longer than 128 symbols, symbols are dropped and replaced by all-zero symbols (see the specification, Output buffer and decoder link).
+The tagger must deliver each channel's events in time order, no event later than ``LATENCY`` units after its tag, and its bursts within the limit of the interface description, Tagger inputs. The decoder must accept every symbol of four beats. When it stalls for longer than about 125 symbols, symbols are dropped and replaced by all-zero symbols (see the specification, Output buffer and decoder link). The zeros take link time, and the link is only 6% faster than the symbol rate, so drops go on after the stall has ended, and from an empty buffer a stall of 166 symbols loses 113 symbols and one of 235 loses 578 (run record B04).
 
 Scan
 ----

@@ -39,12 +39,20 @@ port               dir    width            clock         function
 Tagger inputs
 ~~~~~~~~~~~~~
 
-The tagger may present an event on every channel in every tagger cycle. There is no back-pressure: an event is either taken into the channel's flop FIFO or dropped. Events of one channel must come in time order, and no event may carry a tag earlier than ``LATENCY`` units before the tagger time when it reaches the pins. An event that breaks either rule is moved to the channel's last position by the deskew clamp.
+The tagger may present an event on every channel in every tagger cycle. There is no back-pressure: an event is either taken into the channel's flop FIFO or dropped. Events of one channel must come in time order, and no event may carry a tag earlier than ``LATENCY`` units before the tagger time when it reaches the pins. The tagger time of a tagger cycle is the tag of the event that set it plus 80 units for each tagger cycle since that event was at the pins. An event that breaks either rule is moved to the channel's last position by the deskew clamp.
+
+The design sustains one event a core cycle over all channels. Bursts above that set the accumulator back behind real time, and they are absorbed without loss while its setback stays below 466 core cycles (110 symbols). Once a symbol, with ``nA`` and ``nB`` the symbol's events on the root's inputs A and B (channels 0 to 3 and 4 to 7 at 8 channels, channels 0 to 7 and 8 at 9), the setback becomes
+
+.. code-block:: text
+
+   setback = max(0, setback + max(nA, nB, 4) - 4.24)          core cycles
+
+The root pops one item a cycle from each input, and the output buffer stores one symbol in four cycles against 4.24, so a setback falls by at most 0.24 cycles a symbol (1.5 symbols a microsecond) and takes about seventeen times its own length to clear. At 8 channels, every channel at one event a tagger cycle builds 2.94 cycles of setback a tagger cycle. Such a burst of 150 tagger cycles, after which one channel goes on at one event a tagger cycle, loses nothing, and one of 170 tagger cycles loses 9 events (run record B04). The limit rests on the deskew FIFO, which must hold a channel's words for the setback and the usual wait. A channel writes at most one word a tagger cycle, 128 symbols' worth in 512 places, and at most one marker after each event, so a channel that sends fewer events can stand a longer setback. The limit holds at the reset value of ``TAG_TIMING`` with equal delays, and it falls by one symbol for every 320 units of ``LATENCY`` above 800, every four tagger cycles of ``QUIET`` above 16, and every 320 units by which a channel's delay lies below that of the most delayed enabled channel. These shifts are derived and were not run.
 
 Decoder link
 ~~~~~~~~~~~~
 
-A beat is transferred at a rising edge of ``core_clk`` with ``dec_valid`` and ``dec_ready`` both high. While ``dec_valid`` is high and ``dec_ready`` low, ``dec_data`` and ``dec_last`` hold. Symbols come in symbol order, four beats each, with metrics 4k to 4k+3 in beat k (metric 4k in bits 15:0) and ``dec_last`` on beat 3. Every symbol from the start of the accumulator is sent, with all-zero symbols in place of dropped ones (see the specification, Output buffer and decoder link). ``dec_valid`` is low during a core reset.
+A beat is transferred at a rising edge of ``core_clk`` with ``dec_valid`` and ``dec_ready`` both high. Once ``dec_valid`` is high it stays high until the beat is taken, and ``dec_data`` and ``dec_last`` hold meanwhile. Symbols come in symbol order, four beats each, with metrics 4k to 4k+3 in beat k (metric 4k in bits 15:0) and ``dec_last`` on beat 3. Every symbol from the start of the accumulator is sent, with all-zero symbols in place of dropped ones (see the specification, Output buffer and decoder link). ``dec_valid`` is low during a core reset.
 
 APB
 ~~~
@@ -66,9 +74,9 @@ address  name                 access  reset         fields
 0x00C    ``LOOP``             RW      0x00000024    [3:0] ``KP``, [6:4] ``KI``
 0x010    ``WINDOW``           RW      0x00000400    [15:0] estimator window in symbols; a value below 256 is an error
 0x014    ``SYMBOL``           RO      0             [21:0] the accumulator's current symbol, [31] started
-0x018    ``SYMBOLS_DROPPED``  RW1C    0             [15:0] symbols dropped at a full output buffer, saturating; a write clears
-0x01C    ``ITEMS_LATE``       RW1C    0             [15:0] late items dropped at the accumulator, saturating; a write clears
-0x020    ``LINK_STATUS``      RW1C    0             [0] ``POSITION_LOST``, sticky; a write clears
+0x018    ``SYMBOLS_DROPPED``  WC      0             [15:0] symbols dropped at a full output buffer, saturating
+0x01C    ``ITEMS_LATE``       WC      0             [15:0] late items dropped at the accumulator, saturating
+0x020    ``LINK_STATUS``      WC      0             [0] ``POSITION_LOST``, sticky
 =======  ===================  ======  ============  ==============================================================
 
 Channel registers
@@ -85,11 +93,11 @@ offset   name                 access  reset         fields
 0x0C     ``WEIGHT``           RW      0x1000        [15:0] current weight, Q4.12
 0x10     ``PHASE``            RO      0             [23:0] loop filter phase, signed, 12 fraction bits
 0x14     ``INTEGRATOR``       RO      0             [19:0] loop filter integrator, signed
-0x18     ``DESKEW_DROPS``     RW1C    0             [15:0] events dropped at a full deskew FIFO, saturating; a write clears
+0x18     ``DESKEW_DROPS``     WC      0             [15:0] events dropped at a full deskew FIFO, saturating
 0x1C     ``STATUS``           RO      0             [0] flop FIFO overflow seen (sticky while enabled)
 =======  ===================  ======  ============  ==============================================================
 
-Reserved bits read as zero and ignore writes. A write to a read-only register has no effect and no error.
+A write of any value clears a WC register. Reserved bits read as zero and ignore writes. A write to a read-only register has no effect and no error.
 
 Requests that meet
 ------------------

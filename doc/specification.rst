@@ -22,6 +22,11 @@ sustained load                 1 event a core cycle        over all channels, 13
 tag wrap                       2^26 units (8.39 ms)        2^26 = 209715 x 320 + 64
 deskew depth                   512 items                   38.6 us of one channel's average stream at 8
 output buffer                  128 symbols                 4 beats of 64 bits a symbol in two 512x32 SRAMs
+burst setback absorbed         110 symbols (466 cycles)    512 places of a deskew FIFO hold 128 symbols of
+                                                           one word a tagger cycle, and the usual wait
+                                                           takes about 10 (losses from about 120 symbols
+                                                           of setback in run record B04)
+setback recovery               1.5 symbols a us            one symbol in 4 cycles against 4.24
 =============================  ==========================  ================================================
 
 Time representation
@@ -157,7 +162,7 @@ The tracker is a second-order loop on the early/late error. ``KP`` (0 to 15) and
                  -319*4096, 319*4096 + 4095)
    fine  = phase >>> 12                                  -319 to 319 units
 
-The channel's delay is ``COARSE_DELAY + fine``, normalized to ``(Ds, Du)`` with ``0 <= Du < 320``: with ``u = COARSE_UNITS + fine``, ``Du = u + 320`` and ``Ds = COARSE_SYMBOLS - 1`` when ``u < 0``, ``Du = u - 320`` and ``Ds = COARSE_SYMBOLS + 1`` when ``u >= 320``, else ``Du = u`` and ``Ds = COARSE_SYMBOLS``. ``Ds`` is a signed 11-bit number from -1 to 1023, which is why ``COARSE_SYMBOLS`` stops at 1022. The delay register that the read side uses (the read offset) is loaded from this in every cycle, so a write of ``COARSE_DELAY`` also takes effect at once.
+The channel's delay is ``COARSE_DELAY + fine``, normalized to ``(Ds, Du)`` with ``0 <= Du < 320``: with ``u = COARSE_UNITS + fine``, ``Du = u + 320`` and ``Ds = COARSE_SYMBOLS - 1`` when ``u < 0``, ``Du = u - 320`` and ``Ds = COARSE_SYMBOLS + 1`` when ``u >= 320``, else ``Du = u`` and ``Ds = COARSE_SYMBOLS``. ``Ds`` is a signed 11-bit number from -1 to 1023, which is why ``COARSE_SYMBOLS`` stops at 1022. The delay register that the read side uses (the read offset) is loaded from this in every cycle, so a write of ``COARSE_DELAY`` also takes effect at once. Clearing ``ENABLE`` clears ``PHASE`` and ``INTEGRATOR``, so the channel restarts from ``COARSE_DELAY``.
 
 Loop latency
 ~~~~~~~~~~~~
@@ -191,14 +196,16 @@ At the result that completes a window, ``S`` and ``B`` are latched, the counts r
 
 ``45426`` is ln 2 in Q0.16, so the weight is ln(19 S / B) in Q4.12 (1.0 is 4096). The least weight is one LSB, so every photon adds to the metrics and a window without signal can't leave every weight at zero. The computation takes fewer than 600 core cycles, well within the shortest window (256 symbols, about 1,090 cycles). When it ends, the weight register is loaded if the channel's ``ADAPT`` bit is set. The weight is 4096 (1.0) after reset and can be written over APB.
 
+The estimator runs only while the channel is enabled. Clearing ``ENABLE`` clears its sums and count and ends a computation in progress, so a channel's first window starts at its enable and ``ADAPT`` loads nothing while the channel is disabled. A write of ``WINDOW`` applies to the window in progress, and a value at or below the number of results already summed ends that window with the next result.
+
 Output buffer and decoder link
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Two 512x32 SRAMs, read in parallel, hold 128 symbols of four 64-bit beats. Beat *k* of a symbol carries metrics 4k to 4k+3, metric 4k in bits 15:0 and metric 4k+3 in bits 63:48; ``dec_last`` marks beat 3. Every symbol, erasures and empty symbols included, is sent.
 
-A symbol that finds the buffer full is dropped and ``SYMBOLS_DROPPED`` is incremented. So that the decoder keeps every later symbol's position, consecutive dropped symbols are counted as a gap in a four-entry gap queue, tagged with the buffer place where the next stored symbol goes. Before the reader sends the symbol at that place, it sends as many all-zero symbols as the gap counts. A gap that finds the queue full, or grows past 65535, can't be kept: its symbols are still counted as dropped, ``POSITION_LOST`` is set, and the stream shifts.
+A symbol that finds the buffer full is dropped and ``SYMBOLS_DROPPED`` is incremented. So that the decoder keeps every later symbol's position, consecutive dropped symbols are counted as a gap in a four-entry gap queue, tagged with the buffer place where the next stored symbol goes. Before the reader sends the symbol at that place, it sends as many all-zero symbols as the gap counts. A gap is queued when the next symbol is stored; if the queue is full then, the gap can't be kept. Nor can a gap that grows past 65535. Either way its symbols are still counted as dropped, ``POSITION_LOST`` is set, and the stream shifts.
 
-``dec_valid``, ``dec_data`` and ``dec_last`` come from flops. ``dec_ready`` loads the output register directly from its pin (the register loads when it is empty or ``dec_ready`` is high); a registered copy of it paces the SRAM reads, and a three-entry buffer between the SRAM's pin flops and the output register covers the delay. With ``dec_ready`` held high, the link carries one beat a cycle.
+``dec_valid``, ``dec_data`` and ``dec_last`` come from flops. ``dec_ready`` loads the output register directly from its pin (the register loads when it is empty or ``dec_ready`` is high); a registered copy of it paces the SRAM reads, and a three-entry buffer between the SRAM's pin flops and the output register covers the delay. With ``dec_ready`` held high, the link carries one beat a cycle. A gap's zeros take link time but free no place, and the link is only 6% faster than the symbol rate, so drops go on after a long stall has ended: from an empty buffer a stall of 166 symbols loses 113 symbols and one of 235 loses 578 (run record B04).
 
 Register bus
 ~~~~~~~~~~~~
@@ -239,7 +246,7 @@ Each clock has its own active-low reset: ``core_rst_n``, ``tag_rst_n`` and ``apb
 reset            effect
 ===============  ========================================================================================================================================================================================================================================================================================================================================================================================================================================================================================
 ``core_rst_n``   everything on the core clock: configuration and status to their reset values (every channel disabled), the data path, tracker and estimator state, the output buffer and link (``dec_valid`` low). The tagger side's FIFO write pointers and capture stop while the core is seen in reset, and the tagger time runs on in its epoch. APB accesses end with ``apb_pslverr`` and no effect.
-``tag_rst_n``    the tagger time (unset), capture registers, FIFO write sides and markers. In the core clock it clears every channel's data path (FIFO read side, mapping, deskew pointers, prefetch, clamp, leaf), the merge tree and the accumulator, which returns to idle. Configuration, status counters, tracker and estimator state, the output buffer and the link are kept. After a tagger reset the tagger time restarts from the next tag in epoch 0, so ``GRID_PHASE`` must be written again.
+``tag_rst_n``    the tagger time (unset), capture registers, FIFO write sides and markers. In the core clock it clears every channel's data path (FIFO read side, mapping, deskew pointers, prefetch, clamp, leaf), the merge tree, the accumulator, which returns to idle, and the decision stage with its output queue, so symbols closed in the last cycles before the reset are not sent. Configuration, status counters, tracker and estimator state, the output buffer and the link are kept. After a tagger reset the tagger time restarts from the next tag in epoch 0, so ``GRID_PHASE`` must be written again.
 ``apb_presetn``  the APB slave and the core side of its handshake. An access in flight when the reset comes may or may not take effect, and gets no response.
 ===============  ========================================================================================================================================================================================================================================================================================================================================================================================================================================================================================
 
