@@ -41,7 +41,7 @@ Tagger inputs
 
 The tagger may present an event on every channel in every tagger cycle. There is no back-pressure: an event is either taken into the channel's flop FIFO or dropped. Events of one channel must come in time order, and no event may carry a tag earlier than ``LATENCY`` units before the tagger time when it reaches the pins. The tagger time of a tagger cycle is the tag of the event that set it plus 80 units for each tagger cycle since that event was at the pins. An event that breaks either rule is moved to the channel's last position by the deskew clamp.
 
-The design sustains one event a core cycle over all channels. Bursts above that set the accumulator back behind real time, and they are absorbed without loss while its setback stays below 466 core cycles (110 symbols). Once a symbol, with ``nA`` and ``nB`` the symbol's events on the root's inputs A and B (channels 0 to 3 and 4 to 7 at 8 channels, channels 0 to 7 and 8 at 9), the setback becomes
+The design sustains one event a core cycle over all channels. Bursts above that set the accumulator back behind real time, and they are absorbed without loss while its setback stays below 466 core cycles (110 symbols). For each symbol, with ``nA`` and ``nB`` its events on the root's inputs A and B (channels 0 to 3 and 4 to 7 at 8 channels, channels 0 to 7 and 8 at 9), the setback becomes
 
 .. code-block:: text
 
