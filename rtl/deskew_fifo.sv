@@ -16,9 +16,10 @@ module deskew_fifo (
 
   logic [9:0]  write_pointer;
   logic [9:0]  read_pointer;
-  logic [9:0]  stored_count;
   logic [8:0]  last_address;
+  logic [8:0]  previous_address;
   logic        last_marker;
+  logic        spare;
   logic        replace;
   logic        full;
   logic        stored;
@@ -48,12 +49,14 @@ module deskew_fifo (
   logic        have_last;
 
   // write port
-  // A marker that follows a marker still stored behind another unread word takes that marker's place, since
-  // only the later bound counts. While the read side waits for a credit, the stored words then grow by at
-  // most two for each event, so the read side, one word a cycle, catches up with the tagger side.
-  assign stored_count = write_pointer - read_pointer;
+  // A marker that follows a stored marker takes its place, since only the later bound counts. While the read
+  // side waits for a credit, the stored words then grow by at most two for each event, so the read side, one
+  // word a cycle, catches up with the tagger side. The stored marker must have an unread word ahead of it, so
+  // that it is never the word being read; spare says that three or more words were stored a cycle earlier,
+  // which leaves at least two now and keeps the read pointer off the write side's timing.
+  assign stored = (write_pointer != read_pointer);
   assign full = (write_pointer ^ read_pointer) == 10'h200;
-  assign replace = in_item[31] && last_marker && (stored_count >= 10'd2);
+  assign replace = in_item[31] && last_marker && spare;
   assign write = in_valid && (!full || replace);
   assign drop = in_valid && full && !in_item[31];
 
@@ -61,19 +64,23 @@ module deskew_fifo (
     if (clear) begin
       write_pointer <= '0;
       last_marker <= 1'b0;
-    end else if (write) begin
-      if (!replace) begin
-        write_pointer <= write_pointer + 10'd1;
-        last_address <= write_pointer[8:0];
+      spare <= 1'b0;
+    end else begin
+      if (write) begin
+        if (!replace) begin
+          write_pointer <= write_pointer + 10'd1;
+          last_address <= write_pointer[8:0];
+          previous_address <= last_address;
+        end
+        last_marker <= in_item[31];
       end
-      last_marker <= in_item[31];
+      spare <= stored && (read_pointer[8:0] != last_address) && (read_pointer[8:0] != previous_address);
     end
   end
 
   // read port
   // The prefetch entries are the flops at the read pins. An issued read lands one cycle later,
   // so three entries keep one read a cycle going.
-  assign stored = (write_pointer != read_pointer);
   assign committed = prefetch_count + {1'b0, issued_valid};
   assign issue = stored && (committed != 2'd3);
 
