@@ -25,8 +25,10 @@ run                purpose
 =================  ===========================================================================
 ``workload``       sustained load above one event a core cycle over all channels for at least 20,000 cycles, bursts, a different delay per channel; prints ``FIGURE sustained_events_per_kcycle`` and gives the activity for power
 ``sparse``         sparse photons, one channel quiet for long stretches, one dark from reset, ``FLAG_MASK`` on every channel against events carrying each flag bit, reset values and read-back of every channel's registers
-``burst``          every channel at one event a tagger cycle, with the complementary ``FLAG_MASK`` values
-``reset_core``     core reset alone in mid-traffic at its minimum length, APB access in the first cycle after it
+``burst``          every channel at one event a tagger cycle, with the complementary ``FLAG_MASK`` values.
+                   Then the sustained load with ``QUIET`` 1 and ``LATENCY`` 1600: channels 0, 1, 4 and 5, two on each first merge node, at 0.265 events a tagger cycle each and delays of 2 to 13 symbols, for 5,000 symbols with no event lost
+``reset_core``     core reset alone in mid-traffic at its minimum length, APB access in the first cycle after it.
+                   The tagger time wraps before the first reset and must run on through every reset, and after the third the first event is 600 units ahead of the tagger time
 ``reset_tag``      tagger reset alone in mid-traffic, at several phases of a FIFO transfer
 ``reset_apb``      APB reset alone, including in the middle of an access
 ``reset_all``      all resets together at their minimum lengths
