@@ -43,13 +43,16 @@ define_pdn_grid -name core -pins $pdn(horizontal_layer)
 add_pdn_stripe -grid core -layer met1 -width $pdn(rail_width) -followpins
 add_pdn_stripe -grid core -layer $pdn(vertical_layer) -width $pdn(vertical_width) \
   -pitch $pdn(vertical_pitch) -offset $pdn(vertical_offset)
+# the top straps run out to the die's west and east edges, where the chip joins them
 add_pdn_stripe -grid core -layer $pdn(horizontal_layer) -width $pdn(horizontal_width) \
-  -pitch $horizontal_pitch -spacing [expr {$horizontal_pitch / 2 - $pdn(horizontal_width)}] -offset $horizontal_offset
+  -pitch $horizontal_pitch -spacing [expr {$horizontal_pitch / 2 - $pdn(horizontal_width)}] -offset $horizontal_offset \
+  -extend_to_boundary
 foreach pair $rail_pairs {
   lassign $pair low high first
   add_pdn_stripe -grid core -layer $pdn(horizontal_layer) -width $pdn(sram_strap_width) \
     -spacing [expr {$high - $low - $pdn(sram_strap_width)}] -starts_with $first \
-    -offset [expr {$low - $core_y0}] -pitch [microns [[$block getDieArea] dy]] -number_of_straps 2
+    -offset [expr {$low - $core_y0}] -pitch [microns [[$block getDieArea] dy]] -number_of_straps 2 \
+    -extend_to_boundary
 }
 add_pdn_connect -grid core -layers [list met1 $pdn(vertical_layer)]
 add_pdn_connect -grid core -layers [list $pdn(vertical_layer) $pdn(horizontal_layer)]
@@ -59,6 +62,60 @@ define_pdn_grid -name sram -macro -cells $sram_master -grid_over_boundary -halo 
 add_pdn_connect -grid sram -layers [list $pdn(vertical_layer) $pdn(horizontal_layer)]
 
 pdngen
+
+# supply pins only where the chip can reach the grid: met5 is the kit's top metal and the block's abstract
+# covers it but for the straps, so the pins are a stretch of pdn(pin_length) of each strap where it meets the
+# die's west or east edge, and nowhere else; a net with a strap that reaches neither edge stops the flow
+set die [$block getDieArea]
+set pin_length [expr {round($pdn(pin_length) * [$block getDbUnitsPerMicron])}]
+foreach net_name {VPWR VGND} {
+  set net [$block findNet $net_name]
+  set bterm [lindex [$net getBTerms] 0]
+  foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+  # the net's top-metal shapes, joined along each strap
+  set spans [dict create]
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne $pdn(horizontal_layer)} continue
+      dict lappend spans [list [$wire yMin] [$wire yMax]] [list [$wire xMin] [$wire xMax]]
+    }
+  }
+  set layer [[$block getDataBase] getTech]
+  set layer [$layer findLayer $pdn(horizontal_layer)]
+  set straps 0
+  set pins 0
+  dict for {rows pieces} $spans {
+    lassign $rows y0 y1
+    set runs {}
+    foreach piece [lsort -integer -index 0 $pieces] {
+      lassign $piece a b
+      if {[llength $runs] > 0 && $a <= [lindex $runs end 1]} {
+        lset runs end 1 [expr {max([lindex $runs end 1], $b)}]
+      } else {
+        lappend runs [list $a $b]
+      }
+    }
+    foreach run $runs {
+      lassign $run a b
+      if {$b - $a < 2 * $pin_length} continue
+      incr straps
+      set ends {}
+      if {$a == [$die xMin]} { lappend ends [list $a [expr {$a + $pin_length}]] }
+      if {$b == [$die xMax]} { lappend ends [list [expr {$b - $pin_length}] $b] }
+      if {[llength $ends] == 0} {
+        error "$net_name strap at y [microns $y0] from x [microns $a] to [microns $b] reaches neither edge of the die"
+      }
+      foreach end $ends {
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin $layer [lindex $end 0] $y0 [lindex $end 1] $y1
+        $bpin setPlacementStatus FIRM
+        incr pins
+      }
+    }
+  }
+  if {$pins == 0} { error "$net_name has no $pdn(horizontal_layer) strap to take a pin" }
+  puts "pdn: $net_name has $pins pins at the die's edges on $straps $pdn(horizontal_layer) straps"
+}
 
 foreach net {VPWR VGND} {
   check_power_grid -net $net -floorplanning

@@ -76,6 +76,8 @@ set pdn(horizontal_layer) met5
 set pdn(horizontal_width) 1.6
 set pdn(horizontal_pitch) 27.2
 set pdn(sram_strap_width) 1.6
+# length of each supply pin at a strap's ends, on the die's west and east edges
+set pdn(pin_length) 10.0
 
 # scan
 set scan(clocks) {core_clk tag_clk apb_pclk}
