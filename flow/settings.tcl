@@ -56,7 +56,7 @@ set floorplan(tap_distance) 14.0
 # bands: paths below a channel that belong to its south fence, paths that follow their connections, and units
 # of the top; the rest of a channel goes to its north fence. Buffers and inverters follow their connections
 # whatever their names, because repair moves them along the wires it buffers
-set floorplan(channel_south) {u_capture.* u_fifo.* u_mapping.* u_enable_sync.* u_deskew.write_pointer*}
+set floorplan(channel_south) {u_capture.* u_fifo.* u_mapping.* u_enable_sync.* u_deskew.write_pointer* u_deskew.last_*}
 set floorplan(channel_free) {_*_ u_deskew._*_ u_deskew.u_sram.*}
 set floorplan(merge_tree_cells) {u_merge.g_input* u_merge.g_level\[1\].*}
 set floorplan(merge_cells) {u_merge.* u_reset.u_core_sync.* u_reset.u_tag_in_core.* u_reset.u_apb_in_core.*}
