@@ -370,12 +370,33 @@ def check_gds(check, lef, gds, outline, strap_layer):
     extra = [(layer, box) for layer in gds for box in gds[layer]["pin"] - lef_boxes[layer]]
     check.report(not extra, "GDS pin shapes in the LEF", f"{sum(len(gds[layer]['pin']) for layer in gds)} GDS pin shapes, {len(extra)} not in the LEF {extra[:3]}")
 
-    # every strap of the grid on the top layer is a shape of its own net's pin
-    straps = gds[strap_layer]["straps"]
-    off_grid = [(net, box) for net, box in straps if (strap_layer, *box) not in lef["pins"].get(net, {"shapes": []})["shapes"]]
-    supply_shapes = sum(len(lef["pins"][name]["shapes"]) for name in SUPPLIES if name in lef["pins"])
-    check.report(straps and not off_grid and len(straps) == supply_shapes, "supply pins on the grid",
-                 f"{len(straps)} {strap_layer} straps of the grid, {supply_shapes} supply pin shapes, {len(off_grid)} straps not in their net's pin")
+    # every strap of the grid on the top layer runs from the west edge to the east edge, and its net's pin is a
+    # stretch of it at each edge and nowhere else
+    runs = {}
+    for net, (x0, y0, x1, y1) in gds[strap_layer]["straps"]:
+        runs.setdefault((net, y0, y1), []).append((x0, x1))
+    straps = []
+    for (net, y0, y1), pieces in sorted(runs.items()):
+        merged = []
+        for x0, x1 in sorted(pieces):
+            if merged and x0 <= merged[-1][1]:
+                merged[-1][1] = max(merged[-1][1], x1)
+            else:
+                merged.append([x0, x1])
+        straps += [(net, x0, y0, x1, y1) for x0, x1 in merged]
+    short = [strap for strap in straps if (strap[1], strap[3]) != (die[0], die[2])]
+    ends = {}
+    for name in SUPPLIES:
+        for layer, x0, y0, x1, y1 in lef["pins"].get(name, {"shapes": []})["shapes"]:
+            side = "west" if x0 == die[0] and x1 < die[2] / 2 else "east" if x1 == die[2] and x0 > die[2] / 2 else None
+            ends.setdefault((name, layer, y0, y1, side), []).append((x0, x1))
+    unfed = [strap for strap in straps
+             if len(ends.get((strap[0], strap_layer, strap[2], strap[4], "west"), [])) != 1
+             or len(ends.get((strap[0], strap_layer, strap[2], strap[4], "east"), [])) != 1]
+    supply_shapes = sum(len(shapes) for shapes in ends.values())
+    check.report(straps and not short and not unfed and supply_shapes == 2 * len(straps), "supply pins on the grid",
+                 f"{len(straps)} {strap_layer} straps of the grid, {len(short)} not from edge to edge, {supply_shapes} supply pin shapes, "
+                 f"{len(unfed)} straps without exactly one pin at each edge" + (f" {unfed[:2]}" if unfed else ""))
 
 
 def check_netlists(check, top, ports, pg_module, pg_ports, module, cells, pg_cells):
