@@ -92,3 +92,6 @@ p2b,(not committed),final,0.035,,0.071,74,0,,x02_closure_spread,"perturbation of
 r24,b8ca20f,sign-off,0.218,,0.078,67,0,,c08_four_stage_trunk,"make signoff from a clean clone with an empty build folder and an empty home folder (1:20:04), the layout of trial t4 bit for bit (final DEF MD5 1e4a5f4296392df69fea25538fcc3353): SIGNOFF PASS, 28 passed; core insertion 3.787 ns, skew 0.354 ns; tagger 2.535 ns, skew 0.247 ns; every clock target met; every project step passed but the correlation, whose slew ratio read 1.131 against the flow's 1.12 (load_slew325519/X)"
 r25,0b95cae,sign-off,0.218,,0.078,67,0,,c08_four_stage_trunk,"make signoff from a clean clone of the release commit (Release 1.2) with an empty build folder and an empty home folder (1:20:37): the layout of r24 bit for bit (final DEF MD5 1e4a5f4296392df69fea25538fcc3353), SIGNOFF PASS, 28 passed, r24's figures; every project check passed"
 r26,0b95cae,release,0.218,,0.078,67,0,,c08_four_stage_trunk,"signoff run signoff/limmat_cmb.toml --release on r25's build folder (52 minutes): SIGNOFF PASS with 29 checks passed, its record check matching r25's 17 figures"
+n1,(not committed),final,-5.124,,0.095,1910,0,,f02_three_repairs,"first trial of the three repairs: the marker replacement decided in the cycle of the write from the read pointer, whose flops the floorplan put in the channel's north band; placement setup -6.279 ns; sign-off's ir check alone on this layout read 2.36% on VPWR and 2.32% on VGND with the supply at the met5 straps' ends"
+n3,5e77468,final,0.070,,0.093,93,0,,f02_three_repairs,"the kept repairs, built from the working tree before it was committed; every stage slack of the flow met, no pin over the slew limit; final DEF equal to r27's (MD5 fcea088ab99f36de55c53dea3d9bd627); sign-off's slack, electrical and clocks checks alone passed on it"
+r27,5e77468,sign-off,0.270,,0.088,93,0,,f02_three_repairs,"make signoff from a clean clone with an empty build folder and an empty home folder (2:00:02): SIGNOFF PASS, 28 passed; core insertion 3.764 ns, skew 0.364 ns; tagger 2.395 ns, skew 0.304 ns; IR drop 2.36% and 2.32% with the supply at the straps' ends; every project step passed but the views check of this commit, which took each met5 strap for a whole supply pin; the views check of commit b42c851 passes on r27's views"
