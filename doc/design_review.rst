@@ -292,3 +292,20 @@ T3   Closed. The tree balance put one delay cell in front of the merge gate on p
 T5   Closed. The least gate enable slack is 0.804 ns, a hold at ff.
 T7   Closed. Hold at ff is +0.078 ns in sign-off in both modes (+0.076 ns on release 1.1).
 ===  ===================================================================================================================
+
+The states on the layout of run r27 (commit 5e77468, release 1.3), whose whole sign-off run ended in SIGNOFF PASS, for the findings that it changed:
+
+===  ===================================================================================================================
+#    state on the layout of run r27
+===  ===================================================================================================================
+C3   Closed. The core insertion is 3.764 ns at ss (3.819 ns on sign-off's extraction) and the skew 0.364 ns.
+C6   Open. 93 tracks of overflow (congestion picture); the router then finds no violation. Listed as pending.
+C17  Closed. Sign-off's electrical check passes every item at every corner in both modes; the worst edge is 0.376 ns.
+C18  Closed. The channel gates' clock is 1.66 to 1.76 ns at ss, each stage within 0.03 ns of its budget (``make
+     trunk-stages``).
+C19  Closed. Sign-off's extraction reads edges of 0.4 ns or more at most 1.080 times the flow's figure, within the
+     ratio of 1.12 (``make correlation``).
+C21  Closed. The tagger skew is 0.304 ns (0.298 ns on sign-off's extraction) and its insertion 2.395 ns.
+T5   Closed. The least gate enable slack is 0.789 ns, a hold at ff.
+T7   Closed. Hold at ff is +0.091 ns in the functional mode and +0.088 ns in shift in sign-off.
+===  ===================================================================================================================

@@ -10,7 +10,7 @@ The block is a strip of 5405.92 by 1368.16 um, its long edges facing its neighbo
 
 .. include:: pins.rst
 
-Signals are routed on met1 to met4 inside the block, and the power grid uses met4 and met5. The abstract obstructs every layer from li1 to met5 over the whole outline, so the chip's cells and wires stay outside it, and the chip meets the block only at its pins and on the met5 straps. The block's rows end 10 um inside the die edge, so no halo is needed beyond the outline. The pins are on the die edge, on met3 at the west end and met2 on the long edges, and want a short straight approach from outside.
+Signals are routed on met1 to met4 inside the block, and the power grid uses met4 and met5. The abstract obstructs every layer from li1 to met5 over the whole outline, so the chip's cells and wires stay outside it, and the chip meets the block only at its pins, the supply pins included. The block's rows end 10 um inside the die edge, so no halo is needed beyond the outline. The pins are on the die edge, on met3 at the west end and met2 on the long edges, and want a short straight approach from outside.
 
 Clocks and resets
 -----------------
@@ -23,20 +23,20 @@ clock           frequency    notes
 ``apb_pclk``    40 MHz       host bus clock
 ==============  ===========  ===========================================================================
 
-The three clocks are asynchronous to each other. For the chip's clock balancing, the insertion delay from each clock port to the block's registers is given by corner. The figures come from the clock report of the final layout (run r24, commit b8ca20f), on the final extraction of each corner, without the variation derates.
+The three clocks are asynchronous to each other. For the chip's clock balancing, the insertion delay from each clock port to the block's registers is given by corner. The figures come from the clock report of the final layout (run r27, commit 5e77468), on the final extraction of each corner, without the variation derates.
 
 ============  ======  =========  ========  ========  ========  ========
 clock         corner  registers  min (ns)  max (ns)  mean      skew
 ============  ======  =========  ========  ========  ========  ========
-``core_clk``  ss          17040     3.433     3.787     3.555     0.354
-``core_clk``  tt          17040     1.915     2.138     1.990     0.223
-``core_clk``  ff          17040     1.276     1.427     1.333     0.152
-``tag_clk``   ss           7311     2.288     2.535     2.431     0.247
-``tag_clk``   tt           7311     1.291     1.439     1.378     0.148
-``tag_clk``   ff           7311     0.885     0.991     0.946     0.106
-``apb_pclk``  ss             53     0.776     0.784     0.781     0.007
-``apb_pclk``  tt             53     0.441     0.446     0.444     0.006
-``apb_pclk``  ff             53     0.306     0.310     0.308     0.004
+``core_clk``  ss          17200     3.400     3.764     3.542     0.364
+``core_clk``  tt          17200     1.895     2.115     1.981     0.219
+``core_clk``  ff          17200     1.267     1.413     1.326     0.146
+``tag_clk``   ss           7311     2.092     2.395     2.299     0.304
+``tag_clk``   tt           7311     1.196     1.364     1.307     0.168
+``tag_clk``   ff           7311     0.823     0.938     0.900     0.115
+``apb_pclk``  ss             53     0.752     0.756     0.754     0.004
+``apb_pclk``  tt             53     0.429     0.432     0.430     0.003
+``apb_pclk``  ff             53     0.298     0.301     0.300     0.003
 ============  ======  =========  ========  ========  ========  ========
 
 The corners are ss_100C_1v60 on maximum-RC extraction, tt_025C_1v80 on nominal and ff_n40C_1v95 on minimum. The SRAMs' clock pins and the lockup latches are loads of the same networks and are not counted as registers. Of the 17,040 flops on the core clock, 15,159 (89.0%) stand behind the nine regional gates. The clock report of the hand-off views also gives each gate's own insertion and skew.
@@ -53,7 +53,7 @@ The tagger must deliver each channel's events in time order, no event later than
 Scan
 ----
 
-In scan shift, ``scan_en`` is held at 1 and one 25 MHz scan clock is driven into ``core_clk``, ``tag_clk`` and ``apb_pclk`` together, in phase. Ten chains run from ``scan_in[9:0]`` to ``scan_out[9:0]``, each of 2440 or 2441 flops; every chain begins and ends on the core clock's tree. Each chain takes one slab of the die, from chain 0 at the west end to chain 9 at the east end. A lockup latch (``sky130_fd_sc_hd__dlxtn``, 22 in all) stands wherever a chain passes from one clock tree to another, within 19 um of the flop that launches into it and on that flop's tree, and at most 70 um from the flop that it feeds (run r24); it gives that hop about half a scan period of hold. No synchronizer's first stage launches a hop. ``scan_en`` also holds every regional clock gate open through its test enable. The scan description of the hand-off views lists every chain in shift order. The functional mode must start from a core, tagger and APB reset after shift. In functional mode ``scan_en`` must be 0 and ``scan_in`` may be left at any level.
+In scan shift, ``scan_en`` is held at 1 and one 25 MHz scan clock is driven into ``core_clk``, ``tag_clk`` and ``apb_pclk`` together, in phase. Ten chains run from ``scan_in[9:0]`` to ``scan_out[9:0]``, each of 2456 or 2457 flops; every chain begins and ends on the core clock's tree. Each chain takes one slab of the die, from chain 0 at the west end to chain 9 at the east end. A lockup latch (``sky130_fd_sc_hd__dlxtn``, 22 in all) stands wherever a chain passes from one clock tree to another, within 21 um of the flop that launches into it and on that flop's tree, and at most 174 um from the flop that it feeds (cell origins, run r27); it gives that hop about half a scan period of hold. No synchronizer's first stage launches a hop. ``scan_en`` also holds every regional clock gate open through its test enable. The scan description of the hand-off views lists every chain in shift order. The functional mode must start from a core, tagger and APB reset after shift. In functional mode ``scan_en`` must be 0 and ``scan_in`` may be left at any level.
 
 Timing budgets at the ports
 ---------------------------
@@ -74,25 +74,25 @@ The SDC views carry these budgets: each input and output delay is set against a 
 Power
 -----
 
-The supply pins are ``VPWR`` and ``VGND``, each on the met5 straps of the block's grid (1.6 um wide, 27.2 um apart, met4 below at 27.6 um). The chip connects its ``vccd1`` and ``vssd1`` to them. Each SRAM's supply rails are strapped from met5. The static IR drop in sign-off is at most 0.027% (run r24; 0.034% on run r17) with ideal supplies on the met5 straps, against the limit of 3% per rail, counting 5 mW for each SRAM.
+The supply pins are ``VPWR`` and ``VGND`` on met5. The block's grid has met5 straps 1.6 um wide and 27.2 um apart (51 of ``VPWR`` and 52 of ``VGND``, alternating, with met4 below at 27.6 um), and each strap runs from the die's west edge to its east edge. Each net's pins are the last 10 um of each of its straps at both edges, and the abstract obstructs met5 everywhere else. The chip must join every strap at both edges to its ``vccd1`` or ``vssd1``, because the grid carries the block's current to each strap's two ends and has no other entry. Each SRAM's supply rails are strapped from met5. With the supply at those pins alone, the static IR drop in sign-off is 2.36% (42.5 mV) on ``VPWR`` and 2.32% (41.8 mV) on ``VGND`` (run r27), worst near the middle of the block, against the limit of 3% per rail, counting 5 mW for each SRAM. The chip's own drop up to the pins comes on top. A grid fed from one edge only was not analysed, and its drop would be several times as large.
 
-Each channel region and the merge and output region have their own gate on the core clock. A channel's gate closes when the channel is disabled, or when it holds no work and no symbol result reaches it. The tagger clock and the core clock's feed, trunk and ungated taps are never gated. The table gives the power of the final layout at tt_025C_1v80 on the nominal extraction, over 50 us of each workload (run r24, ``make power``). The SRAMs are taken by their Liberty, which charges a fixed energy for every clock edge. The last column adds the flat 5 mW per SRAM that the requirements take, as sign-off does. Both SRAM figures are estimates.
+Each channel region and the merge and output region have their own gate on the core clock. A channel's gate closes when the channel is disabled, or when it holds no work and no symbol result reaches it. The tagger clock and the core clock's feed, trunk and ungated taps are never gated. The table gives the power of the final layout at tt_025C_1v80 on the nominal extraction, over 50 us of each workload (run r27, ``make power``). The SRAMs are taken by their Liberty, which charges a fixed energy for every clock edge. The last column adds the flat 5 mW per SRAM that the requirements take, as sign-off does. Both SRAM figures are estimates.
 
 =========  =====================================  =======  =========  ======  =====  ======  =======  ==================
 workload   what runs                              total    held open  saving  clock  SRAMs   with     channel gates
                                                   (mW)     (mW)       (mW)    tree           stated   open (share)
 =========  =====================================  =======  =========  ======  =====  ======  =======  ==================
-full       eight channels at the sustained load   282.71   282.84     0.13    85.52  58.69   332.71   0.994 to 1.000
-half       four channels disabled, four at the    227.57   279.73     52.16   71.36  35.32   277.57   0 (1, 3, 5, 7),
+full       eight channels at the sustained load   283.47   283.60     0.13    85.52  58.70   333.47   0.994 to 1.000
+half       four channels disabled, four at the    227.41   280.40     52.99   70.93  35.32   277.41   0 (1, 3, 5, 7),
            same aggregate load                                                                        0.999 to 1.000
-idle       every channel enabled, photons stop    265.72   269.69     3.97    84.46  56.96   315.72   0.885 to 1.000
+idle       every channel enabled, photons stop    266.44   270.50     4.06    84.40  56.96   316.44   0.885 to 1.000
            at 15 us
-unmarked   as idle, with the frame markers off    235.85   262.63     26.78   77.75  47.02   285.85   0 (4, 6), 1.000
-dark       every channel enabled, no events       154.40   259.67     105.27  56.18  11.89   204.40   0
-off        every channel disabled at 15 us        82.59    262.63     180.04  36.16  0.18    132.59   0
+unmarked   as idle, with the frame markers off    236.30   263.26     26.96   77.78  47.02   286.30   0 (4, 6), 1.000
+dark       every channel enabled, no events       153.99   260.49     106.50  55.78  11.89   203.99   0
+off        every channel disabled at 15 us        81.96    263.26     181.30  35.72  0.18    131.96   0
 =========  =====================================  =======  =========  ======  =====  ======  =======  ==================
 
-"Held open" is the same workload with every regional gate's enable tied high in a copy of the netlist; the saving is measured, not estimated. "Clock tree" and "SRAMs" are those of the working gates; the merge and output region's gate is open in every workload but off. In the off workload 17.97 mW of the core clock's tree (its feed, trunk and taps, which are never gated) and 7.99 mW of its registers remain, beside the ungated tagger clock's tree (18.11 mW) and registers (35.79 mW).
+"Held open" is the same workload with every regional gate's enable tied high in a copy of the netlist; the saving is measured, not estimated. "Clock tree" and "SRAMs" are those of the working gates; the merge and output region's gate is open in every workload but off. In the off workload 18.06 mW of the core clock's tree (its feed, trunk and taps, which are never gated) and 7.99 mW of its registers remain, beside the ungated tagger clock's tree (17.58 mW) and registers (35.78 mW).
 
 To idle a channel, disable it: an enabled channel whose photons stop keeps its gate open most of the time, because every symbol result opens the gate of every enabled channel once any channel has seen a tag.
 
@@ -106,8 +106,8 @@ view                           content
 =============================  ==================================================================
 ``final.gds``                  layout, pin shapes on datatype 16 and 20, labels on datatype 5
 ``limmat_cmb.lef``             abstract: signal pins on the die edge (met3 west, met2 south and
-                               north), supply pins ``VPWR`` and ``VGND`` on the met5 straps of
-                               the grid, obstruction over the whole outline on li1 to met5
+                               north), supply pins ``VPWR`` and ``VGND`` at both ends of every
+                               met5 strap, obstruction over the whole outline on li1 to met5
 ``limmat_cmb.v``               netlist without fill, tap, decap and antenna diode cells
 ``limmat_cmb_pg.v``            netlist of every cell, with the supply connections
 ``limmat_cmb_<corner>.lib``    timing model of the functional mode at ss_100C_1v60, tt_025C_1v80
@@ -127,13 +127,10 @@ A timing model holds the block's own timing at its pins: setup and hold at each 
 Known misses
 ------------
 
-Release 1.2 is signed off: its whole sign-off run r24 (commit b8ca20f) ended in SIGNOFF PASS, and every target of the requirements is met on its layout. Two items of the flow stay open, each in the sign-off configuration's pending list and in the README, with its figure. Neither changes what the chip sees.
+Release 1.3 is signed off: its whole sign-off run r27 (commit 5e77468) ended in SIGNOFF PASS, and every target of the requirements is met on its layout. One item of the flow stays open, in the sign-off configuration's pending list and in the README, with its figure. It does not change what the chip sees.
 
 ================================  ===================================================================================
 item                              figure and effect on integration
 ================================  ===================================================================================
-global route overflow             67 tracks before detailed routing; the router ends with no violation.
-extraction correlation, slew      sign-off's extraction reads one buffer output at 1.131 times the flow's figure
-ratio                             (0.474 against 0.419 ns), above the ratio of 1.12 that the flow's slew checks
-                                  allow for. Sign-off's electrical check passes every item at every corner.
+global route overflow             93 tracks before detailed routing; the router ends with no violation.
 ================================  ===================================================================================
