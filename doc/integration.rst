@@ -41,7 +41,7 @@ clock         corner  registers  min (ns)  max (ns)  mean      skew
 
 The corners are ss_100C_1v60 on maximum-RC extraction, tt_025C_1v80 on nominal and ff_n40C_1v95 on minimum. The SRAMs' clock pins and the lockup latches are loads of the same networks and are not counted as registers. Of the 17,040 flops on the core clock, 15,159 (89.0%) stand behind the nine regional gates. The clock report of the hand-off views also gives each gate's own insertion and skew.
 
-Each reset is active low and may be asserted and released at any time; it is synchronized inside the block and used as a synchronous reset. The minimum low times are 200 ns for ``core_rst_n`` and ``apb_presetn`` and 80 ns for ``tag_rst_n``. The resets can be applied together or alone, in any order. After power-up all three are applied together; a core reset alone disables every channel, a tagger reset alone clears the channels' data paths with every gate open, and an APB reset alone drops an access in flight. No port accepts a transfer while the logic behind it is in reset.
+Each reset is active low and may be asserted and released at any time; it is synchronized inside the block and used as a synchronous reset. The minimum low times are 200 ns for ``core_rst_n`` and ``apb_presetn`` and 80 ns for ``tag_rst_n``. The resets can be applied together or alone, in any order. After power-up all three are applied together; a core reset alone disables every channel and keeps the tagger time running in its epoch, a tagger reset alone clears the channels' data paths with every gate open, and an APB reset alone drops an access in flight. No port accepts a transfer while the logic behind it is in reset.
 
 Programming sequence
 --------------------
