@@ -1,6 +1,68 @@
 Limmat-CMB release notes
 ========================
 
+Release 1.3
+-----------
+
+Release 1.3 is the fourth hand-off of the routed block ``limmat_cmb``. It mends three faults of release 1.2 (run record F02): the tagger time is no longer cleared by a core reset, a marker takes the place of a stored unread marker in the deskew FIFO so that the sustained load holds at ``QUIET`` 1, and the grid's supply pins are the met5 straps' ends on the die's west and east edges, where the chip can join them, with the IR drop judged there. It is **signed off**: the whole sign-off run r27, ``make signoff SIGNOFF_ARGS=--record SIGNOFF_RUN=r27`` from a clean clone of commit 5e77468 with an empty build folder and an empty home folder, ended in SIGNOFF PASS with 28 checks passed (``runs/records/r27_signoff_excerpt.txt``), and the release bars' run r28, ``signoff run signoff/limmat_cmb.toml --release`` on r27's build folder, ended in SIGNOFF PASS with 29 checks passed, its record check matching r27's 17 figures (``runs/records/r28_release_excerpt.txt``). Of the project's checks in r27 every one passed but the views check of commit 5e77468, which still took each met5 strap for a whole supply pin. The release carries the views check of commit b42c851, which passes on r27's views. The release commit differs from commit 5e77468 in that check, documents, run records and the pending list. The pins and the outline are those of release 1.2, and the supply pins have moved to the straps' ends.
+
+Figures
+~~~~~~~
+
+==========================================  ==============================================  ===============================
+figure                                      release layout                                  source (run r27)
+==========================================  ==============================================  ===============================
+outline                                     die 5405.92 x 1368.16 um, 7.396 mm2, aspect     sign-off goals
+                                            3.951
+cells                                       76,323 logic cells after synthesis (buffers     sign-off size, placement
+                                            and ties aside); 123,485 cells and 1.54 mm2
+                                            placed
+setup at ss, tt, ff (functional mode)       +0.270 ns, +2.718 ns, +3.378 ns                 sign-off slack
+hold at ss, tt, ff (functional mode)        +0.519 ns, +0.200 ns, +0.091 ns                 sign-off slack
+shift mode                                  every setup and hold item met, least hold       sign-off slack, scan hops
+                                            +0.088 ns at ff; 22 chain hops through their
+                                            lockup latches, least hold 0.182 ns
+slew, capacitance, fanout                   every item met at every corner, both modes;     sign-off electrical
+                                            worst edge 0.376 ns at ss
+clock-pin slew at tt; port skew at ss       130.2 ps (limit 150 ps); 0.217 ns               sign-off clocks
+core clock insertion and skew at ss         3.764 ns, 0.364 ns (limits 4.0 ns, 0.6 ns)      clock report
+tagger clock insertion and skew at ss       2.395 ns, 0.304 ns (limits 3.5 ns, 0.5 ns)      clock report
+core clock's stages to the channel gates    1.66 to 1.76 ns at ss against a budget of 1.69  trunk stages
+                                            to 1.74 ns
+flops behind regional gates                 89.1%                                           clock report
+least gate enable slack                     0.789 ns                                        clock report
+IR drop, supply at the straps' ends         2.36% on VPWR, 2.32% on VGND                    sign-off ir
+power on the bench's workload               331.4 mW at tt (SRAMs estimated)                sign-off power
+power by workload (tt, SRAMs by Liberty)    full 283.5 mW; every channel disabled 82.0 mW   own power workloads
+                                            against 263.3 mW with the gates held open
+DRC, LVS, antennas, routing                 clean (SRAMs as black boxes; density not        sign-off drc, lvs, antenna,
+                                            checked)                                        routing
+bench, coverage, mutants                    12 runs and the saturate run pass; lines        sign-off bench, coverage,
+                                            98.9%, branches 98.1%; mutants 30 of 30 and     mutants
+                                            19 of 20
+gate-level simulation                       24 of 24 runs                                   sign-off gatesim
+equivalence                                 routed netlist equivalent to the RTL            sign-off equiv, own check
+timing exceptions                           19, over 15,256 endpoints, each with its        exception table
+                                            reason
+global route overflow, router violations    93 tracks, 0                                    flow check
+setup at the global routes, final           +0.028 ns, +0.070 ns                            flow check
+==========================================  ==============================================  ===============================
+
+Open items
+~~~~~~~~~~
+
+One item stands in ``signoff/pending``, under ``groute_overflow``. It is not a sign-off item: 93 tracks over the adjusted capacity before detailed routing, which the router clears with 0 violations. The extraction correlation's slew ratio, open in release 1.2, is 1.080 on r27, within the flow's 1.12.
+
+Changes since release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The tagger time and its wrap bases are cleared by the tagger reset alone, and run on through a core reset (specification, Resets). After a wrap, a core reset had put every later event 2^26 units early.
+- A marker that arrives while the last stored item of the deskew FIFO is a marker with an unread item ahead of it is written over that marker (specification, Deskew FIFO). At ``QUIET`` 1 the read side had fallen behind while it waited for merge credits, and events were dropped.
+- The met5 straps run to the die's west and east edges, and the supply pins are 10 um of each strap at either edge (specification, Floorplan; integration notes, Power). The chip must join every strap at both edges.
+- The bench's ``reset_core`` run wraps the tagger time before its core resets and sends an early first tag after one, and ``burst`` adds the sustained load at ``QUIET`` 1 (verification plan, Runs).
+- The interface description states which registers may be written while running, the rule for bursts above the sustained load, the tagger time at the pins, and the counters that any write clears; the specification and the integration notes state the losses after a long decoder stall and what a disable, a tagger reset or a ``WINDOW`` write does (run record B04).
+- The views check requires each met5 strap to run from edge to edge with one supply pin at each edge, and its fault run has 27 wrong copies.
+
 Release 1.2
 -----------
 
