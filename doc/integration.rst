@@ -48,7 +48,7 @@ Programming sequence
 
 After a core reset every channel is disabled. Software sets ``GRID_PHASE``, ``TAG_TIMING``, ``LOOP`` and ``WINDOW``, then each channel's ``COARSE_DELAY`` and ``CONTROL`` with ``ENABLE`` last. ``TAG_TIMING`` and ``FLAG_MASK`` are quasi-static, because they reach the tagger clock without a synchronizer, and may be written only while the channels they concern are disabled, as in this sequence (see the interface description, Requests that meet). ``GRID_PHASE`` is read on the core clock, and a write while running moves the symbol grid from the next item on. After a tagger reset ``GRID_PHASE`` must be written again, because the tagger time restarts in epoch 0.
 
-The tagger must deliver each channel's events in time order, no event later than ``LATENCY`` units after its tag, and its bursts within the limit of the interface description, Tagger inputs. The decoder must accept every symbol of four beats. When it stalls for longer than about 125 symbols, symbols are dropped and replaced by all-zero symbols (see the specification, Output buffer and decoder link). The zeros take link time, and the link is only 6% faster than the symbol rate, so drops go on after the stall has ended, and from an empty buffer a stall of 166 symbols loses 113 symbols and one of 235 loses 578 (run record B04).
+The tagger must deliver each channel's events in time order, no event later than ``LATENCY`` units after its tag, and its bursts within the limit of the interface description, Tagger inputs, reckoned with the core cycles of a symbol at the chip's slowest core clock and fastest tagger clock. The decoder must accept every symbol of four beats. When it stalls for longer than about 125 symbols, symbols are dropped and replaced by all-zero symbols (see the specification, Output buffer and decoder link). The zeros take link time, and the link is only 6% faster than the symbol rate, so drops go on after the stall has ended, and from an empty buffer a stall of 166 symbols loses 113 symbols and one of 235 loses 578 (run record B04).
 
 Scan
 ----
@@ -74,7 +74,7 @@ The SDC views carry these budgets: each input and output delay is set against a 
 Power
 -----
 
-The supply pins are ``VPWR`` and ``VGND`` on met5. The block's grid has met5 straps 1.6 um wide and 27.2 um apart (51 of ``VPWR`` and 52 of ``VGND``, alternating, with met4 below at 27.6 um), and each strap runs from the die's west edge to its east edge. Each net's pins are the last 10 um of each of its straps at both edges, and the abstract obstructs met5 everywhere else. The chip must join every strap at both edges to its ``vccd1`` or ``vssd1``, because the grid carries the block's current to each strap's two ends and has no other entry. Each SRAM's supply rails are strapped from met5. With the supply at those pins alone, the static IR drop in sign-off is 2.36% (42.5 mV) on ``VPWR`` and 2.32% (41.8 mV) on ``VGND`` (run r27), worst near the middle of the block, against the limit of 3% per rail, counting 5 mW for each SRAM. The chip's own drop up to the pins comes on top. A grid fed from one edge only was not analysed, and its drop would be several times as large.
+The supply pins are ``VPWR`` and ``VGND`` on met5. The block's grid has met5 straps 1.6 um wide and 27.2 um apart (51 of ``VPWR`` and 52 of ``VGND``, alternating, with met4 below at 27.6 um), and each strap runs from the die's west edge to its east edge. Each net's pins are the last 10 um of each of its straps at both edges, and the abstract obstructs met5 everywhere else. The chip must join every strap at both edges to its ``vccd1`` or ``vssd1``, because the grid carries the block's current to each strap's two ends and has no other entry. Each SRAM's supply rails are strapped from met5. With the supply at those pins alone, the static IR drop in sign-off is 2.36% (42.5 mV) on ``VPWR`` and 2.32% (41.8 mV) on ``VGND`` (run r27), worst near the middle of the block, counting 5 mW for each SRAM. The limit of 3% per rail holds for the block and the chip's supply to it together, since their drops add: the block's share is 2.4% (43.2 mV), which these drops meet, and the chip's drop from its supply up to the block's pins must stay within the remaining 0.6% (10.8 mV) on each rail. A grid fed from one edge only was not analysed, and its drop would be several times as large.
 
 Each channel region and the merge and output region have their own gate on the core clock. A channel's gate closes when the channel is disabled, or when it holds no work and no symbol result reaches it. The tagger clock and the core clock's feed, trunk and ungated taps are never gated. The table gives the power of the final layout at tt_025C_1v80 on the nominal extraction, over 50 us of each workload (run r27, ``make power``). The SRAMs are taken by their Liberty, which charges a fixed energy for every clock edge. The last column adds the flat 5 mW per SRAM that the requirements take, as sign-off does. Both SRAM figures are estimates.
 

@@ -41,13 +41,14 @@ Tagger inputs
 
 The tagger may present an event on every channel in every tagger cycle. There is no back-pressure: an event is either taken into the channel's flop FIFO or dropped. Events of one channel must come in time order, and no event may carry a tag earlier than ``LATENCY`` units before the tagger time when it reaches the pins. The tagger time of a tagger cycle is the tag of the event that set it plus 80 units for each tagger cycle since that event was at the pins. An event that breaks either rule is moved to the channel's last position by the deskew clamp.
 
-The design sustains one event a core cycle over all channels. Bursts above that set the accumulator back behind real time, and they are absorbed without loss while its setback stays below 466 core cycles (110 symbols). For each symbol, with ``nA`` and ``nB`` its events on the root's inputs A and B (channels 0 to 3 and 4 to 7 at 8 channels, channels 0 to 7 and 8 at 9), the setback becomes
+The design sustains one event a core cycle over all channels, at every channel count from 4 to 9. Bursts above that set the accumulator back behind real time, and they are absorbed without loss while its setback stays below 466 core cycles (110 symbols). For each symbol, with ``nA`` and ``nB`` its events on the root's inputs A and B (channels 0 and 1 and channels 2 and 3 at 4 channels, channels 0 to 3 and the rest at 5 to 8, channels 0 to 7 and channel 8 at 9), the setback and the output buffer's lag ``out`` become
 
 .. code-block:: text
 
-   setback = max(0, setback + max(nA, nB, 4) - 4.24)          core cycles
+   setback = max(0, setback + max(nA, nB, 3) - T, out - 28)      core cycles
+   out     = max(setback, out + 4 - T)
 
-The root pops one item a cycle from each input, and the output buffer stores one symbol in four cycles against 4.24, so a setback falls by at most 0.24 cycles a symbol (1.5 symbols a microsecond) and takes about seventeen times its own length to clear. At 8 channels, every channel at one event a tagger cycle builds 2.94 cycles of setback a tagger cycle. Such a burst of 150 tagger cycles, after which one channel goes on at one event a tagger cycle, loses nothing, and one of 170 tagger cycles loses 9 events (run record B04). The limit rests on the deskew FIFO, which must hold a channel's words for the setback and the usual wait. A channel writes at most one word a tagger cycle, 128 symbols' worth in 512 places, and at most one marker after each event, so a channel that sends fewer events can stand a longer setback. The limit holds at the reset value of ``TAG_TIMING`` with equal delays, and it falls by one symbol for every 320 units of ``LATENCY`` above 800, every four tagger cycles of ``QUIET`` above 16, and every 320 units by which a channel's delay lies below that of the most delayed enabled channel. These shifts are derived and were not run.
+``T`` is the core cycles of a symbol, four tagger periods: 4.24 at the rated clocks (106 and 100 MHz), and 4 x f_core / f_tag in general, to be reckoned with the slowest core clock and the fastest tagger clock that the chip can have. The root pops one item a cycle from each input and closes a symbol at most every three cycles. The output buffer stores one symbol in four cycles, and the eight-entry queue in front of it lets the root run at most 28 cycles ahead of it. A setback therefore falls by up to 1.24 cycles a symbol until the queue is full, then by ``T`` - 4 (0.24 cycles a symbol, 1.5 symbols a microsecond), and a large one takes about seventeen times its own length to clear. The sustained load, spread evenly over the channels, keeps the setback low: at 0.98 events a core cycle for 5,000 symbols it stayed below 64 cycles at 5, 8 and 9 channels and the design lost nothing, and on random counts of that load it stays below 75 cycles over 1,000,000 symbols at every channel count from 4 to 9 (run record B05). A burst of one channel at one event a tagger cycle, with the other channels of its root input at one in fifty, loads that input to its whole rate: at the rated clocks it lost nothing in 4 ms, but with the tagger clock 0.2% faster against the core clock than rated (``T`` = 4.2315) it lost events after 2.8 and 3.1 ms, while a setback reckoned with 4.24 stayed below 166 cycles (run record B05). At 8 channels, every channel at one event a tagger cycle builds 2.94 cycles of setback a tagger cycle. Such a burst of 150 tagger cycles, after which one channel goes on at one event a tagger cycle, loses nothing, and one of 170 tagger cycles loses 9 events (run records B04 and B05). The limit rests on the deskew FIFO, which must hold a channel's words for the setback and the usual wait. A channel writes at most one word a tagger cycle, 128 symbols' worth in 512 places, and, while three or more words are stored, at most one marker after each event, so a channel that sends fewer events can stand a longer setback. The limit holds at the reset value of ``TAG_TIMING`` with equal delays, and it falls by one symbol for every 320 units of ``LATENCY`` above 800, every four tagger cycles of ``QUIET`` above 16, and every 320 units by which a channel's delay lies below that of the most delayed enabled channel. These shifts are derived and were not run.
 
 Decoder link
 ~~~~~~~~~~~~

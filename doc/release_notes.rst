@@ -1,10 +1,15 @@
 Limmat-CMB release notes
 ========================
 
+After release 1.3
+-----------------
+
+These changes follow release 1.3 and are not a release of their own; the design, its layout and its sign-off are those of release 1.3. Three statements of its documents were not true and are corrected: the burst rule of the interface description (Tagger inputs) now credits the symbols that close three cycles apart, floors the setback at the output buffer's lag, and names ``T``, the core cycles of a symbol at the chip's actual clocks, so that it admits the sustained load at every channel count from 4 to 9 (run record B05); the integration notes (Power) share the IR-drop limit of 3% between the block (2.4%) and the chip's supply up to the block's pins (0.6%); and the specification (Deskew FIFO) says that a marker replaces a stored marker only when three or more items were stored in the cycle before.
+
 Release 1.3
 -----------
 
-Release 1.3 is the fourth hand-off of the routed block ``limmat_cmb``. It mends three faults of release 1.2 (run record F02): the tagger time is no longer cleared by a core reset, a marker takes the place of a stored unread marker in the deskew FIFO so that the sustained load holds at ``QUIET`` 1, and the grid's supply pins are the met5 straps' ends on the die's west and east edges, where the chip can join them, with the IR drop judged there. It is **signed off**: the whole sign-off run r27, ``make signoff SIGNOFF_ARGS=--record SIGNOFF_RUN=r27`` from a clean clone of commit 5e77468 with an empty build folder and an empty home folder, ended in SIGNOFF PASS with 28 checks passed (``runs/records/r27_signoff_excerpt.txt``), and the release bars' run r28, ``signoff run signoff/limmat_cmb.toml --release`` on r27's build folder, ended in SIGNOFF PASS with 29 checks passed, its record check matching r27's 17 figures (``runs/records/r28_release_excerpt.txt``). Of the project's checks in r27 every one passed but the views check of commit 5e77468, which still took each met5 strap for a whole supply pin. The release carries the views check of commit b42c851, which passes on r27's views. The release commit differs from commit 5e77468 in that check, documents, run records and the pending list. The pins and the outline are those of release 1.2, and the supply pins have moved to the straps' ends.
+Release 1.3 is the fourth hand-off of the routed block ``limmat_cmb``. It mends three faults of release 1.2 (run record F02): the tagger time is no longer cleared by a core reset, a marker takes the place of the last stored marker in the deskew FIFO when three or more items were stored in the cycle before, so that the sustained load holds at ``QUIET`` 1, and the grid's supply pins are the met5 straps' ends on the die's west and east edges, where the chip can join them, with the IR drop judged there. It is **signed off**: the whole sign-off run r27, ``make signoff SIGNOFF_ARGS=--record SIGNOFF_RUN=r27`` from a clean clone of commit 5e77468 with an empty build folder and an empty home folder, ended in SIGNOFF PASS with 28 checks passed (``runs/records/r27_signoff_excerpt.txt``), and the release bars' run r28, ``signoff run signoff/limmat_cmb.toml --release`` on r27's build folder, ended in SIGNOFF PASS with 29 checks passed, its record check matching r27's 17 figures (``runs/records/r28_release_excerpt.txt``). Of the project's checks in r27 every one passed but the views check of commit 5e77468, which still took each met5 strap for a whole supply pin. The release carries the views check of commit b42c851, which passes on r27's views. The release commit differs from commit 5e77468 in that check, documents, run records and the pending list. The pins and the outline are those of release 1.2, and the supply pins have moved to the straps' ends.
 
 Figures
 ~~~~~~~
@@ -31,7 +36,8 @@ core clock's stages to the channel gates    1.66 to 1.76 ns at ss against a budg
                                             to 1.74 ns
 flops behind regional gates                 89.1%                                           clock report
 least gate enable slack                     0.789 ns                                        clock report
-IR drop, supply at the straps' ends         2.36% on VPWR, 2.32% on VGND                    sign-off ir
+IR drop, supply at the straps' ends         2.36% on VPWR, 2.32% on VGND (block's share     sign-off ir
+                                            2.4% of the 3%, the chip's 0.6%)
 power on the bench's workload               331.4 mW at tt (SRAMs estimated)                sign-off power
 power by workload (tt, SRAMs by Liberty)    full 283.5 mW; every channel disabled 82.0 mW   own power workloads
                                             against 263.3 mW with the gates held open
@@ -57,7 +63,7 @@ Changes since release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The tagger time and its wrap bases are cleared by the tagger reset alone, and run on through a core reset (specification, Resets). After a wrap, a core reset had put every later event 2^26 units early.
-- A marker that arrives while the last stored item of the deskew FIFO is a marker with an unread item ahead of it is written over that marker (specification, Deskew FIFO). At ``QUIET`` 1 the read side had fallen behind while it waited for merge credits, and events were dropped.
+- A marker that arrives while the last stored item of the deskew FIFO is a marker, and three or more items were stored in the cycle before, is written over that marker (specification, Deskew FIFO). At ``QUIET`` 1 the read side had fallen behind while it waited for merge credits, and events were dropped.
 - The met5 straps run to the die's west and east edges, and the supply pins are 10 um of each strap at either edge (specification, Floorplan; integration notes, Power). The chip must join every strap at both edges.
 - The bench's ``reset_core`` run wraps the tagger time before its core resets and sends an early first tag after one, and ``burst`` adds the sustained load at ``QUIET`` 1 (verification plan, Runs).
 - The interface description states which registers may be written while running, the rule for bursts above the sustained load, the tagger time at the pins, and the counters that any write clears; the specification and the integration notes state the losses after a long decoder stall and what a disable, a tagger reset or a ``WINDOW`` write does (run record B04).

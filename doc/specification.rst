@@ -16,7 +16,8 @@ tag unit                       125 ps                      16 units a slot of 2 
 symbol                         320 units (40 ns)           16 data slots and 4 guard slots
 symbol rate                    25 Msymbol/s                1 / 40 ns
 tagger clock                   10 ns, 80 units a cycle     exactly 4 tagger cycles a symbol
-core cycles a symbol           4.24                        40 ns / 9.434 ns
+core cycles a symbol           4.24                        40 ns / 9.434 ns at the rated clocks (T of the
+                                                           burst rule, interface description)
 link capacity                  26.5 Msymbol/s              4 beats a symbol, one beat a core cycle
 sustained load                 1 event a core cycle        over all channels, 13.25 Mevent/s a channel at 8
 tag wrap                       2^26 units (8.39 ms)        2^26 = 209715 x 320 + 64
@@ -92,7 +93,7 @@ The division is pipelined. Because ``x' >> 6`` is less than 2^21, ``q = ((x' >> 
 Deskew FIFO
 ~~~~~~~~~~~
 
-Each channel has one 512x32 SRAM as its deskew FIFO, written on port 0 and read on port 1. A marker that arrives while the last stored item is a marker with at least one other unread item ahead of it is written over that marker, and the write pointer stays. Only the later bound counts, and while the read side waits for a credit the stored items then grow by at most two for each event. Any other item that finds the FIFO full (512 items stored) is dropped. A dropped event increments ``DESKEW_DROPS``, and a dropped marker is not counted. An item is readable from the cycle after its write.
+Each channel has one 512x32 SRAM as its deskew FIFO, written on port 0 and read on port 1. A marker that arrives while the last stored item is a marker, and three or more items were stored in the cycle before, is written over that marker, and the write pointer stays. Only the later bound counts, and while the read side waits for a credit the stored items then grow by at most two for each event from three stored items on. Any other item that finds the FIFO full (512 items stored) is dropped. A dropped event increments ``DESKEW_DROPS``, and a dropped marker is not counted. An item is readable from the cycle after its write.
 
 The read side reads one word a cycle into a flop prefetch buffer. The SRAM returns data after the falling edge, so the read data is captured by flops at the SRAM's pins on the next rising edge and has half a cycle. From the prefetch buffer each item is moved to the channel's current delay:
 

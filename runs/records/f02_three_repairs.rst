@@ -13,7 +13,7 @@ The bench run ``reset_core`` now starts its tagger time 100,000 units below 2^26
 Markers at QUIET 1
 ------------------
 
-At ``QUIET`` 1 each enabled channel writes a word in every tagger cycle, so the deskew FIFO's read side, one word a core cycle, was 94% busy. A marker needs no credit but waits behind an event that does. Whenever a leaf's four credits were out, the read side stopped, and with 6% of headroom it did not catch up before the 512 places filled. The repair writes a marker over a stored marker that still has an unread word ahead of it, so while the read side waits the stored words grow by at most two for each event (commits 309539f and fd58b87).
+At ``QUIET`` 1 each enabled channel writes a word in every tagger cycle, so the deskew FIFO's read side, one word a core cycle, was 94% busy. A marker needs no credit but waits behind an event that does. Whenever a leaf's four credits were out, the read side stopped, and with 6% of headroom it did not catch up before the 512 places filled. The repair writes a marker over the last stored word when that is a marker and three or more words were stored in the cycle before, so while the read side waits the stored words grow by at most two for each event from three stored words on (commits 309539f and fd58b87).
 
 The bench run ``burst`` gained the sustained load at ``QUIET`` 1 and ``LATENCY`` 1600 on channels 0, 1, 4 and 5 (two on each first merge node), 0.265 events a tagger cycle each, for 5,000 symbols. The deskew FIFO occupancies below were read by a probe of the bench's own build, which is not committed.
 

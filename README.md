@@ -15,10 +15,10 @@ Release 1.3 (doc/release_notes.rst) is **signed off** on the layout of run r27: 
 Release 1.3 mends three faults of release 1.2 (run record F02):
 
 - A core reset cleared the tagger time, so after a wrap of the 26-bit tag every later event lay 2^26 units early, and a first tag ahead of the tagger time moved the markers with it. The tagger time is now cleared by the tagger reset alone (specification, Resets).
-- At `QUIET` 1 the deskew FIFO's read side was 94% busy, so a wait for a merge credit let it fall behind until events were dropped. A marker now takes the place of a stored marker that is still unread (specification, Deskew FIFO), and the sustained load at `QUIET` 1, the value that writes the most markers, loses nothing.
-- The grid's supply pins covered every met5 strap, so the static IR drop assumed an ideal supply over the whole grid, which the chip could not reach. The straps now run to the die's west and east edges, and the supply pins are their ends there. The drop with the supply at those pins alone is 2.36% on `VPWR` and 2.32% on `VGND` against 3% (integration notes, Power).
+- At `QUIET` 1 the deskew FIFO's read side was 94% busy, so a wait for a merge credit let it fall behind until events were dropped. A marker now takes the place of the last stored marker when three or more items were stored in the cycle before (specification, Deskew FIFO), and the sustained load at `QUIET` 1, the value that writes the most markers, loses nothing.
+- The grid's supply pins covered every met5 strap, so the static IR drop assumed an ideal supply over the whole grid, which the chip could not reach. The straps now run to the die's west and east edges, and the supply pins are their ends there. The drop with the supply at those pins alone is 2.36% on `VPWR` and 2.32% on `VGND`, within the block's share of 2.4% of the 3% limit; the chip's drop up to the pins must stay within the other 0.6% (integration notes, Power).
 
-The bench's `reset_core` and `burst` runs now cover the first two, and each failed on the RTL of release 1.2. The documents state the quasi-static registers, the limits on bursts and decoder stalls, and what a disable, a tagger reset or a `WINDOW` write does (interface description, specification and integration notes; run record B04).
+The bench's `reset_core` and `burst` runs now cover the first two, and each failed on the RTL of release 1.2. The documents state the quasi-static registers, the limits on bursts and decoder stalls, and what a disable, a tagger reset or a `WINDOW` write does (interface description, specification and integration notes; run records B04 and B05). The burst rule admits the sustained load at every channel count from 4 to 9 and is reckoned with the core cycles of a symbol at the chip's actual clocks (run record B05).
 
 One item stays open on r27, in `signoff/pending` with its figure and its cause: 93 tracks of global-route overflow before detailed routing, which the router clears (0 violations). The correlation's slew ratio, open on r24, is 1.080 on r27, within the flow's 1.12. A probe found one weakness that no target covers: the sustained load on four channels of one half alone, whose root input then carries one item a cycle, loses no event but leaves the accumulator falling behind real time (run record F02).
 
@@ -58,7 +58,7 @@ Figures are from run r27 (`make signoff SIGNOFF_ARGS=--record SIGNOFF_RUN=r27` f
 | global route overflow | none | 93 tracks over the adjusted capacity | flow check | miss |
 | setup and hold on the global routes | no negative slack | +0.028 ns, +0.047 ns | flow check | met |
 | router violations, antennas, opens | none | 0, 0, 0 | flow check, sign-off routing and antenna | met |
-| static IR drop, each rail | at most 3% | 2.36% (42.5 mV) on VPWR, 2.32% (41.8 mV) on VGND, with the supply at the met5 pins on the die's west and east edges alone | sign-off ir | met |
+| static IR drop, each rail | at most 3% with the chip's drop up to the pins; the block's share 2.4%, leaving 0.6% (10.8 mV) for the chip's | 2.36% (42.5 mV) on VPWR, 2.32% (41.8 mV) on VGND, with the supply at the met5 pins on the die's west and east edges alone | sign-off ir | met (block's share) |
 | DRC, LVS | clean | DRC clean (SRAMs as black boxes, density not checked); LVS clean, SRAMs as black boxes | sign-off drc and lvs | met |
 | hand-off views | each checked against the layout and sign-off timing | every check passes with the views check of commit b42c851 (run on r27's views); each of the 27 wrong copies is caught (`make views-faults` on trial n3's views, whose layout is r27's bit for bit) | views check | met |
 
