@@ -57,8 +57,8 @@ module symbol_decision #(
   end
 
   // output queue
-  // A close needs a free entry, which leaves room for its push in the next cycle because closes
-  // are at least four cycles apart.
+  // A close needs a free entry besides the one that the previous close's push, still in final_valid,
+  // takes, so the eight entries never overfill; closes come at least three cycles apart.
   assign queue_push = final_valid;
   assign queue_pop = symbol_valid && symbol_ready;
   assign queue_room = queue_count + 4'(final_valid) < 4'd8;
