@@ -96,3 +96,4 @@ n1,(not committed),final,-5.124,,0.095,1910,0,,f02_three_repairs,"first trial of
 n3,5e77468,final,0.070,,0.093,93,0,,f02_three_repairs,"the kept repairs, built from the working tree before it was committed; every stage slack of the flow met, no pin over the slew limit; final DEF equal to r27's (MD5 fcea088ab99f36de55c53dea3d9bd627); sign-off's slack, electrical and clocks checks alone passed on it"
 r27,5e77468,sign-off,0.270,,0.088,93,0,,f02_three_repairs,"make signoff from a clean clone with an empty build folder and an empty home folder (2:00:02): SIGNOFF PASS, 28 passed; core insertion 3.764 ns, skew 0.364 ns; tagger 2.395 ns, skew 0.304 ns; IR drop 2.36% and 2.32% with the supply at the straps' ends; every project step passed but the views check of this commit, which took each met5 strap for a whole supply pin; the views check of commit b42c851 passes on r27's views"
 r28,5e77468,release,0.270,,0.088,93,0,,f02_three_repairs,"signoff run signoff/limmat_cmb.toml --release on r27's build folder (1:30:52): SIGNOFF PASS with 29 checks passed, its record check matching r27's 17 figures"
+n4,be8a5e4,final,,,,,,,f02_three_repairs,"make flow THREADS=8 from a clean clone after a comment-only change of the RTL (output queue): final DEF equal to r27's (MD5 fcea088ab99f36de55c53dea3d9bd627), so every figure of r27 stands"
