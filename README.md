@@ -10,7 +10,7 @@ The routed layout of run r27: the row of ten turned SRAMs, the channels' write s
 
 ## Status
 
-Release 1.3 (doc/release_notes.rst) is **signed off** on the layout of run r27: `make signoff SIGNOFF_ARGS=--record SIGNOFF_RUN=r27` from a clean clone of commit 5e77468 with an empty build folder and an empty home folder (2:00:02 h:mm:ss) ended in SIGNOFF PASS with 28 checks passed (`runs/records/r27_signoff_excerpt.txt`), and every target of the requirements is met on it. The release bars' run r28, `signoff run signoff/limmat_cmb.toml --release` on r27's build folder (1:30:52), ended in SIGNOFF PASS with 29 checks passed, its record check matching r27's 17 figures (`runs/records/r28_release_excerpt.txt`). Of the project's checks in r27 every one passed but the views check of commit 5e77468, which still took each met5 strap for a whole supply pin; the views check of commit b42c851, which the release carries, passes on r27's views. Release 1.2 (commit 0b95cae, layout r24) stays signed off as before, with the faults below.
+Release 1.3 (doc/release_notes.rst) is **signed off** on the layout of run r27: `make signoff SIGNOFF_ARGS=--record SIGNOFF_RUN=r27` from a clean clone of commit 5e77468 with an empty build folder and an empty home folder (2:00:02 h:mm:ss) ended in SIGNOFF PASS with 28 checks passed (`runs/records/r27_signoff_excerpt.txt`), and every target of the requirements is met on it. The release bars' run r28, `signoff run signoff/limmat_cmb.toml --release` on r27's build folder (1:30:52), ended in SIGNOFF PASS with 29 checks passed, its record check matching r27's 17 figures (`runs/records/r28_release_excerpt.txt`). Of the project's checks in r27 every one passed but the views check of commit 5e77468, which still took each met5 strap for a whole supply pin; the views check of commit b42c851, which the release carries, passes on r27's views. Release 1.2 (commit 0b95cae, layout r24) stays signed off as before, with the faults below. The commits after release 1.3 change documents and one comment of the RTL; the flow of commit be8a5e4 gives r27's final DEF bit for bit (trial n4), so r27's figures stand for them.
 
 Release 1.3 mends three faults of release 1.2 (run record F02):
 
