@@ -4,7 +4,7 @@ Limmat-CMB release notes
 After release 1.3
 -----------------
 
-These changes follow release 1.3 and are not a release of their own; the design, its layout and its sign-off are those of release 1.3. The RTL differs from it in one comment, and the flow of commit be8a5e4 gives r27's final DEF bit for bit (trial n4). Three statements of its documents were not true and are corrected: the burst rule of the interface description (Tagger inputs) now credits the symbols that close three cycles apart, floors the setback at the output buffer's lag, and names ``T``, the core cycles of a symbol at the chip's actual clocks, so that it admits the sustained load at every channel count from 4 to 9 (run record B05); the integration notes (Power) share the IR-drop limit of 3% between the block (2.4%) and the chip's supply up to the block's pins (0.6%); and the specification (Deskew FIFO) says that a marker replaces a stored marker only when three or more items were stored in the cycle before.
+These changes follow release 1.3 and are not a release of their own; the design, its layout and its sign-off are those of release 1.3. The RTL differs from it in one comment, and the flow of commit be8a5e4 gives r27's final DEF bit for bit (trial n4). The documents restate the burst rule (interface description, Tagger inputs; run record B05), the share of the IR-drop limit between the block and the chip (integration notes, Power) and when a marker replaces a stored marker (specification, Deskew FIFO).
 
 Release 1.3
 -----------
